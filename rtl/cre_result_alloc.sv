@@ -1,0 +1,89 @@
+//------------------------------------------------------------------------------
+// cre_result_alloc.sv
+// Result buffer free list with reservations
+//------------------------------------------------------------------------------
+
+module cre_result_alloc
+  import cre_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   core_reset_n,
+
+  // reservation by each departing flit
+  input  logic                   reserve,
+  input  logic                   reserve_return,
+  output logic                   available,
+
+  // allocation by a last arrival
+  input  logic                   take,
+  output logic [RESULT_BITS-1:0] take_index,
+
+  // release by egress
+  input  logic                   result_free,
+  input  logic [RESULT_BITS-1:0] result_free_index
+);
+
+  localparam int COUNT_BITS = RESULT_BITS + 1;
+
+  // Free entries
+  logic [RESULT_ENTRIES-1:0] free;
+  logic [RESULT_ENTRIES-1:0] free_next;
+
+  always_comb begin
+    free_next = free;
+    if (take) begin
+      free_next[take_index] = 1'b0;
+    end
+    if (result_free) begin
+      free_next[result_free_index] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      free <= '1;
+    end else begin
+      free <= free_next;
+    end
+  end
+
+  // Lowest free entry
+  always_comb begin
+    take_index = '0;
+    for (int e = RESULT_ENTRIES - 1; e >= 0; e--) begin
+      if (free[e]) begin
+        take_index = RESULT_BITS'(e);
+      end
+    end
+  end
+
+  // Unreserved free entries
+  // A take spends the reservation that its flit made on departure, so it
+  // leaves this count unchanged.
+  logic [COUNT_BITS-1:0] unreserved;
+  logic [COUNT_BITS-1:0] unreserved_next;
+
+  always_comb begin
+    unreserved_next = unreserved;
+    if (reserve) begin
+      unreserved_next = unreserved_next - 1'b1;
+    end
+    if (reserve_return) begin
+      unreserved_next = unreserved_next + 1'b1;
+    end
+    if (result_free) begin
+      unreserved_next = unreserved_next + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      unreserved <= COUNT_BITS'(RESULT_ENTRIES);
+      available  <= 1'b1;
+    end else begin
+      unreserved <= unreserved_next;
+      available  <= unreserved_next != '0;
+    end
+  end
+
+endmodule
