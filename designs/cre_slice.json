@@ -29,7 +29,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 2,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -40,6 +40,7 @@
       "+test=axi_traffic",
       "+test=release",
       "+test=fp_special",
+      "+test=tables",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both"

@@ -53,7 +53,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 2,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -64,6 +64,7 @@
       "+test=axi_traffic",
       "+test=release",
       "+test=fp_special",
+      "+test=tables",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both"

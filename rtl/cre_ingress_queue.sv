@@ -28,6 +28,9 @@ module cre_ingress_queue
   input  logic                            result_available,
   output logic                            result_reserve,
 
+  // job table taken by a descriptor commit
+  input  logic                            depart_hold,
+
   // departure, taken by match and job table at the next edge (E1)
   output logic                            depart_valid,
   output logic                            depart_release,
@@ -39,7 +42,8 @@ module cre_ingress_queue
   output logic [FLIT_BITS-1:0]            contrib_data
 );
 
-  localparam int SLOT_LSB = CHUNK_BITS;
+  localparam int JOB_LSB  = 50;
+  localparam int SLOT_LSB = 38;
 
   // Entries
   logic [HEADER_BITS-1:0] entry_header [2];
@@ -95,26 +99,28 @@ module cre_ingress_queue
   end
 
   // Departure
-  // A waiting release goes ahead of the head flit. Releases come from
-  // register writes, so they cannot starve the flits.
+  // A waiting release goes ahead of the head flit, and the flits wait while
+  // it is held. The job table index then depends on release_valid alone and
+  // not on the slot compares. Releases come from register writes, so the
+  // wait is rare and short.
   logic flit_eligible;
   logic release_go;
 
-  assign flit_eligible = count != 2'd0 && result_available && !head_blocked;
-  assign release_go    = release_valid && !release_blocked;
+  assign flit_eligible = count != 2'd0 && result_available && !head_blocked && !depart_hold && !release_valid;
+  assign release_go    = release_valid && !release_blocked && !depart_hold;
 
-  assign pop            = flit_eligible && !release_go;
+  assign pop            = flit_eligible;
   assign release_ready  = release_go;
   assign result_reserve = pop;
   assign depart_valid   = release_go || flit_eligible;
   assign depart_release = release_go;
 
   always_comb begin
-    if (release_go) begin
-      depart_header                             = '0;
-      depart_header[SLOT_LSB +: SLOT_BITS]      = release_slot;
-      depart_header[55:50]                      = release_job;
-      depart_header[CHUNK_BITS-1:0]             = release_chunk;
+    if (release_valid) begin
+      depart_header                        = '0;
+      depart_header[SLOT_LSB +: SLOT_BITS] = release_slot;
+      depart_header[JOB_LSB +: JOB_BITS]   = release_job;
+      depart_header[CHUNK_BITS-1:0]        = release_chunk;
     end else begin
       depart_header = head_header;
     end
@@ -185,7 +191,7 @@ module cre_ingress_queue
 
     always_ff @(posedge clk) begin
       if (pop) begin
-        contrib_slot[k*SLOT_BITS +: SLOT_BITS]         <= head_slot;
+        contrib_slot[k*SLOT_BITS +: SLOT_BITS]   <= head_slot;
         contrib_data[k*SLICE_BITS +: SLICE_BITS] <= head_data[k*SLICE_BITS +: SLICE_BITS];
       end
     end

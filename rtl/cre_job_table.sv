@@ -19,7 +19,7 @@ module cre_job_table
   input  logic [SLOT_BITS-1:0]       job_write_slot_last,
   output logic [JOBS-1:0]            job_enable,
 
-  // lookup for the departing flit, registered at E1
+  // lookup for the departing flit or release, registered at E1
   input  logic                       lookup_valid,
   input  logic [JOB_BITS-1:0]        lookup_job,
   output logic                       lookup_enable,
@@ -28,7 +28,7 @@ module cre_job_table
   output logic [SLOT_BITS-1:0]       lookup_slot_first,
   output logic [SLOT_BITS-1:0]       lookup_slot_last,
 
-  // job end
+  // job end, in the cycle after the commit edge
   output logic                       job_end_valid,
   output logic [JOB_BITS-1:0]        job_end_job,
   output logic [SLOT_BITS-1:0]       job_end_slot_first,
@@ -65,39 +65,48 @@ module cre_job_table
   end
 
   // Lookup
+  // A commit takes the lookup for one cycle, in which the queue holds every
+  // departure. The old fields of the committed job then sit in the lookup
+  // registers for the job end check, and no second read port is needed.
+  logic [JOB_BITS-1:0] read_job;
+
+  assign read_job = job_write ? job_write_index : lookup_job;
+
   always_ff @(posedge clk) begin
-    if (lookup_valid) begin
-      lookup_enable     <= job_enable[lookup_job];
-      lookup_tenant     <= tenant[lookup_job];
-      lookup_peer_count <= peer_count[lookup_job];
-      lookup_slot_first <= slot_first[lookup_job];
-      lookup_slot_last  <= slot_last[lookup_job];
+    if (lookup_valid || job_write) begin
+      lookup_enable     <= job_enable[read_job];
+      lookup_tenant     <= tenant[read_job];
+      lookup_peer_count <= peer_count[read_job];
+      lookup_slot_first <= slot_first[read_job];
+      lookup_slot_last  <= slot_last[read_job];
     end
   end
 
   // Job end
-  // The old range is captured with the end, because the same edge loads the
-  // new descriptor into the table.
-  logic ends;
-
-  assign ends = job_write
-             && job_enable[job_write_index]
-             && (!job_write_enable || job_write_tenant != tenant[job_write_index]);
+  logic                   commit;
+  logic                   commit_enable;
+  logic [TENANT_BITS-1:0] commit_tenant;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      job_end_valid <= 1'b0;
+      commit <= 1'b0;
     end else begin
-      job_end_valid <= ends;
+      commit <= job_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ends) begin
-      job_end_job        <= job_write_index;
-      job_end_slot_first <= slot_first[job_write_index];
-      job_end_slot_last  <= slot_last[job_write_index];
+    if (job_write) begin
+      job_end_job   <= job_write_index;
+      commit_enable <= job_write_enable;
+      commit_tenant <= job_write_tenant;
     end
   end
+
+  assign job_end_valid      = commit
+                           && lookup_enable
+                           && (!commit_enable || commit_tenant != lookup_tenant);
+  assign job_end_slot_first = lookup_slot_first;
+  assign job_end_slot_last  = lookup_slot_last;
 
 endmodule

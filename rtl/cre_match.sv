@@ -117,12 +117,16 @@ module cre_match
   assign stage1_slot_valid = slot_valid[stage1_slot];
 
   // Isolation
+  // A release carries no tenant or peer, so it is checked against the job's
+  // enable and slot range alone.
+  logic outside;
   logic isolation;
 
-  assign isolation = !lookup_enable
-                  || lookup_tenant != stage1_tenant
+  assign outside   = !lookup_enable
                   || stage1_slot < lookup_slot_first
-                  || stage1_slot > lookup_slot_last
+                  || stage1_slot > lookup_slot_last;
+  assign isolation = outside
+                  || lookup_tenant != stage1_tenant
                   || {1'b0, stage1_peer} >= lookup_peer_count;
 
   // Stored slot
@@ -159,7 +163,7 @@ module cre_match
   logic duplicate;
   logic conflict;
   logic last;
-  logic release_hit;
+  logic retire;
 
   always_comb begin
     allocate  = 1'b0;
@@ -187,8 +191,11 @@ module cre_match
     end
   end
 
-  assign last        = merge && count_full;
-  assign release_hit = stage1_slot_valid && !word_retired && same_job && same_chunk;
+  assign last = merge && count_full;
+
+  // A release retires the slot with its chunk wherever a flit of that chunk
+  // would allocate or merge, so that late copies of the chunk are duplicates.
+  assign retire = allocate || (stage1_slot_valid && !word_retired && same_job && same_chunk);
 
   // Stage 2 registers
   logic                       stage2_valid;
@@ -199,8 +206,7 @@ module cre_match
   logic                       stage2_duplicate;
   logic                       stage2_conflict;
   logic                       stage2_last;
-  logic                       stage2_free;
-  logic                       stage2_ended;
+  logic                       stage2_retire;
   logic [JOB_BITS-1:0]        stage2_job;
   logic [PEER_INDEX_BITS-1:0] stage2_peer;
   logic [SLOT_BITS-1:0]       stage2_slot;
@@ -211,10 +217,10 @@ module cre_match
   logic [MAX_PEERS-1:0]       stage2_mask;
 
   logic flit;
-  logic stage1_ends;
+  logic slot_release;
 
-  assign flit        = stage1_valid && !stage1_release;
-  assign stage1_ends = job_end_valid && stage1_job == job_end_job;
+  assign flit         = stage1_valid && !stage1_release;
+  assign slot_release = stage1_valid && stage1_release;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -226,19 +232,17 @@ module cre_match
       stage2_duplicate <= 1'b0;
       stage2_conflict  <= 1'b0;
       stage2_last      <= 1'b0;
-      stage2_free      <= 1'b0;
-      stage2_ended     <= 1'b0;
+      stage2_retire    <= 1'b0;
     end else begin
       stage2_valid     <= stage1_valid;
-      stage2_release   <= stage1_valid && stage1_release;
+      stage2_release   <= slot_release;
       stage2_isolation <= flit && isolation;
       stage2_allocate  <= flit && !isolation && allocate;
       stage2_merge     <= flit && !isolation && merge;
       stage2_duplicate <= flit && !isolation && duplicate;
       stage2_conflict  <= flit && !isolation && conflict;
       stage2_last      <= flit && !isolation && last;
-      stage2_free      <= stage1_valid && stage1_release && release_hit;
-      stage2_ended     <= stage1_valid && stage1_ends;
+      stage2_retire    <= slot_release && !outside && retire;
     end
   end
 
@@ -260,13 +264,14 @@ module cre_match
   //----------------------------------------------------------------------------
 
   // Job end
-  // A flit that left the queue before its job ended still completes its
-  // pipeline, but its slot is left free and its chunk is discarded.
+  // The queue holds departures in the cycle of a commit, so at a job end only
+  // this stage can hold a flit of the job. Its write-back leaves the slot free
+  // and a chunk that it completes is discarded.
   logic arrival;
   logic ended;
 
   assign arrival = stage2_allocate || stage2_merge;
-  assign ended   = stage2_ended || (job_end_valid && stage2_job == job_end_job);
+  assign ended   = job_end_valid && stage2_job == job_end_job;
 
   // New state word
   logic [5:0]           new_expected;
@@ -294,11 +299,11 @@ module cre_match
     state_write_data[WORD_JOB +: JOB_BITS]          = stage2_job;
     state_write_data[WORD_EXPECTED +: 6]            = new_expected;
     state_write_data[WORD_COUNT +: 6]               = new_count;
-    state_write_data[WORD_RETIRED]                  = stage2_last;
+    state_write_data[WORD_RETIRED]                  = stage2_last || stage2_retire;
     state_write_data[WORD_MASK +: MAX_PEERS]        = new_mask;
   end
 
-  assign state_write_enable = arrival;
+  assign state_write_enable = arrival || stage2_retire;
   assign state_write_slot   = stage2_slot;
 
   // Slot valid flags
@@ -316,7 +321,7 @@ module cre_match
                    && SLOT_BITS'(s) <= job_end_slot_last;
     /* verilator lint_on UNSIGNED */
     /* verilator lint_on CMPCONST */
-    assign written  = (arrival || stage2_free) && stage2_slot == SLOT_BITS'(s);
+    assign written  = state_write_enable && stage2_slot == SLOT_BITS'(s);
 
     always_ff @(posedge clk) begin
       if (!core_reset_n) begin
@@ -324,7 +329,7 @@ module cre_match
       end else if (in_range) begin
         slot_valid[s] <= 1'b0;
       end else if (written) begin
-        slot_valid[s] <= arrival && !ended;
+        slot_valid[s] <= !ended;
       end
     end
   end
@@ -380,9 +385,15 @@ module cre_match
   for (genvar distance = 1; distance <= 3; distance++) begin : g_read_spacing
     assert property (
       @(posedge clk) disable iff (!core_reset_n)
-        state_read_enable
-        |-> !($past(state_read_enable, distance) && $past(state_read_slot, distance) == state_read_slot)
+        !state_read_enable
+        || !($past(state_read_enable, distance) && $past(state_read_slot, distance) == state_read_slot)
     );
   end
+
+  // A job end finds the first stage empty.
+  assert property (
+    @(posedge clk) disable iff (!core_reset_n)
+      !job_end_valid || !stage1_valid
+  );
 
 endmodule

@@ -10,8 +10,7 @@ module cre_reset
   input  logic              rst_n,
   output logic              core_reset_n,
   output logic [SLICES-1:0] slice_reset_n,
-  output logic [SLICES-1:0] west_reset_n,
-  output logic [SLICES-1:0] east_reset_n
+  output logic [SLICES-1:0] west_reset_n
 );
 
   // Pin register (R0)
@@ -38,11 +37,6 @@ module cre_reset
     (* keep *)
     always_ff @(posedge clk) begin
       west_reset_n[k] <= pin_reset_n;
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      east_reset_n[k] <= pin_reset_n;
     end
   end
 

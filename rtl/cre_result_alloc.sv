@@ -48,14 +48,38 @@ module cre_result_alloc
   end
 
   // Lowest free entry
-  always_comb begin
-    take_index = '0;
-    for (int e = RESULT_ENTRIES - 1; e >= 0; e--) begin
-      if (free[e]) begin
-        take_index = RESULT_BITS'(e);
+  // The search is split into eight groups of eight, so that it is two short
+  // priority chains and not one of 64.
+  localparam int GROUPS     = 8;
+  localparam int GROUP_SIZE = RESULT_ENTRIES / GROUPS;
+
+  logic [GROUPS-1:0] group_free;
+  logic [2:0]        group_first [GROUPS];
+  logic [2:0]        first_group;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign group_free[g] = |free[g*GROUP_SIZE +: GROUP_SIZE];
+
+    always_comb begin
+      group_first[g] = '0;
+      for (int e = GROUP_SIZE - 1; e >= 0; e--) begin
+        if (free[g*GROUP_SIZE + e]) begin
+          group_first[g] = 3'(e);
+        end
       end
     end
   end
+
+  always_comb begin
+    first_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_free[g]) begin
+        first_group = 3'(g);
+      end
+    end
+  end
+
+  assign take_index = {first_group, group_first[first_group]};
 
   // Unreserved free entries
   // A take spends the reservation that its flit made on departure, so it

@@ -11,7 +11,10 @@ module cre_top
   input  logic                       rst_n,
   output logic                       axi_phase,
   input  logic                       scan_en,
+  // The top's own chains are stitched by the flow, which uses the upper bits.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TOP_SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [TOP_SCAN_CHAINS-1:0] scan_out,
 
   // contribution link
@@ -54,7 +57,6 @@ module cre_top
   logic              core_reset_n;
   logic [SLICES-1:0] slice_reset_n;
   logic [SLICES-1:0] west_reset_n;
-  logic [SLICES-1:0] east_reset_n;
   logic              axi_clk;
 
   cre_reset u_reset (
@@ -62,8 +64,7 @@ module cre_top
     .rst_n         (rst_n),
     .core_reset_n  (core_reset_n),
     .slice_reset_n (slice_reset_n),
-    .west_reset_n  (west_reset_n),
-    .east_reset_n  (east_reset_n)
+    .west_reset_n  (west_reset_n)
   );
 
   cre_clock_divider u_clock_divider (
@@ -235,6 +236,7 @@ module cre_top
     .release_chunk    (release_chunk),
     .result_available (result_available),
     .result_reserve   (result_reserve),
+    .depart_hold      (job_write),
     .depart_valid     (depart_valid),
     .depart_release   (depart_release),
     .depart_header    (depart_header),
@@ -264,7 +266,7 @@ module cre_top
     .job_write_slot_first (job_write_slot_first),
     .job_write_slot_last  (job_write_slot_last),
     .job_enable           (job_enable),
-    .lookup_valid         (result_reserve),
+    .lookup_valid         (depart_valid),
     .lookup_job           (depart_header[JOB_LSB +: JOB_BITS]),
     .lookup_enable        (lookup_enable),
     .lookup_tenant        (lookup_tenant),
@@ -460,7 +462,6 @@ module cre_top
     .result_data   (result_data[511:384])
   );
 
-  // The top's own chains are stitched by the flow.
   assign scan_out[TOP_SCAN_CHAINS-1:24] = '0;
 
   //----------------------------------------------------------------------------

@@ -16,3 +16,51 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Layout and modes
+# ------------------------------------------------------------------------------
+[files]
+synth = "build/cre_slice/results/asap7/cre_slice/base/1_2_yosys.v"
+odb   = "build/cre_slice/results/asap7/cre_slice/base/6_final.odb"
+gds   = "build/cre_slice/results/asap7/cre_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cre_slice_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/cre_slice_scan.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+stage  = "synthesis"
+reason = "synthesis ties every clock gate's test pin to scan_en"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained by location after synthesis"
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Every slice port is registered on the cre_top side one cycle away, and each
+# side gets about 35% of the period at first.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 1.75]
+output_ns = [0.0, 1.75]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4

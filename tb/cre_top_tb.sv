@@ -12,7 +12,7 @@ module cre_top_tb;
   //============================================================================
   localparam int     STIM_DEPTH   = 8192;
   localparam int     EXPECT_DEPTH = 8192;
-  localparam int     VECTOR_DEPTH = 1024;
+  localparam int     VECTOR_DEPTH = 2048;
   localparam int     CREDITS      = 16;
   localparam int     SLOTS        = 128;
   localparam int     SPACING      = 4;
@@ -281,9 +281,6 @@ module cre_top_tb;
     access_count = 0;
     access_start = 0;
     reset_pending = 1'b0;
-    reset_active = 1'b0;
-    reset_core_length = 0;
-    reset_axi_length = 0;
     reset_delay = NOW;
     reset_parity = 3;
     reset_skip = 0;
@@ -291,8 +288,6 @@ module cre_top_tb;
     reset_fired_at = 0;
     core_low_edges = 0;
     axi_low_edges = 0;
-    core_held = 1'b0;
-    axi_held = 1'b0;
     reset_epoch = 0;
     release_edge = -100;
     parity_seen[0] = 1'b0;
@@ -478,6 +473,7 @@ module cre_top_tb;
   // Port monitors
   //============================================================================
   longint edges_low;
+  longint axi_edges_low;
   longint edges_since_release;
   longint last_phase_edge;
   logic   phase_checked;
@@ -500,6 +496,7 @@ module cre_top_tb;
 
   initial begin
     edges_low = 0;
+    axi_edges_low = 0;
     edges_since_release = 100;
     last_phase_edge = 0;
     phase_checked = 1'b0;
@@ -529,6 +526,17 @@ module cre_top_tb;
             fail("contribution taken before the core left reset");
         end
         edges_low = 0;
+      end
+
+      // AXI ready and valid outputs low from the first edge after A0
+      if (axi_phase) begin
+        if (!s_axi_aresetn) begin
+          if (axi_edges_low > 0 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+            fail("AXI ready or valid high while s_axi_aresetn is low");
+          axi_edges_low++;
+        end else begin
+          axi_edges_low = 0;
+        end
       end
 
       // AXI accesses that reach the core wait while it is in reset
@@ -774,14 +782,14 @@ module cre_top_tb;
     int           count;
     logic         running;
 
+    while (reset_epoch == 0)
+      step();
     for (int index = 0; index < STIM_DEPTH; index++) begin
       if (stim[index][159:152] == OP_END) begin
         expect_count = int'(stim[index][127:96]);
         break;
       end
     end
-    while (reset_epoch == 0)
-      step();
     repeat (4)
       step();
     started = 1'b1;

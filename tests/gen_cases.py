@@ -603,6 +603,30 @@ def axi_traffic():
     case.chunk_flits(7, 51, 1, 2, gap=4)
     case.chunk_flits(7, 50, 1, 2, gap=4)
     case.drain()
+
+    # job end with the egress queue full of two jobs' chunks in turn
+    peers_for(case, 0x66, 208, 32)
+    case.job(8, 0x66, 32, 208, 60, 61, 1 << 6, 0x40, 0x400000)
+    peers_for(case, 0x77, 120, 2)
+    case.job(9, 0x77, 2, 120, 64, 95, 1 << 7, 0x40, 0x500000)
+    peers_for(case, 0x11, 122, 2)
+    case.job(10, 0x11, 2, 122, 96, 127, 1 << 0, 0x40, 0x600000)
+    case.credit(CREDIT_WITHHOLD)
+    case.chunk_flits(8, 60, 0, 32, gap=1)
+    case.engine.hold_egress(True)
+    pool = [random_vector(case.rng) for _ in range(8)]
+    kept = lane(case, 9, 64, 32, 2, pool)
+    ended = lane(case, 10, 96, 32, 2, pool)
+    interleave(case, [kept], 4)
+    interleave(case, [kept, kept, ended, ended, ended, ended], 114)
+    case.wait_flits()
+    case.wait(60)
+    case.job(10, 0x11, 2, 122, 96, 127, 1 << 0, 0x40, 0x600000, enable=0, wait=False)
+    case.wait(40)
+    case.credit(CREDIT_FREE)
+    case.engine.hold_egress(False)
+    case.collect()
+    case.drain()
     case.read_counters()
     return case
 
@@ -697,20 +721,25 @@ def fp_special():
         (0x3F80, 0x3B80), (0x3F81, 0x3B80), (0x3F80, 0x3BC0), (0xBF80, 0xBB80), (0x3F80, 0x3380),
         (0x0100, 0x8140), (0x8100, 0x0140), (0x0100, 0x80C0), (smallest_normal, 0x8000),
         (smallest_normal, 0x0080), (0x4B00, 0x3F80), (0x4B80, 0x3F80), (0x7F00, 0x7F00),
-        (0x7F7F, 0x7400), (0x3F80, 0x2F80), (0xC000, 0x4000),
+        (0x7F7F, 0x7400), (0x3F80, 0x2F80), (0xC000, 0x4000), (0x7F00, 0x0080), (0x8080, 0x7E80),
+        (0x3F80, negative_infinity), (0xC2F0, positive_infinity), (0x0180, 0x8100), (0x4000, 0xBFFF),
     ]
+
+    # every pair in every lane, in both orders
     chunk = 0
-    for rotation in range(4):
-        rotated = pairs[rotation * 8:] + pairs[:rotation * 8]
-        left = pack([pair[0] for pair in rotated])
-        right = pack([pair[1] for pair in rotated])
-        case.chunk_flits(1, chunk, chunk, 2, data=[left, right])
-        case.chunk_flits(1, chunk + 1, chunk + 1, 2, data=[right, left])
+    for left, right in pairs:
+        case.chunk_flits(1, chunk % 32, chunk, 2, data=[splat(left), splat(right)])
+        case.chunk_flits(1, (chunk + 1) % 32, chunk + 1, 2, data=[splat(right), splat(left)])
         chunk += 2
 
-    # random pairs over the whole exponent range
-    for _ in range(24):
+    # random pairs, over the whole exponent range and with close exponents
+    for _ in range(16):
         data = [random_vector(case.rng, 0, 255), random_vector(case.rng, 0, 255)]
+        case.chunk_flits(1, chunk % 32, chunk, 2, data=data)
+        chunk += 1
+    for _ in range(32):
+        low = case.rng.randint(1, 220)
+        data = [random_vector(case.rng, low, low + 30), random_vector(case.rng, low, low + 30)]
         case.chunk_flits(1, chunk % 32, chunk, 2, data=data)
         chunk += 1
 
@@ -721,11 +750,86 @@ def fp_special():
         case.chunk_flits(2, 32, 2 * index, 32, data=data)
         case.chunk_flits(2, 33, 2 * index + 1, 32, data=data[::-1])
 
+    # exact ties after alignment: the smaller value ends in the half of the larger one's last place,
+    # and the third arrival takes the larger value away again, so the rounding shows in BF16
+    standard_job(case, 3, 0x11, 3, 64, 40, 47, 0)
+    for index in range(24):
+        small, large = [], []
+        for _ in range(32):
+            lowest = case.rng.randint(0, 7)
+            distance = 17 + lowest
+            mantissa = 0 if lowest == 7 else (case.rng.getrandbits(7) & ~((1 << lowest) - 1)) | (1 << lowest)
+            exponent = case.rng.randint(100, 150)
+            small.append(bf16(case.rng.getrandbits(1), exponent - distance, mantissa))
+            large.append(bf16(case.rng.getrandbits(1), exponent, case.rng.getrandbits(7)))
+        small, large = pack(small), pack(large)
+        order = [small, large] if index % 2 == 0 else [large, small]
+        case.chunk_flits(3, 40 + index % 8, index, 3, data=order + [large ^ pack([0x8000] * 32)])
+
+    # partial sums that grow, shrink and cancel, so that the sum itself is shifted and rounded
+    profiles = [
+        lambda peer: (100 + 2 * peer, 103 + 2 * peer),
+        lambda peer: (160 - 2 * peer, 163 - 2 * peer),
+        lambda peer: (125, 131),
+        lambda peer: (60, 200),
+    ]
+    for index in range(12):
+        exponents = profiles[index % len(profiles)]
+        data = [pack([bf16(case.rng.getrandbits(1), case.rng.randint(*exponents(peer)), case.rng.getrandbits(7))
+                      for _ in range(32)]) for peer in range(32)]
+        case.chunk_flits(2, 32 + index % 2, 10 + index, 32, data=data)
+
     # cancellation into the subnormal range, and overflow in the middle of a sum
-    data = [splat(0x0100), splat(0x80C0)] + [splat(0x0000)] * 30
-    case.chunk_flits(2, 32, 20, 32, data=data)
+    data = [splat(0x0000)] * 30 + [splat(0x0100), splat(0x80C0)]
+    case.chunk_flits(2, 32, 30, 32, data=data)
     data = [splat(largest)] * 2 + [splat(0xFF7F)] * 2 + [splat(0x3F80)] * 28
-    case.chunk_flits(2, 33, 21, 32, data=data)
+    case.chunk_flits(2, 33, 31, 32, data=data)
+    case.drain()
+    case.read_counters()
+    return case
+
+
+def tables():
+    case = Case("tables", 12)
+    tenant = 0x5A
+    case.window(0, 1, tenant, region(tenant), region(tenant) + REGION_SIZE - 1)
+    case.pace(True)
+
+    # every peer entry and every job
+    for entry in range(model.PEER_ENTRIES):
+        case.peer(entry, region(tenant) + entry * PEER_SPACING + (entry << 6), wait=entry == model.PEER_ENTRIES - 1)
+    for job in range(model.JOBS):
+        peers = 2 + job % 31
+        case.job(job, tenant, peers, (job * 4) % 256, 2 * job, 2 * job + 1, 0x01, 0x40 * (job + 1), job << 20)
+    for job in range(model.JOBS):
+        case.read(descriptor_address(job, 0), wait=False)
+
+    # one chunk of each job, and one isolation violation of each kind
+    pool = [random_vector(case.rng) for _ in range(16)]
+    for job in range(model.JOBS):
+        peers = 2 + job % 31
+        case.chunk_flits(job, 2 * job, job, peers, data=[case.rng.choice(pool) for _ in range(peers)], gap=1)
+        data = pool[job % 16]
+        case.flit(tenant ^ 1, job, 0, 2 * job + 1, 0, data)
+        case.flit(tenant, job, 0, (2 * job + 2) % 128, 0, data)
+        if peers < 32:
+            case.flit(tenant, job, peers, 2 * job + 1, 0, data)
+    case.drain()
+    for entry in range(0, model.PEER_ENTRIES, 5):
+        case.read(peer_address(entry, False), wait=False)
+        case.read(peer_address(entry, True), wait=False)
+    for job in range(0, model.JOBS, 3):
+        case.read_descriptor(job, [1, 4, 5], wait=False)
+    case.read_counters()
+
+    # every job disabled through a commit of word 7 alone, with the staging left from the last job
+    case.write(descriptor_address(0, 0), tenant << 8 | 2 << 16, wait=False)
+    for job in range(model.JOBS):
+        case.write(descriptor_address(job, 7), 0, wait=job == model.JOBS - 1)
+    for job in range(model.JOBS):
+        case.read(descriptor_address(job, 0), wait=False)
+        case.read(descriptor_address(job, 1), wait=False)
+    case.chunk_flits(63, 126, 100, 2, data=pool[:2], gap=1)
     case.drain()
     case.read_counters()
     return case
@@ -775,12 +879,28 @@ def reset_core():
     # a longer core reset with core accesses waiting through it
     case.reset(core=24)
     case.read(COUNT_ISOLATION, wait=False, either=True)
-    case.read(descriptor_address(1, 1), wait=False)
+    case.read(descriptor_address(1, 1), wait=False, either=True)
     case.write(RELEASE_CHUNK, 0x4321, wait=False)
     case.read(RELEASE_CHUNK, wait=False)
     case.read(peer_address(250, True), wait=False)
     case.wait_reset()
     case.drain()
+
+    # core reset with every result entry taken and the link out of credits
+    open_windows(case, [0x11, 0x22])
+    case.job(1, 0x11, 2, 0, 0, 15, 0x01, 0x40, 0x200000)
+    case.credit(CREDIT_WITHHOLD)
+    interleave(case, [lane(case, 1, 0, 16, 2, pool, 300)], 180)
+    case.wait(400)
+    case.reset(core=4)
+    case.credit(CREDIT_FREE)
+    case.wait_reset()
+    case.wait(8)
+    open_windows(case, [0x11, 0x22])
+    case.job(1, 0x11, 2, 0, 0, 15, 0x01, 0x40, 0x300000)
+    interleave(case, [lane(case, 1, 0, 16, 2, pool, 500)], 200)
+    case.drain()
+    case.read_counters()
     return case
 
 
@@ -875,7 +995,8 @@ def reset_both():
     return case
 
 
-RUNS = [workload, latency, drops, spacing, credit, axi_traffic, release, fp_special, reset_core, reset_axi, reset_both]
+RUNS = [workload, latency, drops, spacing, credit, axi_traffic, release, fp_special, tables, reset_core, reset_axi,
+        reset_both]
 
 
 def main():

@@ -45,15 +45,13 @@ module match_tb;
   logic                       core_reset_n;
   logic [SLICES-1:0]          slice_reset_n;
   logic [SLICES-1:0]          west_reset_n;
-  logic [SLICES-1:0]          east_reset_n;
 
   cre_reset u_reset (
     .clk           (clk),
     .rst_n         (rst_n),
     .core_reset_n  (core_reset_n),
     .slice_reset_n (slice_reset_n),
-    .west_reset_n  (west_reset_n),
-    .east_reset_n  (east_reset_n)
+    .west_reset_n  (west_reset_n)
   );
 
   logic                        result_available;
@@ -81,6 +79,7 @@ module match_tb;
     .release_chunk    (release_chunk),
     .result_available (result_available),
     .result_reserve   (result_reserve),
+    .depart_hold      (job_write),
     .depart_valid     (depart_valid),
     .depart_release   (depart_release),
     .depart_header    (depart_header),
@@ -110,7 +109,7 @@ module match_tb;
     .job_write_slot_first (job_write_slot_first),
     .job_write_slot_last  (job_write_slot_last),
     .job_enable           (job_enable),
-    .lookup_valid         (result_reserve),
+    .lookup_valid         (depart_valid),
     .lookup_job           (depart_header[55:50]),
     .lookup_enable        (lookup_enable),
     .lookup_tenant        (lookup_tenant),
@@ -237,6 +236,7 @@ module match_tb;
     bit       last;
     int       job;
     bit       ended;
+    int       result;
   } prediction_t;
 
   typedef struct {
@@ -264,7 +264,6 @@ module match_tb;
   bit          model_free [RESULT_ENTRIES];
   prediction_t pipeline [$];
   completion_t completions [$];
-  prediction_t checked [$];
 
   longint cycle = 0;
   bit     in_fired = 1'b0;
@@ -304,7 +303,6 @@ module match_tb;
     end
     pipeline.delete();
     completions.delete();
-    checked.delete();
     sent.delete();
     sent_data.delete();
     end_pending = -1;
@@ -317,14 +315,21 @@ module match_tb;
     int peer   = int'(header[49:45]);
     int slot   = int'(header[44:38]);
     longint chunk = longint'(header[37:0]);
-    p.cycle = cycle;
-    p.last  = 1'b0;
+    p.cycle  = cycle;
+    p.last   = 1'b0;
+    p.result = -1;
     p.job   = job;
     p.ended = 1'b0;
     if (release_flag) begin
       p.outcome = RELEASE;
-      if (model_valid[slot] && !model_retired[slot] && model_job[slot] == job && model_chunk[slot] == chunk) begin
-        model_valid[slot] = 1'b0;
+      if (model_enable[job] && slot >= model_first[job] && slot <= model_last[job]
+          && (!model_valid[slot]
+              || (model_retired[slot] && !(model_job[slot] == job && chunk <= model_chunk[slot]))
+              || (!model_retired[slot] && model_job[slot] == job && model_chunk[slot] == chunk))) begin
+        model_valid[slot]   = 1'b1;
+        model_retired[slot] = 1'b1;
+        model_job[slot]     = job;
+        model_chunk[slot]   = chunk;
       end
       return p;
     end
@@ -383,27 +388,9 @@ module match_tb;
     if (!core_reset_n) begin
       model_reset();
     end else begin
-      // outcomes registered two edges ago are on the update and counter ports now
-      while (checked.size() > 0 && checked[0].cycle + 3 <= cycle) begin
-        prediction_t p = checked.pop_front();
-        bit arrival = p.outcome == ALLOCATE || p.outcome == MERGE;
-        if (update_valid !== arrival || (arrival && (update_first !== (p.outcome == ALLOCATE)
-            || update_last !== p.last))) begin
-          fail($sformatf("update %b%b%b, expected outcome %s last %b", update_valid, update_first,
-                         update_last, p.outcome.name(), p.last));
-        end
-        if (count_isolation !== (p.outcome == ISOLATION) || count_duplicate !== (p.outcome == DUPLICATE)
-            || count_conflict !== (p.outcome == CONFLICT)) begin
-          fail($sformatf("counters %b%b%b, expected %s", count_isolation, count_duplicate,
-                         count_conflict, p.outcome.name()));
-        end
-      end
-
-      // takes and pushes of flits that departed two edges ago
-      while (pipeline.size() > 0 && pipeline[0].cycle + 2 <= cycle) begin
-        prediction_t p = pipeline.pop_front();
-        if (p.last) begin
-          completion_t c;
+      // result entry taken at E3
+      foreach (pipeline[i]) begin
+        if (pipeline[i].cycle + 2 == cycle && pipeline[i].last) begin
           int entry = -1;
           for (int e = RESULT_ENTRIES - 1; e >= 0; e--) begin
             if (model_free[e]) begin
@@ -415,13 +402,32 @@ module match_tb;
           end else begin
             model_free[entry] = 1'b0;
           end
+          pipeline[i].result = entry;
+        end
+      end
+
+      // update and counter ports show the outcome after E3, the queue takes the completion at E4
+      while (pipeline.size() > 0 && pipeline[0].cycle + 3 <= cycle) begin
+        prediction_t p = pipeline.pop_front();
+        bit arrival = p.outcome == ALLOCATE || p.outcome == MERGE;
+        if (update_valid !== arrival || (arrival && (update_first !== (p.outcome == ALLOCATE)
+            || update_last !== p.last || (p.last && update_result !== RESULT_BITS'(p.result))))) begin
+          fail($sformatf("update %b%b%b entry %0d, expected outcome %s last %b entry %0d", update_valid,
+                         update_first, update_last, update_result, p.outcome.name(), p.last, p.result));
+        end
+        if (count_isolation !== (p.outcome == ISOLATION) || count_duplicate !== (p.outcome == DUPLICATE)
+            || count_conflict !== (p.outcome == CONFLICT)) begin
+          fail($sformatf("counters %b%b%b, expected %s", count_isolation, count_duplicate,
+                         count_conflict, p.outcome.name()));
+        end
+        if (p.last) begin
+          completion_t c;
           c.job = p.job;
-          c.result = entry;
+          c.result = p.result;
           c.discard = p.ended;
           completions.push_back(c);
           lasts++;
         end
-        checked.push_back(p);
       end
 
       // pop and free by the egress stand-in
@@ -461,6 +467,9 @@ module match_tb;
       end
 
       // departure at this edge, with the table as it was before the edge
+      if (depart_valid && job_write) begin
+        fail("departure in the cycle of a descriptor commit");
+      end
       if (depart_valid) begin
         prediction_t p;
         int slot = int'(depart_header[44:38]);
@@ -614,7 +623,7 @@ module match_tb;
 
   task automatic drain();
     int guard = 0;
-    while ((pipeline.size() > 0 || checked.size() > 0 || completions.size() > 0 || sent.size() > 0)
+    while ((pipeline.size() > 0 || completions.size() > 0 || sent.size() > 0)
            && guard < 2000) begin
       @(negedge clk);
       guard++;
@@ -717,6 +726,10 @@ module match_tb;
   int watchdog_limit = 1000000;
 
   initial begin
+    run();
+  end
+
+  task automatic run();
     int cycles;
     for (int i = 0; i < 6; i++) begin
       tally[i] = 0;
@@ -762,6 +775,41 @@ module match_tb;
     release_slot_of(2, 34, 20);
     chunk_of(2, 12, 8, 34, 22, 0);
     drain();
+
+    $display("phase release cases");
+    // late copies of a released chunk, release of a free slot, outside the range, disabled job
+    send(header_of(12, 2, 0, 35, 60));
+    drain();
+    release_slot_of(2, 35, 60);
+    send(header_of(12, 2, 1, 35, 60));
+    send(header_of(12, 2, 0, 35, 60));
+    release_slot_of(2, 37, 61);
+    send(header_of(12, 2, 0, 37, 61));
+    chunk_of(2, 12, 8, 35, 61, 0);
+    chunk_of(0, 10, 2, 3, 900, 3);
+    release_slot_of(2, 3, 62);
+    send(header_of(10, 0, 1, 3, 900));
+    drain();
+    configure(2, 0, 12, 8, 32, 47);
+    release_slot_of(2, 36, 80);
+    configure(2, 1, 12, 8, 32, 47);
+    send(header_of(12, 2, 0, 36, 80));
+    drain();
+
+    // a release one to three cycles behind flits of its slot
+    for (int gap = 0; gap < 4; gap++) begin
+      fork
+        begin
+          send(header_of(12, 2, 0, 39, 70 + gap));
+          send(header_of(12, 2, 1, 39, 70 + gap));
+        end
+        begin
+          idle(gap);
+          release_slot_of(2, 39, 70 + gap);
+        end
+      join
+      drain();
+    end
 
     $display("phase releases of a retired");
     // releases of a retired slot do nothing
@@ -810,34 +858,43 @@ module match_tb;
     // job end in mid-chunk, by disable and by a new tenant
     // The end lands in each cycle of the slot's four-cycle pattern, so that a flit of the job is
     // in every pipeline stage at some point.
-    for (int offset = 0; offset < 12; offset++) begin
-      int tenant = offset % 2 == 0 ? 12 : 14;
+    for (int trial = 0; trial < 16; trial++) begin
+      int     offset = trial % 8;
+      bit     disable_job = trial < 8;
+      int     tenant = disable_job ? 12 : 14;
+      longint chunk = 40 + 2 * trial;
       fork
-        chunk_of(2, 12, 8, 36, 40 + 2 * offset, 0);
+        chunk_of(2, 12, 8, 36, chunk, 0);
         begin
           idle(offset);
-          configure(2, offset % 2, tenant, 8, 32, 47);
+          configure(2, !disable_job, tenant, 8, 32, 47);
         end
       join
       drain();
-      configure(2, 1, 12, 8, 32, 47);
-      chunk_of(2, 12, 8, 36, 41 + 2 * offset, 0);
-      drain();
-    end
-    pop_percent = 0;
-    chunk_of(0, 10, 2, 5, 500, 0);
-    chunk_of(0, 10, 2, 6, 500, 0);
-    fork
-      chunk_of(0, 10, 2, 7, 500, 0);
-      begin
-        idle(2);
-        configure(0, 1, 77, 2, 0, 15);
+      if (disable_job) begin
+        configure(2, 1, 12, 8, 32, 47);
       end
-    join
-    idle(6);
-    pop_percent = 50;
-    drain();
-    configure(0, 1, 10, 2, 0, 15);
+      chunk_of(2, tenant, 8, 36, chunk + 1, 0);
+      drain();
+      if (!disable_job) begin
+        configure(2, 1, 12, 8, 32, 47);
+      end
+    end
+    for (int offset = 0; offset < 10; offset++) begin
+      pop_percent = 0;
+      chunk_of(0, 10, 2, 5, 500 + offset, 0);
+      fork
+        chunk_of(0, 10, 2, 6, 500 + offset, 0);
+        begin
+          idle(offset);
+          configure(0, 1, 77, 2, 0, 15);
+        end
+      join
+      idle(6);
+      pop_percent = 50;
+      drain();
+      configure(0, 1, 10, 2, 0, 15);
+    end
 
     $display("phase random traffic with");
     // random traffic with releases and job ends mixed in
@@ -871,7 +928,7 @@ module match_tb;
       $display("BENCH FAIL");
     end
     $finish;
-  end
+  endtask
 
   initial begin
     #(watchdog_limit * 1.0);
