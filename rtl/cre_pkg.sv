@@ -31,7 +31,7 @@ package cre_pkg;
   localparam int CREDITS           = 16;
 
   // scan
-  localparam int TOP_SCAN_CHAINS   = 32;
+  localparam int TOP_SCAN_CHAINS   = 40;
   localparam int SLICE_SCAN_CHAINS = 6;
 
 endpackage
