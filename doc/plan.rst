@@ -1,0 +1,718 @@
+==========================================
+Heimaey-CRE Implementation Specification
+==========================================
+
+1. Design
+=========
+
+Heimaey-CRE is the collective reduction engine of one port group of an AI
+scale-up fabric switch. It sums the all-reduce contributions of the peers of a
+job inside the network and returns the finished sum to every peer. A
+contribution flit carries 32 BF16 elements (512 bits) and a 64-bit header. The
+engine widens the elements to FP32, adds them into per-slot partial sums,
+rounds the finished sum to BF16 and sends one 512-bit result flit to each peer,
+each with its own fabric address.
+
+The engine takes one contribution flit and gives one result flit in every core
+cycle, which is 512 Gb/s each way at 1.0 GHz. The switch's arbiter interleaves
+chunks, so contributions to one chunk arrive at least four cycles apart. A
+chunk's completing contribution reaches the east edge as its first result flit
+within 14 cycles when nothing contends. The engine is built in ASAP7 with 28
+SRAM macros, closed for setup at SS (0.63 V, 100 C) and for hold at FF. The
+requirements are those of the Heimaey-CRE statement of work. What is seen at
+the ports and registers is specified in doc/interface.rst.
+
+2. Levels and Units
+===================
+
+The design has two levels, whose names are also those of the sign-off
+configurations (signoff/NAME.toml) and of the locked limits
+(signoff/NAME.limits.toml).
+
+=========  ==========  =====================  ================  ==========================================
+Level      Module      Instances              Cells, estimate   Contains
+=========  ==========  =====================  ================  ==========================================
+top        cre_top     1                      18,000 own        ingress, match, egress, address generation,
+                                                                AXI slave, clock divider, 4 macros
+partition  cre_slice   u_slice0 to u_slice3   27,000 each       8 element lanes, 6 macros
+=========  ==========  =====================  ================  ==========================================
+
+Slice k carries elements 8k to 8k+7, which are bits [128k+127:128k] of each
+flit. Slice 0 is the northmost. The slices are instantiated one by one with no
+parameter override. The lane count is LANES in cre_pkg. The Heimaey-CRE
+statement of work (Scope) accepts 4 to 8 lanes, and at 4 lanes each flit would
+take two cycles and miss the throughput target, so LANES is 8. The first
+synthesis of the slice at 8 lanes gives 16,102 cells, well below the estimate,
+so 8 lanes, the most accepted, come nearest to it. The first synthesis of the
+top gives 34,677 cells of its own (4,700 um2), about twice the estimate. The
+cell counts of each synthesis of both levels are recorded in runs/ against the
+estimates above.
+
+The units are listed below, one module per file in rtl/.
+
+======================  =====  ================================================================
+Unit                    Level  Function
+======================  =====  ================================================================
+cre_reset               top    rst_n pin register and one local reset register for the core,
+                               each slice and each quarter of the west strip
+cre_ingress_queue       top    two-entry input queue with registered in_ready, four-cycle hold,
+                               result entry reservation, slice data registers
+cre_job_table           top    per-job enable, tenant, peer count and slot range in flops,
+                               job end detection
+cre_match               top    isolation check, state table read, match, write-back, slot flags,
+                               slot release, drop pulses
+cre_result_alloc        top    free list of the 64 result buffer entries
+cre_completion_queue    top    completed chunks waiting for egress, 64 entries
+cre_egress              top    descriptor read-modify-write, one flit per peer, output credits,
+                               table access for the AXI side
+cre_address_gen         top    stride expansion and peer address add
+cre_window_check        top    the eight isolation windows
+cre_axi_slave           top    AXI4-Lite protocol and staging registers (axi_clk domain)
+cre_config              top    core-side register access, windows and counters
+cre_clock_divider       top    axi_clk and axi_phase
+cre_clock_gate          both   wrapper of the ICGx1 clock gate
+cre_lane                slice  one element lane: BF16 widening, FP32 add, BF16 rounding
+cre_lane_align          slice  operand order and alignment shifts (cycle 3)
+cre_lane_add            slice  29-bit significand add (cycle 4)
+cre_lane_normalize      slice  normalise and round to FP32 (cycle 5)
+cre_state_ram           top    wrapper of the two state table macros
+cre_descriptor_ram      top    wrapper of the descriptor macro
+cre_peer_ram            top    wrapper of the peer table macro
+cre_psum_ram            slice  wrapper of one partial sum macro
+cre_result_ram          slice  wrapper of one result buffer macro
+======================  =====  ================================================================
+
+3. Memories
+===========
+
+Every memory is one of the platform's fake SRAM macros. Their use is listed
+below.
+
+==============================  ======================  =====  =====  =======  ===============
+Use                             Macro                   Level  Each   Total    Ports
+==============================  ======================  =====  =====  =======  ===============
+reduction state, 128 x 128 bit  fakeregfile_128x64      top    2      2        1R1W
+descriptors, 64 x 256 bit       fakeram7_64x256         top    1      1        single port
+peer table, 256 x 64 bit        fakeram_256x64          top    1      1        single port
+partial sums, 128 x 8 FP32      fakeregfile_128x64      slice  4      16       1R1W
+result buffer, 64 x 8 BF16      fakeregfile_64x64       slice  2      8        1R1W
+==============================  ======================  =====  =====  =======  ===============
+
+Partial sum macro m of a slice holds lanes 2m and 2m+1 (lane 2m in bits
+[31:0]). Result buffer macro r holds lanes 4r to 4r+3 (lane 4r in bits [15:0]).
+The state word keeps the chunk, job, expected peer count, arrival count,
+retired flag and 32-bit arrival mask of a slot. The slot valid flags are in
+flops. Both clocks of each register file are tied to clk, and every write mask
+is tied high because every write is a full word.
+
+The macros have a typical Liberty view only, with a read access of 0.218 ns and
+setup and hold of 0.050 ns. These are derated by 10% at every corner, to 240 ps
+access and 55 ps setup and hold, and every figure in this document that rests
+on them is an estimate.
+
+The platform's simulation models of these macros cannot be used. The register
+files OR each write into the stored word and have one port, fakeram7_64x256 has
+an empty model and fakeram_256x64 also ORs its writes. Each macro therefore has
+its own model in rtl/models/, a module named like the macro with the pins of
+its Liberty view. The models follow three rules, so that any design that
+relies on an undefined macro behaviour fails in simulation:
+
+- a write replaces the whole word,
+- read data is unknown in the cycle after an edge without a read,
+- a read and a write of one address at the same edge give unknown read data.
+
+Each model has a check of its own that shows it failing on a read and a write
+of one address at one edge.
+
+4. Pipeline
+===========
+
+4.1 Cycle Table
+---------------
+
+Edges are counted from E0, the clk edge at which the completing contribution
+is transferred on the contribution port. A value registered at En is held
+during cycle n. The table gives the work of each edge for a flit that finds
+the input queue empty.
+
+=====  ==========================================================  =========================================
+Edge   Top                                                         Slice
+=====  ==========================================================  =========================================
+E0     flit into the input queue
+E1     departure: state table and job table read, slice data
+       registered beside each slice
+E2     match result registered                                     contribution port register
+E3     state write-back, slot flags, result entry taken, update    partial sum read
+       sent, completion written to the completion queue
+E4     completion registered in the east strip                     align, update port register
+E5     descriptor read                                             add
+E6     descriptor write-back, peer table read for flit 0           normalise, round to FP32, partial sum
+                                                                   write
+E7     flit address registered, result read sent to the slices     BF16 round, result buffer write
+E8     window check registered                                     result port register
+E9                                                                 result buffer read
+E10                                                                result_data registered
+E11    out_valid, out_addr and out_data registered
+=====  ==========================================================  =========================================
+
+The receiver takes the first result flit at E12, 12 cycles after the
+completing contribution, as the latency run of the testbench measures. This
+leaves two cycles of the 14-cycle limit for wire stages found in placement.
+The completion crosses the slice column, about 150 um, in a register stage of
+its own at E4, so that the descriptor address does not follow a long wire in
+the same cycle. The slices read the result buffer at E9, two edges after they
+wrote it. Flit p of a chunk follows flit 0 by p cycles, so a chunk of P peers
+leaves the east edge in P consecutive cycles.
+
+4.2 Slot and Partial Sum Loops
+------------------------------
+
+Two loops read state and write it back, and neither can be pipelined further.
+Their spans are given below as the smallest spacing of two departures to one
+slot at which the later one reads what the earlier one wrote.
+
+============  ============  =============  ============  ===============
+Loop          Read edge     Write edge     Later read    Least spacing
+============  ============  =============  ============  ===============
+slot state    E1            E3             E1 + d        3 cycles
+partial sum   E3            E6             E3 + d        4 cycles
+============  ============  =============  ============  ===============
+
+A later read must fall strictly after the write, because a read and a write of
+one address at one edge give unknown data. The partial sum loop needs exactly
+four cycles, which is the arbiter's spacing, and the slot loop needs three. The
+partial sum write therefore takes its data straight from the normalise and
+round logic of the E5 to E6 stage, not from a register.
+
+The input queue holds a flit or a slot release at its head while its slot
+left the queue at any of the three previous edges. Departures to one slot are
+then always at least four cycles apart, so the match and the slices never need
+a bypass. The hold costs nothing when the arbiter keeps its spacing. When it
+does not, the queue fills and in_ready falls until the held flit departs.
+
+4.3 Result Entry Reservation
+----------------------------
+
+Whether a flit is a last arrival is known only at E2, after it has left the
+queue, and a last arrival must take a result buffer entry at E3 with its data
+already in the slices. Each flit therefore reserves an entry as it departs,
+and the reservation is returned at E3 unless the flit was a last arrival. The
+queue head is held while no unreserved entry is free. Egress frees entries
+without any help from ingress, so this hold cannot deadlock. The completion
+queue has 64 entries and every chunk in it owns a result entry, so it cannot
+overflow. A slot release reserves no entry.
+
+4.4 Egress
+----------
+
+Egress takes chunks in completion order. For each chunk it reads the
+descriptor at E5 and writes the new last address back at E6 straight from the
+stride adder. At a peer count of 2 a chunk completes every two cycles, so the
+single-port descriptor macro is then busy in every cycle. An AXI access to the
+descriptor or peer table is granted only between two chunks and costs one
+output cycle. After a descriptor access egress starts no chunk for two cycles,
+so that the job table has taken a commit before the next descriptor read. In
+the cycle in which the job table takes a commit no flit leaves the input queue,
+so each commit costs one input cycle.
+
+Flit p reads peer table entry (base + p) mod 256 at E6 + p. A credit is taken
+at that read and no peer read is made without one. The flit's address and the
+result read to the slices are registered at E7, the window check runs from E7
+to E8, and a dropped flit returns its credit at E8. The result buffer entry is
+freed at E8 of the chunk's last flit. A flit that reserves it again departs
+at the next edge at the earliest and writes the result buffer at its own E7,
+at least six cycles after the slices have read the entry for that last flit at
+E9. A chunk discarded by a job end is popped without a descriptor read and
+frees its entry one cycle later.
+
+5. Stage Margins
+================
+
+The stages below are the longest of the design at SS. Each is set out from
+the macro figures of section 3, the 64-bit adder and comparator of the RVT
+library, a flop setup of about 25 ps and the 30 ps setup uncertainty. Every
+figure is an estimate until placed timing gives it.
+
+==========================  =======================================================  =========  =========
+Stage                       Path                                                     Sum (ps)   Left (ps)
+==========================  =======================================================  =========  =========
+descriptor, E5 to E6        access 240, adder 315, write select 30, macro setup 55,  670        330
+                            uncertainty 30
+peer address, E6 to E7      access 240, adder 315, setup 25, uncertainty 30          610        390
+window check, E7 to E8      fan-out to 16 comparators 80, compare 285, tenant, mask  480        520
+                            and OR 60, setup 25, uncertainty 30
+partial sum, E5 to E6       normalise, round to FP32, macro setup 55, uncertainty    1,020      -20
+                            30, as first planned
+==========================  =======================================================  =========  =========
+
+The descriptor stage leaves about 330 ps for wire and the 5% OCV derate, so the
+new last address can go to the macro straight from the adder, as a chunk
+every two cycles requires. The window check was split from the peer address add
+because together they came to about 1,090 ps.
+
+The partial sum stage as first planned, with a leading-zero count and a full
+left shift ahead of the rounding, came to about 1,020 ps in RVT and 815 ps in
+LVT. It is restructured so that the normalise stage computes three rounded
+results side by side, for a leading one at bit 27, 26 or 25 of the sum, and
+keeps the leading-zero count and left shift for an exact path that is reached
+only when the exponents differ by at most one and needs no rounding. The align
+stage (cycle 3) compares the operands and makes both alignment shifts, and the
+add stage (cycle 4) is one 29-bit adder. The partial sum write data comes
+combinationally from the E5 registers and is taken by the macro at E6. With
+the three lane stages kept as their own modules through synthesis, the slice
+gives slacks of +157 ps, +304 ps and +177 ps at SS in RVT for cycles 3, 4 and
+5 before placement.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The die is a rectangle. Contributions enter at the west edge and results
+leave at the east edge. The four slices stack north to south between a west
+ingress strip and an east egress strip, and each slice takes its data on its
+west edge and gives it on its east edge.
+
+The slice outline follows from its cell and macro area at 52% utilization,
+where utilization is the area of standard cells (tap cells included) and
+macros over the core area. The placed slice must lie within 48% to 56%,
+because the outline is set from a synthesis before placement adds buffers.
+The first synthesis of the slice at 8 lanes gives 16,102 cells and 3,494 um2
+including the six macros (1,559 um2 by their Liberty area), with 1,806 flops.
+Replacing the flops with scan flops adds 1,806 x 0.073 = 132 um2, so the
+placed area is about 3,626 um2 and the core area at 52% is about 6,970 um2.
+The core is made 96.34 um by 73.44 um (272 rows of 0.27 um, 7,075 um2), and
+the slice outline adds 1.08 um on each side, which gives 98.50 um by
+75.60 um. With the
+27,000 cells first estimated the slice would have been about 130 um wide, and
+the die about 250 um by 340 um. The outline is set again from each new
+synthesis, and these figures are estimates until placement measures them.
+
+The die follows from the slice outline, as listed below.
+
+==================================  ===========  ===========
+Item                                Width (um)   Height (um)
+==================================  ===========  ===========
+west ingress strip                  35.0
+channel, west strip to slices       10.0
+slice                               98.5         75.6
+channel, slices to east strip       10.0
+east egress strip                   60.0
+channel between slices (3)                       10.0
+margin, north and south (2)                      5.0
+die                                 213.5        342.4
+==================================  ===========  ===========
+
+Every channel is 10 um, within the limit of 12 um. The slices stand at
+x = 45 um, and slice k has its north edge 5 + 85.6k um below the north edge
+of the die, so slice 0 is the northmost.
+
+6.2 Top Level
+-------------
+
+The west strip holds the input queue and, for each slice, its slice data
+registers at that slice's height, opposite in_data[128k+127:128k] on the west
+edge. The header path, the job table, cre_match and the two state table
+macros are at mid-height, and the update and control lines fan out north and
+south from there. The east strip holds the descriptor and peer table macros at
+mid-height with cre_egress, cre_address_gen and cre_window_check. The output
+registers of each quarter are at the height of their slice, opposite
+out_data[128k+127:128k] on the east edge. The AXI slave and the clock divider
+are kept in a region at the north end of the east strip, under the AXI pins.
+
+The top pins are placed by edge as listed below. Pins of the west and east
+edges are on M4 and pins of the north edge on M5.
+
+=====  =====================================================  ======  ==========================================
+Edge   Pins                                                   Count   Position
+=====  =====================================================  ======  ==========================================
+west   in_data[511:0]                                         512     bits [128k+127:128k] opposite slice k
+west   in_valid, in_ready, in_header[63:0]                    66      within 20 um of mid-height
+east   out_data[511:0]                                        512     bits [128k+127:128k] opposite slice k
+east   out_valid, out_credit, out_addr[63:0]                  66      within 20 um of mid-height
+north  s_axi_aresetn and the five AXI channels                115     over the east strip
+north  clk, rst_n, axi_phase, scan_en, scan_in, scan_out      84      over the west strip and the slices
+=====  =====================================================  ======  ==========================================
+
+The top macros are placed as listed below, all in R0 with their pin edge,
+which is the west edge, facing the logic that they serve.
+
+==================  ==================  ===============================================  ===========
+Macro               Wrapper             Position                                         Orientation
+==================  ==================  ===============================================  ===========
+state table, low    cre_state_ram       against the east side of the west strip,         R0
+                                        2 um north of mid-height
+state table, high   cre_state_ram       against the east side of the west strip,         R0
+                                        2 um south of mid-height
+descriptors         cre_descriptor_ram  6 um inside the east edge, 2 um north of         R0
+                                        mid-height
+peer table          cre_peer_ram        6 um inside the east edge, 2 um south of         R0
+                                        mid-height
+==================  ==================  ===============================================  ===========
+
+The state table pins face the header pins and cre_match, and the descriptor
+and peer table pins face cre_egress. Every macro has a keep-out of 2 um on
+each side. Output data of the middle quarters passes over the east macros on
+M5 to M7, which the macros do not obstruct, and the 6 um strip east of them
+keeps room for the output pins.
+
+6.3 Slice
+---------
+
+The slice pins are all on M4. The west edge holds contrib_data in two bands
+of 64 pins, lanes 0 to 3 in the north band and lanes 4 to 7 in the south band,
+with the update, contrib_valid, contrib_slot, clock, reset and scan input pins
+between them within 4 um of mid-height. The east edge holds result_data in two
+bands within the middle half of the edge, with result_read, result_index and
+scan_out between them. Lanes 0 to 3 lie in the north half and lanes 4 to 7 in
+the south half.
+
+The slice macros are placed as listed below, all with their pin edge facing
+west toward the incoming data. The south macros mirror the north ones, so the
+two rows face each other.
+
+=====================  ======================================================  ===========
+Macro                  Position                                                Orientation
+=====================  ======================================================  ===========
+psum 0 (lanes 0, 1)    north edge, west edge at 27% of the core width          R0
+psum 1 (lanes 2, 3)    north edge, west edge at 58% of the core width          R0
+psum 2 (lanes 4, 5)    south edge, below psum 0                                MX
+psum 3 (lanes 6, 7)    south edge, below psum 1                                MX
+result 0 (lanes 0..3)  north edge, 6 um inside the east edge                   R0
+result 1 (lanes 4..7)  south edge, 6 um inside the east edge                   MX
+=====================  ======================================================  ===========
+
+Every macro has a keep-out of 2 um on each side. The channel of about 6 um
+between a north and a south partial sum macro is blocked for cells and kept
+for routing. A band of 6 um west of each macro's pin edge is held to half
+density, because each macro input needs about five hold buffers near its pin.
+
+6.4 Layers and Power Grid
+-------------------------
+
+The slice routes signals on M1 to M6, and its supply pins are its M6 straps.
+The top routes signals on M1 to M7, and M8 and M9 carry power only. The top
+supply pins are its M9 straps. The grid is made of the stripes listed below.
+
+=====  =====================  ==========  ===========  =================================
+Layer  Level                  Width (um)  Pitch (um)   Use
+=====  =====================  ==========  ===========  =================================
+M1     slice and top strips   0.018       0.54         rails along the cell rows
+M2     slice and top strips   0.018       0.54         rails along the cell rows
+M5     slice and top strips   0.120       5.4          straps, reach the macro M4 pins
+M6     slice and top strips   0.288       5.4          straps, the slice supply pins
+M7     top                    0.544       10.8         straps between M6 and the mesh
+M8     top                    1.6         20.0         mesh over the whole die
+M9     top                    1.6         20.0         mesh, the top supply pins
+=====  =====================  ==========  ===========  =================================
+
+The top M5 and M6 straps stop at the slices. M6 and M8 both run east to west,
+so M7 straps join the M6 straps of the strips and of each slice to the M8 and
+M9 mesh, because a direct stack from M6 to M9 left M6 channels that the grid
+generator could not repair. M7 otherwise carries signals. The macros obstruct
+M1 to M4 and have their supply pins on M4 across the whole outline, which the
+M5 straps crossing them reach.
+
+7. Clocking
+===========
+
+The design has the clocks below. Their names are those of the SDC and of the
+locked limits.
+
+=========  ==========  ====================================================  ===========
+Clock      Mode        Source                                                Period
+=========  ==========  ====================================================  ===========
+clk        func        port clk                                              1.000 ns
+axi_clk    func        output of the divider's clock gate, generated from    2.000 ns
+                       clk with edges 1, 2 and 5
+scan_clk   scan_shift  port clk                                              5.000 ns
+=========  ==========  ====================================================  ===========
+
+The AXI clock comes from a cre_clock_gate whose enable is a phase flop that
+toggles in every core cycle, also while the core is in reset. The gate passes
+every second high phase of clk, so axi_clk is high for 0.5 ns of its 2 ns
+period and only its rising edge is used. At the first edge at which the
+core's local reset is seen released, the phase flop is forced to the closed
+phase. An AXI period can then stretch to 3 ns but never shorten. The gate's
+test enable is scan_en, so in scan shift every register of the design is
+clocked by scan_clk. axi_phase is a core register that is high in the core
+cycle before each rising edge of axi_clk.
+
+The insertion and spread budgets of each clock are given below. Insertion is
+counted from the block clock pin. Spread is the largest difference of arrival
+within one clock across all flops and macro clock pins, measured flat.
+
+===========================================  ===========  ==============================
+Budget                                       Limit        Plan
+===========================================  ===========  ==============================
+clk insertion                                595 ps       300 ps to each slice pin and
+                                                          220 ps inside the slice
+axi_clk insertion                            714 ps       lands with the core registers
+arrival spread in each clock                 100 ps
+===========================================  ===========  ==============================
+
+Every register and every top macro clock pin of the top is driven from one
+register tree and balanced to the arrival of the slice registers, about
+520 ps. The top macros have no clock insertion of their own. A macro clock pin
+that arrives later than the registers feeding it adds to its 55 ps hold at
+FF, and one that arrives earlier takes from the setup of its inputs. The
+axi_clk branch is balanced to the same arrival, because the AXI and core
+domains exchange their request and acknowledge as single-cycle synchronous
+paths. The clock budget handed over gives, for each slice, the measured
+insertion behind its pin and the top tree's delay to that pin and to each top
+macro. These figures are to be measured.
+
+8. Resets
+=========
+
+Both resets are synchronous and active low, and only control state is reset.
+The scan flop has no reset pin, so every reset costs a gate in front of D.
+rst_n is registered at its pin, and the core logic, each slice and each quarter
+of the west strip take their reset from local registers of their own, so that
+every reset path is register to register within one cycle. in_ready and
+out_valid are cleared straight from the pin at R0, so both links close two
+edges before the logic behind them enters reset. s_axi_aresetn resets only the
+AXI domain, whose registers take it directly.
+
+The edges of each part are listed below for rst_n. R0 is the first edge that
+samples rst_n low and R'0 is the first edge that samples it high again. A part
+enters reset at the edge at which it takes its reset value and leaves it at
+the first edge at which it updates normally.
+
+===============================================  ===================  =======  =======
+Part                                             Reset from           Enters   Leaves
+===============================================  ===================  =======  =======
+in_ready, out_valid                              rst_n pin            R0       R'2
+pin register                                     rst_n pin            R0       R'0
+core_reset_n, slice_reset_n[k], west_reset_n[k]  pin register         R1       R'1
+top logic, slice logic and core_ready            local registers      R2       R'2
+axi_clk phase flop                               not reset            toggles  R'2
+===============================================  ===================  =======  =======
+
+The phase flop is forced to the closed phase at R'2. in_ready can be high from
+R'2, so the first transfer can be taken at R'3.
+
+The minimum length of rst_n is four core cycles. The logic is in reset at
+edges R2 to R'1, as many edges as rst_n was low, and core_ready is low for as
+many cycles. Four cycles keep core_ready low across two rising edges of
+axi_clk, so the AXI slave sees the core in reset even when an AXI edge falls
+in the first of them, and ends a waiting core access with SLVERR before the
+core runs again. One cycle would already clear every core pipeline and the
+result link handshake.
+
+The minimum length of s_axi_aresetn is two axi_clk cycles. At the first edge
+the AXI domain withdraws any core request, and the core drops its acknowledge
+one core cycle after the request falls. At the second edge the handshake is
+idle, so the AXI domain leaves reset with no request or acknowledge pending.
+In a four-state simulation axi_clk is unknown until rst_n is first released,
+so s_axi_aresetn must then be held for two axi_clk cycles after that release.
+
+9. Modes and Scan
+=================
+
+The design has two modes, func and scan_shift. In func scan_en is low and the
+clocks are clk and axi_clk. In scan_shift scan_en is high, every clock gate is
+open, and every register shifts on scan_clk at 200 MHz from the clk port.
+
+Every register is a scan flop (SDFH, QN output only, so a chain inverts at
+each flop). Registers with an enable are clock gated through clock gates that
+synthesis infers as ICGx1 with scan_en on the test enable, and the AXI clock
+gate is the one gate instantiated by hand. Chains are stitched by location
+after synthesis and no chain is longer than 600 flops.
+
+The first synthesis gives 1,806 flops in a slice, which its 6 chains hold at
+about 300 each. The top has 7,761 flops of its own, most of them in the job
+table (1,906), the input queue with the slice data registers (1,704), the
+configuration registers with the windows and counters (1,380), egress (993) and
+the completion queue (851), and these need at least 13 chains. The top
+therefore keeps 16 chains of its own, about 490 flops each, and passes 24 more
+through the slices, 6 to each. scan_in and scan_out are 40 bits wide, bits
+[6k+5:6k] serving slice k and bits [39:24] the top's own chains.
+
+10. Budgets
+===========
+
+The budgets below are derived from the Heimaey-CRE statement of work
+(Requirements). Each is confirmed by measurement at sign-off.
+
+=========================================  ===========================  =========================================
+Budget                                     Value                        Basis
+=========================================  ===========================  =========================================
+contribution input delay                   450 ps                       requirement
+result output delay                        500 ps                       requirement
+in_ready, axi_phase output delay           500 ps                       same as the outputs of their edge
+out_credit, rst_n input delay              450 ps                       same as the inputs of their edge
+AXI input and output delay                 1.1 ns against axi_clk       requirement
+slice input delay, every input             350 ps at first              35% of the period, rebalanced flat
+slice output delay, every output           350 ps at first              35% of the period, rebalanced flat
+static IR drop, slice                      2.0% (14 mV at 0.70 V)       3% per rail shared between the levels
+static IR drop, top                        1.0% (7 mV at 0.70 V)        3% per rail shared between the levels
+SLVT share of cells                        at most 28%                  requirement
+hold buffer area                           under 10% of cell area       requirement
+macro power for IR drop                    3 mW per 1R1W macro,         requirement
+                                           6 mW per single-port macro
+=========================================  ===========================  =========================================
+
+Port delays at both levels are measured from the mean clock arrival at the
+registers of the level. The two ends of every path between the top and a slice
+are balanced to the same arrival, so the path has the whole period less setup
+and uncertainty. The top side (clock to output and wire to the slice pin, or
+wire from the slice pin and setup) takes 350 ps at first, and the slice keeps
+the rest. The budgets are rebalanced against flat timing with extracted
+parasitics of both levels.
+
+Synthesis maps both levels to LVT cells, and the timing repair steps may also
+use RVT and SLVT cells. The SLVT share is counted over all cells of the
+assembled design and must stay at 28% or less, so SLVT is kept for paths that
+LVT cannot close.
+
+The drops of the two levels add, so the 3% of each rail is split into 2.0% for
+the slice, from its M6 pins to its cells, and 1.0% for the top, from its M9
+pins to the slice pins and the top cells. Each slice carries 18 mW of macro
+power and the top 18 mW.
+
+Hold buffers are estimated from the macro inputs, whose hold is 55 ps at FF
+because the typical view is used there too. Each macro input needs about five
+of the smallest allowed buffers (BUFx2, 0.073 um2) to cover the hold less the
+clock to output of its register. A slice has 476 macro inputs besides the tied
+write masks, which come to about 174 um2, or about 8% of its 2,070 um2 of
+cells, which leaves little of the 10% for the slice side of the buses to the
+top. The top has 498, about 181 um2 or 4% of its 4,700 um2 of cells. If the
+measured share comes near the limit, the macro clock pins are balanced up to
+40 ps earlier than the registers that drive them, within the 100 ps spread,
+which takes the same amount from the setup margin of the macro inputs and
+gives it to the read data.
+
+11. Verification
+================
+
+11.1 Reference Model and Testbench
+----------------------------------
+
+A bit-exact Python model in model/ implements doc/interface.rst and generates
+the vector files in tests/cases/, which are committed with their generator.
+The self-checking testbench of cre_top is written from doc/interface.rst by an
+engineer who did not write the RTL, with its own scoreboard and the model's
+vectors, and tests the slices where they stand. Each run has a watchdog, and
+all twelve runs together take less than 40 seconds. The runs are listed
+below.
+
+============  ===========================================================================
+Run           Checks
+============  ===========================================================================
+workload      one flit in and one out per cycle with 2-peer and 32-peer jobs over at
+              least 2,000 steady cycles, prints FIGURE in_flits_per_kcycle and
+              FIGURE out_flits_per_kcycle, gives the activity for power
+latency       a chunk completed without contention, prints
+              FIGURE first_result_latency_cycles (the largest measured)
+drops         isolation violations, duplicates including late copies of older chunks,
+              slot conflicts and window drops at the window edges, with their counters
+spacing       same-slot contributions 1, 2, 3 and 4 cycles apart
+credit        out_credit withheld until the result buffer is full, then returned
+tables        every peer entry and every job with peer counts 2 to 32, a chunk and
+              three kinds of isolation violation per job
+axi_traffic   descriptor, peer entry and window writes during traffic with read-back,
+              job end with queued chunks, every AXI response
+release       slot release of a half-filled slot followed by reuse, and a release that
+              races the completion of its chunk
+fp_special    NaN, infinities, subnormals, signed zeros and rounding ties
+reset_core    rst_n alone in mid-traffic, in each phase of a transfer, at minimum length,
+              at both release parities with the AXI master following axi_phase, and an
+              access in the first cycle after
+reset_axi     s_axi_aresetn alone in mid-traffic and in each cycle of a transfer between
+              the clocks, and an access in the first cycle after
+reset_both    both resets at minimum length together from a random start state
+============  ===========================================================================
+
+On the RTL of both levels every run passes, and the workload run measures
+1,000 flits in and 1,000 flits out per 1,000 cycles.
+
+11.2 Protocol Models
+--------------------
+
+The contribution protocol and the match pipeline are model-checked in Murphi
+(model/murphi/), with `make model` outside CI. The models are compiled by
+rumur and its C output is built with -O2 -mcx16. Fields of an idle entry are
+undefined to keep the state count down, and a run that takes longer than
+300 s fails, because the model must then be cut down. The sizes are the
+smallest at which requests collide, as listed below, where entries are result
+buffer entries.
+
+==================  =====  ====  =====  ======  =======  ====================================
+Model               Slots  Jobs  Peers  Chunks  Entries  Other
+==================  =====  ====  =====  ======  =======  ====================================
+contribution        2      2     2      3       2        2 fabric places, one loss, one copy,
+                                                         one job end, one new enable
+match pipeline      2      1     2      3       2        queue of 2, hold of 3 departures
+==================  =====  ====  =====  ======  =======  ====================================
+
+The contribution model works at the level of messages. Peers send, resend and
+lose contributions through a fabric that reorders and copies them, the engine
+matches, releases and completes them, and egress delivers or discards the
+chunks. It checks that a slot holds one chunk, that a result entry belongs to
+one chunk, that a completed chunk holds every peer once and completes once and
+in order, that no chunk of an ended job instance completes, that no open chunk
+is dropped as an older duplicate, and that every chunk of an enabled job can
+still be delivered or abandoned. The match pipeline model steps one core edge
+at a time from the input queue through E1 to E6, with the state table, the slot
+flags, the result entry reservation, the slice stages and one job end, and
+only the hold and the reservation of section 4. It checks every match against
+the rules applied in departure order, that no state or partial sum is read
+with its write pending, that each completed sum holds each peer once, that a
+last arrival always holds a reservation, that an ended job holds no slot, and
+that the queue and pipeline can always drain. No bypass was needed.
+
+Each model has planted faults, selected with FAULT=n, that show it failing, as
+listed below.
+
+==================  ============================================  =============================================
+Model               Planted rule                                  Failure found
+==================  ============================================  =============================================
+contribution        retired slot a duplicate only for an equal    released chunk allocates its slot again
+                    chunk
+contribution        release frees a busy slot and ignores any     released chunk allocates its slot again
+                    other
+contribution        peers send without waiting for the previous   open chunk dropped as a duplicate
+                    result of the slot
+contribution        job enabled again with the same tenant while  chunk of an ended job instance completes
+                    its old contributions are in the fabric
+match pipeline      no four-cycle hold                            state read with its write-back pending
+match pipeline      result entry taken at E3 without a            last arrival finds no result entry
+                    reservation
+match pipeline      write-back in flight at a job end still       ended job holds a slot
+                    writes
+==================  ============================================  =============================================
+
+The models settled the rules below, which doc/interface.rst states.
+
+- A release leaves its slot retired with the released chunk rather than free,
+  because a freed slot is reopened by a late copy of the released chunk, which
+  then blocks every later chunk of the slot.
+- A peer sends to a slot only after the result of the previous chunk of that
+  slot has arrived or that chunk was released, and the host releases a chunk
+  only after every earlier chunk of its slot is closed.
+- An ended job is enabled again with the same tenant only when no contribution
+  of the old instance is left in the fabric.
+- A flit of an ended job that is still in the match at the job end writes no
+  slot state.
+
+The models leave out the element values (a partial sum is a count per peer),
+peer counts other than 2, the peer index check, the descriptor, peer table,
+window check and credits, resets, the AXI side and its timing. The pipeline
+model has one job and one job end, and treats egress as freeing one entry in
+any cycle. Releases in the contribution model name only the chunk whose
+contribution was lost. The liveness check lets the host end a job on the way,
+so before that job end it is weaker than after it. Each counterexample is a
+directed case of the testbench.
+
+11.3 Sign-off
+-------------
+
+Each level is signed off by `signoff run signoff/cre_slice.toml` and then
+`signoff run signoff/cre_top.toml`. Short scripts of the project cover a scan
+shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, flat timing across the hierarchy, and
+the targets that the command does not measure: clock insertion and flat
+spread, SLVT share, hold buffer area, utilization, channel width and the IR
+drop split.
