@@ -1,0 +1,402 @@
+#-------------------------------------------------------------------------------
+# flat_timing.tcl
+# Flat timing of cre_top with its slices, in sta
+#-------------------------------------------------------------------------------
+
+proc fail {message} {
+  puts "FAIL  $message"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    fail "$name is not set"
+  }
+  return $default
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    fail "missing input $path"
+  }
+  return $path
+}
+
+#-------------------------------------------------------------------------------
+# Inputs
+#-------------------------------------------------------------------------------
+
+# A generated clock's latency mixes corners when several are loaded, so each
+# session takes one corner and one mode.
+set project   [file normalize [file join [file dirname [info script]] ..]]
+set mode      [setting FLAT_MODE]
+set corner    [setting FLAT_CORNER]
+set out       [file normalize [setting FLAT_OUT]]
+set top_dir   [setting FLAT_TOP $project/build/signoff/cre_top]
+set slice_dir [setting FLAT_SLICE $project/build/signoff/cre_slice]
+file mkdir $out
+
+set sdc_files [dict create \
+  func       $project/constraints/cre_top_func.sdc \
+  scan_shift $project/constraints/cre_top_scan.sdc]
+if {![dict exists $sdc_files $mode]} {
+  fail "FLAT_MODE $mode is neither func nor scan_shift"
+}
+if {$corner ni {SS FF}} {
+  fail "FLAT_CORNER $corner is neither SS nor FF"
+}
+
+#-------------------------------------------------------------------------------
+# Libraries
+#-------------------------------------------------------------------------------
+
+suppress_msg 1212
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set liberty_copy $out/liberty
+file mkdir $liberty_copy
+
+foreach vt {LVT RVT SLVT} {
+  foreach part [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                  OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+    read_liberty [need_file $lib_dir/asap7sc7p5t_$part]
+  }
+
+  # The kit's ICG gives its falling arc a condition that also disables the
+  # default arc, so a gate held open by SE passes no rising edge and its
+  # registers go untimed in scan shift. A run-time copy drops the condition.
+  set sequential $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  set source [open [need_file $sequential]]
+  set text [read $source]
+  close $source
+  regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+  set copy [open $liberty_copy/[file tail $sequential] w]
+  puts -nonewline $copy $text
+  close $copy
+  read_liberty $liberty_copy/[file tail $sequential]
+}
+
+# Memories have a typical view only. The SDC derates them by 10%.
+set memories {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256 fakeram_256x64}
+foreach memory $memories {
+  read_liberty [need_file $lib_dir/$memory.lib]
+}
+
+#-------------------------------------------------------------------------------
+# Netlists and parasitics
+#-------------------------------------------------------------------------------
+
+read_verilog [need_file $top_dir/layout/final.v]
+read_verilog [need_file $slice_dir/layout/final.v]
+link_design cre_top
+
+set slices [lsort [lmap cell [get_cells -filter "ref_name == cre_slice" *] { get_full_name $cell }]]
+if {[llength $slices] != 4} {
+  fail "expected 4 cre_slice instances in cre_top, found [llength $slices]"
+}
+
+# Each SPEF names its own divider. A flat layout with a slash in a name gets
+# a bar in its place, which the reader must be told.
+proc read_parasitics {file args} {
+  set source [open $file]
+  set divider /
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      break
+    }
+  }
+  close $source
+  sta::set_path_divider $divider
+  read_spef {*}$args $file
+  sta::set_path_divider /
+}
+
+read_parasitics [need_file $top_dir/parasitics/$corner.spef]
+foreach slice $slices {
+  read_parasitics [need_file $slice_dir/parasitics/$corner.spef] -path $slice
+}
+report_parasitic_annotation > $out/annotation.rpt
+
+# A name that the reader could not place leaves its net unannotated without
+# an error, so every driver must have parasitics.
+set failures {}
+set source [open $out/annotation.rpt]
+set annotation [read $source]
+close $source
+foreach {kind pattern} {unannotated {Found (\d+) unannotated} partial {Found (\d+) partially}} {
+  if {[regexp $pattern $annotation -> count] && $count > 0} {
+    lappend failures "$count drivers with $kind parasitics"
+  }
+}
+
+#-------------------------------------------------------------------------------
+# Constraints
+#-------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source [dict get $sdc_files $mode]
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+#-------------------------------------------------------------------------------
+# Slack
+#-------------------------------------------------------------------------------
+
+set summary [open $out/summary.rpt w]
+puts $summary [format "%-24s %s" mode $mode]
+puts $summary [format "%-24s %s" corner $corner]
+
+foreach {check side} {setup max hold min} {
+  set slack [expr {[sta::worst_slack_cmd $side] * 1e12}]
+  set negative [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
+  set ends [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  puts $summary [format "%-24s %10.1f" ${check}_wns_ps $slack]
+  puts $summary [format "%-24s %10.1f" ${check}_tns_ps $negative]
+  puts $summary [format "%-24s %10d" ${check}_violations [llength $ends]]
+  if {$slack < 0} {
+    lappend failures "$check slack [format %.1f $slack] ps at $corner in $mode, [llength $ends] endpoints"
+  }
+  report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pins} -digits 1 > $out/${check}_paths.rpt
+  report_checks -path_delay $side -through [get_pins u_slice*/*] \
+    -group_path_count 20 -digits 1 > $out/${check}_boundary_paths.rpt
+}
+
+check_setup -verbose > $out/check_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+#-------------------------------------------------------------------------------
+# Clock arrivals
+#-------------------------------------------------------------------------------
+
+# Early and late latency of the rising edge of CLOCK at a pin, in ps
+proc clock_latency {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> name]} {
+        continue
+      }
+      if {$name ne $clock} {
+        continue
+      }
+      set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
+      if {![dict exists $found $side]} {
+        dict set found $side $time
+      } else {
+        dict set found $side [expr "$side\([dict get $found $side], $time\)"]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+proc leaf_pins {net_name direction} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq $direction} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc partition_of {name} {
+  if {[regexp {^(u_slice\d+)/} $name -> slice]} {
+    return $slice
+  }
+  return top
+}
+
+# Register clock pins and memory clock pins. Clock gates are no sinks.
+set sinks {}
+foreach pin [get_pins -hierarchical -filter "is_register_clock"] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sinks $pin flop
+  }
+}
+foreach memory $memories {
+  foreach cell [get_cells -hierarchical -filter "ref_name == $memory" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[string match *clk [get_property $pin lib_pin_name]]} {
+        lappend sinks $pin macro
+      }
+    }
+  }
+}
+
+set arrivals [open $out/clock_arrivals.tsv w]
+puts $arrivals "clock\tpartition\tkind\tpin\tearly_ps\tlate_ps"
+set latency {}
+foreach {pin kind} $sinks {
+  set name [get_full_name $pin]
+  foreach clock [lmap item [all_clocks] { get_full_name $item }] {
+    set times [clock_latency $pin $clock]
+    if {![dict exists $times max]} {
+      continue
+    }
+    set early [dict get $times min]
+    set late [dict get $times max]
+    puts $arrivals [format "%s\t%s\t%s\t%s\t%.1f\t%.1f" $clock [partition_of $name] $kind $name $early $late]
+    dict lappend latency $clock,[partition_of $name] $late
+  }
+}
+close $arrivals
+
+#-------------------------------------------------------------------------------
+# Clock pin slew
+#-------------------------------------------------------------------------------
+
+# Every leaf pin of the clock network, buffers, gates, muxes and sinks alike
+set slews [open $out/clock_slew.tsv w]
+puts $slews "pin\tslew_ps"
+foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
+  if {[sta::is_clock $pin]} {
+    puts $slews [format "%s\t%.1f" [get_full_name $pin] [get_property $pin slew_max]]
+  }
+}
+close $slews
+
+#-------------------------------------------------------------------------------
+# Clock budget
+#-------------------------------------------------------------------------------
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# A block's clock pin has no timing node of its own, so its latency is that
+# of the nearest leaf pin on the net behind it.
+proc pin_latency {pin_name clock} {
+  set late {}
+  foreach pin [leaf_pins $pin_name input] {
+    set times [clock_latency $pin $clock]
+    if {[dict exists $times max]} {
+      lappend late [dict get $times max]
+    }
+  }
+  if {![llength $late]} {
+    fail "$clock does not reach $pin_name"
+  }
+  return [tcl::mathfunc::min {*}$late]
+}
+
+# Late latencies in ps at this corner. The slice figures are measured behind
+# its clock pin, the top tree's from the clk port.
+set budget [open $out/clock_budget.rpt w]
+set core_clock [expr {$mode eq "func" ? "clk" : "scan_clk"}]
+puts $budget "Clock budget, $core_clock, corner $corner, late latency in ps"
+puts $budget ""
+puts $budget [format "%-10s %10s %10s %10s %10s %10s" partition "to pin" "min behind" "mean behind" "max behind" "max total"]
+foreach slice $slices {
+  set at_pin [pin_latency $slice/clk $core_clock]
+  if {![dict exists $latency $core_clock,$slice]} {
+    fail "$core_clock reaches no register of $slice"
+  }
+  set sinks_late [dict get $latency $core_clock,$slice]
+  set behind [lmap value $sinks_late { expr {$value - $at_pin} }]
+  puts $budget [format "%-10s %10.1f %10.1f %10.1f %10.1f %10.1f" $slice $at_pin \
+    [tcl::mathfunc::min {*}$behind] [mean $behind] [tcl::mathfunc::max {*}$behind] [tcl::mathfunc::max {*}$sinks_late]]
+}
+puts $budget ""
+puts $budget [format "%-44s %10s" "top memory clock pin" "latency"]
+foreach {pin kind} $sinks {
+  set name [get_full_name $pin]
+  if {$kind eq "macro" && [partition_of $name] eq "top"} {
+    set times [clock_latency $pin $core_clock]
+    if {[dict exists $times max]} {
+      puts $budget [format "%-44s %10.1f" $name [dict get $times max]]
+    }
+  }
+}
+if {[dict exists $latency $core_clock,top]} {
+  set top_late [dict get $latency $core_clock,top]
+  puts $budget ""
+  puts $budget [format "%-44s %10.1f %10.1f %10.1f" "top registers and memories, min mean max" \
+    [tcl::mathfunc::min {*}$top_late] [mean $top_late] [tcl::mathfunc::max {*}$top_late]]
+}
+close $budget
+
+#-------------------------------------------------------------------------------
+# Slice port budgets
+#-------------------------------------------------------------------------------
+
+# Figures in ps against the mean late arrival of the slice's own registers,
+# which is the reference of the slice's port delays. For an input, outside is
+# the arrival at the first leaf pin inside the slice. For an output, outside
+# is the output delay that would give the slice the flat slack.
+set period [expr {[get_property [get_clocks $core_clock] period]}]
+set side [expr {$corner eq "SS" ? "max" : "min"}]
+set ports [open $out/port_budget.rpt w]
+puts $ports "Slice port figures, $core_clock, corner $corner, [expr {$side eq "max" ? "setup" : "hold"}], ps"
+puts $ports ""
+puts $ports [format "%-10s %-16s %5s %10s %10s %10s" partition group bits outside \
+  [expr {$side eq "max" ? "inside" : "needed"}] slack]
+
+foreach slice $slices {
+  set reference [mean [dict get $latency $core_clock,$slice]]
+  foreach {group direction} {contrib_* input update_* input result_read input result_index* input result_data* output} {
+    set outside {}
+    set inside {}
+    set slacks {}
+    set count 0
+    foreach port [get_pins $slice/$group] {
+      incr count
+      set leaf [leaf_pins [get_full_name $port] $direction]
+      foreach pin $leaf {
+        set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] $side]
+        if {$path eq "NULL"} {
+          continue
+        }
+        set arrival [expr {[$path arrival] * 1e12 - $reference}]
+        set slack [expr {[get_property $pin slack_$side] + 0.0}]
+        if {$slack > 1e6} {
+          continue
+        }
+        lappend slacks $slack
+        if {$direction eq "input"} {
+          lappend outside $arrival
+          lappend inside [expr {$side eq "max" ? $period - $arrival - $slack : $arrival - $slack}]
+        } else {
+          lappend inside $arrival
+          lappend outside [expr {$side eq "max" ? $period - $arrival - $slack : $slack - $arrival}]
+        }
+      }
+    }
+    if {![llength $slacks]} {
+      puts $ports [format "%-10s %-16s %5d %10s %10s %10s" $slice $group $count - - unconstrained]
+      continue
+    }
+    set pick [expr {$side eq "max" ? "max" : "min"}]
+    puts $ports [format "%-10s %-16s %5d %10.1f %10.1f %10.1f" $slice $group $count \
+      [tcl::mathfunc::$pick {*}$outside] [tcl::mathfunc::max {*}$inside] [tcl::mathfunc::min {*}$slacks]]
+  }
+}
+close $ports
+
+#-------------------------------------------------------------------------------
+# Verdict
+#-------------------------------------------------------------------------------
+
+close $summary
+foreach failure $failures {
+  puts "FAIL  $failure"
+}
+if {[llength $failures]} {
+  puts "FLAT FAIL $mode $corner"
+  exit 1
+}
+puts "FLAT PASS $mode $corner"
