@@ -79,7 +79,8 @@
     "fakeregfile_128x64",
     "fakeregfile_64x64",
     "fakeram7_64x256",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "cre_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -32,7 +32,7 @@ module cre_completion_queue
   localparam int DEPTH      = RESULT_ENTRIES;
   localparam int INDEX_BITS = RESULT_BITS;
 
-  // Input register (E4)
+  // Staging register (E3)
   // The completion crosses the slice column to the egress strip, so it is
   // registered once before it enters the queue.
   logic                   staged;

@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import cre_model as model  # noqa: E402
 from cre_model import (COUNT_CONFLICT, COUNT_DISCARD, COUNT_DUPLICATE, COUNT_ISOLATION, COUNT_WINDOW,  # noqa: E402
-                       MASK32, MASK64, OKAY, RELEASE, RELEASE_CHUNK, SLVERR, descriptor_address, make_header,
+                       MASK32, MASK64, OKAY, RELEASE, RELEASE_CHUNK, descriptor_address, make_header,
                        pack, peer_address, window_address)
 
 # ------------------------------------------------------------------------------
@@ -604,29 +604,31 @@ def axi_traffic():
     case.chunk_flits(7, 50, 1, 2, gap=4)
     case.drain()
 
-    # job end with the egress queue full of two jobs' chunks in turn
+    # job end with the egress queue full of two jobs' chunks in a random order, three times
     peers_for(case, 0x66, 208, 32)
     case.job(8, 0x66, 32, 208, 60, 61, 1 << 6, 0x40, 0x400000)
     peers_for(case, 0x77, 120, 2)
     case.job(9, 0x77, 2, 120, 64, 95, 1 << 7, 0x40, 0x500000)
     peers_for(case, 0x11, 122, 2)
-    case.job(10, 0x11, 2, 122, 96, 127, 1 << 0, 0x40, 0x600000)
-    case.credit(CREDIT_WITHHOLD)
-    case.chunk_flits(8, 60, 0, 32, gap=1)
-    case.engine.hold_egress(True)
     pool = [random_vector(case.rng) for _ in range(8)]
     kept = lane(case, 9, 64, 32, 2, pool)
-    ended = lane(case, 10, 96, 32, 2, pool)
-    interleave(case, [kept], 4)
-    interleave(case, [kept, kept, ended, ended, ended, ended], 114)
-    case.wait_flits()
-    case.wait(60)
-    case.job(10, 0x11, 2, 122, 96, 127, 1 << 0, 0x40, 0x600000, enable=0, wait=False)
-    case.wait(40)
-    case.credit(CREDIT_FREE)
-    case.engine.hold_egress(False)
-    case.collect()
-    case.drain()
+    for round_number in range(3):
+        case.job(10, 0x11, 2, 122, 96, 127, 1 << 0, 0x40, 0x600000)
+        ended = lane(case, 10, 96, 32, 2, pool, chunk=40 * round_number)
+        case.credit(CREDIT_WITHHOLD)
+        case.chunk_flits(8, 60, round_number, 32, gap=1)
+        case.engine.hold_egress(True)
+        interleave(case, [kept], 4)
+        for _ in range(56):
+            interleave(case, [case.rng.choice([kept, ended])], 2)
+        case.wait_flits()
+        case.wait(60)
+        case.job(10, 0x11, 2, 122, 96, 127, 1 << 0, 0x40, 0x600000, enable=0, wait=False)
+        case.wait(40)
+        case.credit(CREDIT_FREE)
+        case.engine.hold_egress(False)
+        case.collect()
+        case.drain()
     case.read_counters()
     return case
 
@@ -750,21 +752,60 @@ def fp_special():
         case.chunk_flits(2, 32, 2 * index, 32, data=data)
         case.chunk_flits(2, 33, 2 * index + 1, 32, data=data[::-1])
 
-    # exact ties after alignment: the smaller value ends in the half of the larger one's last place,
-    # and the third arrival takes the larger value away again, so the rounding shows in BF16
+    # exact ties after alignment or after normalising, with the third arrival taking the larger value
+    # away again so that the rounding shows in BF16
     standard_job(case, 3, 0x11, 3, 64, 40, 47, 0)
-    for index in range(24):
+    for index in range(40):
         small, large = [], []
-        for _ in range(32):
-            lowest = case.rng.randint(0, 7)
+        for element in range(32):
+            exponent = case.rng.randint(100, 150)
+            sign = case.rng.getrandbits(1)
+            kind = (index // 2 + element) % 17
+            if kind >= 9:
+                # a power of two less a value just over half its last place after normalising
+                distance = 9 + kind
+                small.append(bf16(sign, exponent - distance, 0 if distance == 25 else 1 << (distance - 18)))
+                large.append(bf16(sign ^ 1, exponent, 0))
+                continue
+            lowest = kind % 8
             distance = 17 + lowest
             mantissa = 0 if lowest == 7 else (case.rng.getrandbits(7) & ~((1 << lowest) - 1)) | (1 << lowest)
-            exponent = case.rng.randint(100, 150)
-            small.append(bf16(case.rng.getrandbits(1), exponent - distance, mantissa))
+            small.append(bf16(sign, exponent - distance, mantissa))
             large.append(bf16(case.rng.getrandbits(1), exponent, case.rng.getrandbits(7)))
         small, large = pack(small), pack(large)
         order = [small, large] if index % 2 == 0 else [large, small]
         case.chunk_flits(3, 40 + index % 8, index, 3, data=order + [large ^ pack([0x8000] * 32)])
+
+    # a two-term partial sum whose lowest bit lands on the guard bit of a larger third arrival, with
+    # the large and first terms taken away again so that the rounding shows in BF16
+    standard_job(case, 4, 0x11, 5, 80, 48, 55, 0)
+    for index in range(16):
+        first, second, large = [], [], []
+        for element in range(32):
+            exponent = case.rng.randint(100, 140)
+            sign = case.rng.getrandbits(1)
+            lowest = (index + element) % 16
+            first.append(bf16(sign, exponent, 0))
+            second.append(bf16(sign, exponent - (23 - lowest), 0))
+            large.append(bf16(sign, exponent + lowest + 1, case.rng.getrandbits(7)))
+        first, large = pack(first), pack(large)
+        data = [first, pack(second), large, large ^ pack([0x8000] * 32), first ^ pack([0x8000] * 32)]
+        case.chunk_flits(4, 48 + index % 8, index, 5, data=data, order=[0, 1, 2, 3, 4])
+
+    # an exact zero followed by a BF16 tie near the bottom of the normal range, where any residue
+    # of the zero would break the tie
+    standard_job(case, 5, 0x11, 4, 96, 56, 63, 0)
+    for index in range(8):
+        value, first, second = [], [], []
+        for _ in range(32):
+            exponent = case.rng.randint(9, 13)
+            sign = case.rng.getrandbits(1)
+            value.append(bf16(case.rng.getrandbits(1), case.rng.randint(1, 254), case.rng.getrandbits(7)))
+            first.append(bf16(sign, exponent, 0))
+            second.append(bf16(sign, exponent - 8, 0))
+        value = pack(value)
+        data = [value, value ^ pack([0x8000] * 32), pack(first), pack(second)]
+        case.chunk_flits(5, 56 + index, index, 4, data=data, order=[0, 1, 2, 3])
 
     # partial sums that grow, shrink and cancel, so that the sum itself is shifted and rounded
     profiles = [
