@@ -38,6 +38,7 @@ module cre_config
 
   // slot release
   output logic                              release_valid,
+  output logic                              release_pending,
   output logic [SLOT_BITS-1:0]              release_slot,
   output logic [JOB_BITS-1:0]               release_job,
   output logic [CHUNK_BITS-1:0]             release_chunk,
@@ -138,6 +139,11 @@ module cre_config
   // so that an access not yet performed is abandoned.
   assign table_request = table_busy && access_request;
   assign release_valid = release_busy && access_request;
+
+  // The queue steers its departure and the job table lookup from this register
+  // alone. The AXI request comes from the north end of the east strip, too far
+  // for the job table lookup to wait for it.
+  assign release_pending = release_busy;
 
   assign table_done   = table_busy && table_grant;
   assign release_done = release_valid && release_ready;

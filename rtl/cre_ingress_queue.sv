@@ -19,6 +19,7 @@ module cre_ingress_queue
 
   // slot release
   input  logic                            release_valid,
+  input  logic                            release_pending,
   output logic                            release_ready,
   input  logic [SLOT_BITS-1:0]            release_slot,
   input  logic [JOB_BITS-1:0]             release_job,
@@ -32,6 +33,7 @@ module cre_ingress_queue
   input  logic                            depart_hold,
 
   // departure, taken by match and job table at the next edge (E1)
+  output logic                            lookup_request,
   output logic                            depart_valid,
   output logic                            depart_release,
   output logic [HEADER_BITS-1:0]          depart_header,
@@ -100,13 +102,13 @@ module cre_ingress_queue
 
   // Departure
   // A waiting release goes ahead of the head flit, and the flits wait while
-  // it is held. The job table index then depends on release_valid alone and
-  // not on the slot compares. Releases come from register writes, so the
+  // it is held. The job table index then depends on release_pending alone and
+  // not on the slot compares or the AXI request. Releases come from register writes, so the
   // wait is rare and short.
   logic flit_eligible;
   logic release_go;
 
-  assign flit_eligible = count != 2'd0 && result_available && !head_blocked && !depart_hold && !release_valid;
+  assign flit_eligible = count != 2'd0 && result_available && !head_blocked && !depart_hold && !release_pending;
   assign release_go    = release_valid && !release_blocked && !depart_hold;
 
   assign pop            = flit_eligible;
@@ -114,9 +116,10 @@ module cre_ingress_queue
   assign result_reserve = pop;
   assign depart_valid   = release_go || flit_eligible;
   assign depart_release = release_go;
+  assign lookup_request = flit_eligible || release_pending;
 
   always_comb begin
-    if (release_valid) begin
+    if (release_pending) begin
       depart_header                        = '0;
       depart_header[SLOT_LSB +: SLOT_BITS] = release_slot;
       depart_header[JOB_LSB +: JOB_BITS]   = release_job;

@@ -137,6 +137,7 @@ module cre_top
   logic [SLOT_BITS-1:0]            job_write_slot_last;
   logic [JOBS-1:0]                 job_enable;
   logic                            release_valid;
+  logic                            release_pending;
   logic                            release_ready;
   logic [SLOT_BITS-1:0]            release_slot;
   logic [JOB_BITS-1:0]             release_job;
@@ -183,6 +184,7 @@ module cre_top
     .job_write_slot_last  (job_write_slot_last),
     .job_enable           (job_enable),
     .release_valid        (release_valid),
+    .release_pending      (release_pending),
     .release_slot         (release_slot),
     .release_job          (release_job),
     .release_chunk        (release_chunk),
@@ -213,6 +215,7 @@ module cre_top
 
   logic                            result_available;
   logic                            result_reserve;
+  logic                            lookup_request;
   logic                            depart_valid;
   logic                            depart_release;
   logic [HEADER_BITS-1:0]          depart_header;
@@ -230,6 +233,7 @@ module cre_top
     .in_header        (in_header),
     .in_data          (in_data),
     .release_valid    (release_valid),
+    .release_pending  (release_pending),
     .release_ready    (release_ready),
     .release_slot     (release_slot),
     .release_job      (release_job),
@@ -237,6 +241,7 @@ module cre_top
     .result_available (result_available),
     .result_reserve   (result_reserve),
     .depart_hold      (job_write),
+    .lookup_request   (lookup_request),
     .depart_valid     (depart_valid),
     .depart_release   (depart_release),
     .depart_header    (depart_header),
@@ -266,7 +271,7 @@ module cre_top
     .job_write_slot_first (job_write_slot_first),
     .job_write_slot_last  (job_write_slot_last),
     .job_enable           (job_enable),
-    .lookup_valid         (depart_valid),
+    .lookup_valid         (lookup_request),
     .lookup_job           (depart_header[JOB_LSB +: JOB_BITS]),
     .lookup_enable        (lookup_enable),
     .lookup_tenant        (lookup_tenant),

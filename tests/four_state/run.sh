@@ -44,7 +44,7 @@ replacements = {os.path.basename(path): os.path.abspath(path) for path in sys.ar
 with open(design) as handle:
     files = [os.path.join(root, path) for path in json.load(handle)["files"]]
 with open(config, "rb") as handle:
-    models = [os.path.join(root, path) for macro in tomllib.load(handle).get("macro", []) for path in macro["model"]]
+    models = [os.path.join(root, path) for macro in tomllib.load(handle).get("macro", []) for path in macro.get("model", [])]
 if not models:
     sys.exit("no macro models in " + config)
 

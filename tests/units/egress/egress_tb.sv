@@ -29,8 +29,7 @@ module egress_tb;
     .rst_n         (rst_n),
     .core_reset_n  (core_reset_n),
     .slice_reset_n (),
-    .west_reset_n  (),
-    .east_reset_n  ()
+    .west_reset_n  ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -34,4 +34,4 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 
 "$build/obj/egress_tb" | tee "$build/egress_tb.log"
 
-tail -n 3 "$build/egress_tb.log" | grep -q '^BENCH PASS$'
+grep -q '^BENCH PASS$' "$build/egress_tb.log" && ! grep -q 'BENCH FAIL' "$build/egress_tb.log"

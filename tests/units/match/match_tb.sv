@@ -57,6 +57,7 @@ module match_tb;
   logic                        result_available;
   logic                        result_reserve;
   logic                        depart_valid;
+  logic                        lookup_request;
   logic                        depart_release;
   logic [HEADER_BITS-1:0]      depart_header;
   logic [SLICES-1:0]           contrib_valid;
@@ -73,6 +74,7 @@ module match_tb;
     .in_header        (in_header),
     .in_data          (in_data),
     .release_valid    (release_valid),
+    .release_pending  (release_valid),
     .release_ready    (release_ready),
     .release_slot     (release_slot),
     .release_job      (release_job),
@@ -80,6 +82,7 @@ module match_tb;
     .result_available (result_available),
     .result_reserve   (result_reserve),
     .depart_hold      (job_write),
+    .lookup_request   (lookup_request),
     .depart_valid     (depart_valid),
     .depart_release   (depart_release),
     .depart_header    (depart_header),
@@ -109,7 +112,7 @@ module match_tb;
     .job_write_slot_first (job_write_slot_first),
     .job_write_slot_last  (job_write_slot_last),
     .job_enable           (job_enable),
-    .lookup_valid         (depart_valid),
+    .lookup_valid         (lookup_request),
     .lookup_job           (depart_header[55:50]),
     .lookup_enable        (lookup_enable),
     .lookup_tenant        (lookup_tenant),
