@@ -24,3 +24,58 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Hardened slice
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "cre_slice"
+lef  = "build/views/cre_slice/cre_slice.lef"
+gds  = "build/views/cre_slice/cre_slice.gds"
+lib  = { slow = "build/views/cre_slice/cre_slice_slow.lib", fast = "build/views/cre_slice/cre_slice_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+[files]
+synth = "build/cre_top/results/asap7/cre_top/base/1_2_yosys.v"
+odb   = "build/cre_top/results/asap7/cre_top/base/6_final.odb"
+gds   = "build/cre_top/results/asap7/cre_top/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/cre_top_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/cre_top_scan.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own chains are stitched after placement, onto scan ports that the RTL ties low"
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------------------
+# Scan ports carry no functional traffic, so in functional mode they have all
+# but 50 ps of the period, and in shift every port has a fifth of the shift
+# period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]
+
+[[timing.port]]
+name      = "*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]

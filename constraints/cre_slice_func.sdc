@@ -1,0 +1,76 @@
+#-------------------------------------------------------------------------------
+# cre_slice_func.sdc
+# Reduction slice, functional mode (ps, fF)
+#-------------------------------------------------------------------------------
+
+#-------------------------------------------------------------------------------
+# Core clock
+#-------------------------------------------------------------------------------
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+#-------------------------------------------------------------------------------
+# On-chip variation
+#-------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The fake register files have a typical view only, used at every corner.
+# Only the late check is derated, since an early derate below 1 would shrink
+# their hold requirement.
+set memories [get_lib_cells */fakeregfile_*]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late  1.10 -cell_delay $memories
+set_timing_derate -late  1.10 -cell_check $memories
+
+#-------------------------------------------------------------------------------
+# Boundary drive and load
+#-------------------------------------------------------------------------------
+
+# Timing views are written with ::timing_views set, so that the driver is not
+# counted into every arc of the view and then again at cre_top.
+if { ![info exists ::timing_views] } {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 4 [all_outputs]
+}
+
+#-------------------------------------------------------------------------------
+# Mode
+#-------------------------------------------------------------------------------
+
+# Scan enable is low in functional mode. It also holds every ICG test pin.
+set_case_analysis 0 [get_ports scan_en]
+
+#-------------------------------------------------------------------------------
+# Port budgets
+#-------------------------------------------------------------------------------
+
+# Every slice input is launched by a cre_top register one cycle ahead of the
+# slice register that takes it, and result_data goes to a cre_top register.
+# Each side of the boundary gets about 35% of the period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set input_budget  350
+set output_budget 350
+
+# Contribution and update
+set_input_delay {*}$outside -max $input_budget [get_ports {contrib_* update_*}]
+set_input_delay {*}$outside -min 0             [get_ports {contrib_* update_*}]
+
+# Result
+set_input_delay  {*}$outside -max $input_budget  [get_ports {result_read result_index*}]
+set_input_delay  {*}$outside -min 0              [get_ports {result_read result_index*}]
+set_output_delay {*}$outside -max $output_budget [get_ports result_data*]
+set_output_delay {*}$outside -min 0              [get_ports result_data*]
+
+# Reset and test
+set_input_delay  {*}$outside -max $input_budget  [get_ports {rst_n scan_en scan_in*}]
+set_input_delay  {*}$outside -min 0              [get_ports {rst_n scan_en scan_in*}]
+set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0              [get_ports scan_out*]

@@ -1,0 +1,105 @@
+#-------------------------------------------------------------------------------
+# cre_top_func.sdc
+# Top level constraints, functional mode
+#-------------------------------------------------------------------------------
+
+#-------------------------------------------------------------------------------
+# Core clock
+#-------------------------------------------------------------------------------
+
+create_clock -name clk -period 1000 [get_ports clk]
+
+#-------------------------------------------------------------------------------
+# AXI clock
+#-------------------------------------------------------------------------------
+
+# The divider's clock gate passes every second core pulse, so axi_clk rises
+# with clk and falls half a core period later (edges 1, 2 and 5 of clk).
+set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *clock_divider*"]
+if {[llength $axi_gate] != 1} {
+  error "cre_top_func.sdc: expected one clock gate in the clock divider, found [llength $axi_gate]"
+}
+set axi_gate_output [get_pins -of_objects $axi_gate -filter "direction == output"]
+create_generated_clock -name axi_clk -source [get_ports clk] -master_clock clk \
+  -edges {1 2 5} $axi_gate_output
+
+#-------------------------------------------------------------------------------
+# Margins
+#-------------------------------------------------------------------------------
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The platform's memories have a typical view only, so their delays carry
+# 10% at every corner in place of the 5% above, and their setup checks 10%
+# more.
+foreach macro {fakeregfile_128x64 fakeram7_64x256 fakeram_256x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  set_timing_derate -cell_delay -late  1.10 [get_lib_cells */$macro]
+  set_timing_derate -cell_check -late  1.10 [get_lib_cells */$macro]
+}
+
+#-------------------------------------------------------------------------------
+# Port environment
+#-------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set axi_edge  [at_mean_arrival axi_clk]
+
+#-------------------------------------------------------------------------------
+# Contribution link (west)
+#-------------------------------------------------------------------------------
+
+set contribution_inputs [get_ports {in_valid in_header[*] in_data[*]}]
+set_input_delay  {*}$core_edge -max 450 $contribution_inputs
+set_input_delay  {*}$core_edge -min 0   $contribution_inputs
+set_output_delay {*}$core_edge -max 500 [get_ports in_ready]
+set_output_delay {*}$core_edge -min 0   [get_ports in_ready]
+
+#-------------------------------------------------------------------------------
+# Result link (east)
+#-------------------------------------------------------------------------------
+
+set result_outputs [get_ports {out_valid out_addr[*] out_data[*]}]
+set_output_delay {*}$core_edge -max 500 $result_outputs
+set_output_delay {*}$core_edge -min 0   $result_outputs
+set_input_delay  {*}$core_edge -max 450 [get_ports out_credit]
+set_input_delay  {*}$core_edge -min 0   [get_ports out_credit]
+
+#-------------------------------------------------------------------------------
+# Reset, phase and test (north)
+#-------------------------------------------------------------------------------
+
+set_input_delay  {*}$core_edge -max 450 [get_ports rst_n]
+set_input_delay  {*}$core_edge -min 0   [get_ports rst_n]
+set_output_delay {*}$core_edge -max 500 [get_ports axi_phase]
+set_output_delay {*}$core_edge -min 0   [get_ports axi_phase]
+
+# scan_en is left free here and held only in scan_shift, so that the flow
+# times and repairs the shift paths at the core period. The scan ports carry
+# no functional traffic and scan_en changes only while the clock is stopped
+# between shift and capture, so they get all but 50 ps of the period here.
+# Their shift budgets are those of scan_shift.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_edge -max 50 $scan_inputs
+set_input_delay  {*}$core_edge -min 0  $scan_inputs
+set_output_delay {*}$core_edge -max 50 [get_ports scan_out[*]]
+set_output_delay {*}$core_edge -min 0  [get_ports scan_out[*]]
+
+#-------------------------------------------------------------------------------
+# AXI4-Lite control (north)
+#-------------------------------------------------------------------------------
+
+set axi_inputs  [get_ports -filter "direction == input"  s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay  {*}$axi_edge -max 1100 $axi_inputs
+set_input_delay  {*}$axi_edge -min 0    $axi_inputs
+set_output_delay {*}$axi_edge -max 1100 $axi_outputs
+set_output_delay {*}$axi_edge -min 0    $axi_outputs

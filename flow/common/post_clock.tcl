@@ -1,0 +1,26 @@
+#-------------------------------------------------------------------------------
+# post_clock.tcl
+# After the tree: budgets re-read, repair, legalization
+#-------------------------------------------------------------------------------
+
+source $::env(FLOW_BLOCK_DIR)/setup.tcl
+
+if { [info exists ::detached_clock_pins] } {
+  attach_to_register_tree $::detached_clock_pins
+}
+
+# Port budgets count from the mean register clock arrival, which exists only
+# now, so the constraints are read again before repair.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_summary 4_1_cts
+report_worst_paths 4_1_cts 10
+scan_report $::env(REPORTS_DIR)/4_scan_chains.rpt

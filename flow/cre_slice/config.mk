@@ -1,0 +1,103 @@
+#-------------------------------------------------------------------------------
+# config.mk
+# ORFS settings of the reduction slice
+#-------------------------------------------------------------------------------
+
+SLICE_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(SLICE_DIR)/../..)
+COMMON_DIR  := $(PROJECT_DIR)/flow/common
+
+export DESIGN_NAME     = cre_slice
+export DESIGN_NICKNAME = cre_slice
+export PLATFORM        = asap7
+export FLOW_VARIANT   ?= base
+
+# Library interface: hooks source setup.tcl, which reads these
+export FLOW_PROJECT_DIR = $(PROJECT_DIR)
+export FLOW_COMMON_DIR  = $(COMMON_DIR)
+export FLOW_BLOCK_DIR   = $(SLICE_DIR)
+export FLOW_SDC         = $(SLICE_DIR)/flow.sdc
+export MODE_SDC_FILES   = $(PROJECT_DIR)/constraints/cre_slice_func.sdc \
+                          $(PROJECT_DIR)/constraints/cre_slice_scan.sdc
+export GATE_STAGE      ?= 3_3_place_gp
+
+#-------------------------------------------------------------------------------
+# Libraries and corners
+#-------------------------------------------------------------------------------
+
+# LVT first gives LVT flops and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+MACROS = fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns this list outright, so only override keeps DFFHQx4 out.
+# It is the one flop without a scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+#-------------------------------------------------------------------------------
+# Synthesis
+#-------------------------------------------------------------------------------
+
+DESIGN_JSON ?= $(PROJECT_DIR)/designs/cre_slice.json
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SDC_FILE      = $(FLOW_SDC)
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(COMMON_DIR)/synth.tcl
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE        :=
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+export CLOCK_GATE_CELL     = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
+export CLOCK_GATE_TEST_PIN = SE
+export SCAN_ENABLE_PORT    = scan_en
+export SCAN_CHAINS         = 6
+export SCAN_CHAIN_LENGTH   = 600
+
+#-------------------------------------------------------------------------------
+# Floorplan
+#-------------------------------------------------------------------------------
+
+export DIE_AREA  = 0 0 98.496 75.6
+export CORE_AREA = 1.08 1.08 97.416 74.52
+
+export POST_FLOORPLAN_TCL = $(SLICE_DIR)/floorplan.tcl
+export PDN_TCL            = $(SLICE_DIR)/pdn.tcl
+
+#-------------------------------------------------------------------------------
+# Placement
+#-------------------------------------------------------------------------------
+
+export PLACE_DENSITY_LB_ADDON        = 0.20
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export TNS_END_PERCENT               = 100
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(SLICE_DIR)/place.tcl
+
+#-------------------------------------------------------------------------------
+# Clock tree
+#-------------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SLICE_DIR)/clock.tcl
+export POST_CTS_TCL           = $(COMMON_DIR)/post_clock.tcl
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+#-------------------------------------------------------------------------------
+# Routing
+#-------------------------------------------------------------------------------
+
+# M7 and above belong to cre_top.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

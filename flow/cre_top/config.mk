@@ -1,0 +1,142 @@
+#-------------------------------------------------------------------------------
+# config.mk
+# ORFS settings of the cre_top level
+#-------------------------------------------------------------------------------
+
+TOP_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+COMMON_DIR  := $(PROJECT_DIR)/flow/common
+
+export DESIGN_NAME     = cre_top
+export DESIGN_NICKNAME = cre_top
+export PLATFORM        = asap7
+export FLOW_VARIANT   ?= base
+
+# Library interface: hooks source setup.tcl, which reads these
+export FLOW_PROJECT_DIR = $(PROJECT_DIR)
+export FLOW_COMMON_DIR  = $(COMMON_DIR)
+export FLOW_BLOCK_DIR   = $(TOP_DIR)
+export FLOW_SDC         = $(PROJECT_DIR)/constraints/cre_top_func.sdc
+export MODE_SDC_FILES   = $(PROJECT_DIR)/constraints/cre_top_func.sdc \
+                          $(PROJECT_DIR)/constraints/cre_top_scan.sdc
+
+#-------------------------------------------------------------------------------
+# Hardened slice
+#-------------------------------------------------------------------------------
+
+SLICE_RESULTS            ?= $(PROJECT_DIR)/build/cre_slice/results/asap7/cre_slice/base
+export SLICE_LEF         ?= $(SLICE_RESULTS)/cre_slice.lef
+export SLICE_LIB_SLOW    ?= $(SLICE_RESULTS)/cre_slice_slow.lib
+export SLICE_LIB_FAST    ?= $(SLICE_RESULTS)/cre_slice_fast.lib
+
+export ADDITIONAL_LEFS    = $(SLICE_LEF) \
+                            $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                            $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                            $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+TOP_MACRO_LIBS            = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LIBS    = $(SLICE_LIB_SLOW) $(TOP_MACRO_LIBS)
+
+#-------------------------------------------------------------------------------
+# Synthesis
+#-------------------------------------------------------------------------------
+
+# The slice is a black box here: its Liberty in ADDITIONAL_LIBS makes the
+# front end skip its RTL, and the units used only inside it are left out.
+SLICE_ONLY_RTL = cre_slice.sv cre_lane%.sv cre_psum_ram.sv cre_result_ram.sv
+DESIGN_JSON   ?= $(PROJECT_DIR)/designs/cre_top.json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+else
+RTL_FILES := $(PROJECT_DIR)/rtl/cre_pkg.sv \
+  $(filter-out $(PROJECT_DIR)/rtl/cre_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/cre_*.sv)))
+endif
+export VERILOG_FILES ?= $(foreach file,$(RTL_FILES),$(if $(filter $(SLICE_ONLY_RTL),$(notdir $(file))),,$(file)))
+export SDC_FILE      = $(FLOW_SDC)
+
+# LVT first gives LVT flops and clock buffers.
+export ASAP7_USE_VT  = LVT RVT SLVT
+export CORNER        = WC
+
+# The platform assigns this list outright, so only override keeps DFFHQx4 out.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(COMMON_DIR)/synth.tcl
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE        :=
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export GDS_ALLOW_EMPTY        = fake.*
+
+export CLOCK_GATE_CELL     = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
+export CLOCK_GATE_TEST_PIN = SE
+export SCAN_ENABLE_PORT    = scan_en
+export SCAN_CHAINS         = 16
+export SCAN_CHAIN_LENGTH   = 600
+
+#-------------------------------------------------------------------------------
+# Corners
+#-------------------------------------------------------------------------------
+
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW) $(TOP_MACRO_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST) $(TOP_MACRO_LIBS)
+
+#-------------------------------------------------------------------------------
+# Floorplan
+#-------------------------------------------------------------------------------
+
+# Outline from the slice LEF: four slices and three 10 um channels tall with
+# 5 um margins, a 35 um west strip, 10 um channels either side of the column
+# and a 60 um east strip.
+SLICE_SIZE               := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_LEF) 2>/dev/null)
+DIE_WIDTH                := $(shell echo $(SLICE_SIZE) | awk '{printf "%.3f", 35 + 10 + $$1 + 10 + 60}')
+DIE_HEIGHT               := $(shell echo $(SLICE_SIZE) | awk '{printf "%.3f", 4 * $$2 + 3 * 10 + 2 * 5}')
+export DIE_AREA           = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA         := 1.08 1.08 $(shell echo $(DIE_WIDTH) $(DIE_HEIGHT) | awk '{printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08}')
+
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export PDN_TCL            = $(TOP_DIR)/pdn.tcl
+
+#-------------------------------------------------------------------------------
+# Placement
+#-------------------------------------------------------------------------------
+
+export PLACE_DENSITY      = 0.50
+export IO_PLACER_H        = M4
+export IO_PLACER_V        = M5
+
+# floorplan.tcl fixes every pin. The stock pin placer then has nothing to do
+# and fails, and an empty footprint script makes the flow skip it.
+export FOOTPRINT_TCL      = $(FLOW_HOME)/scripts/noop.tcl
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/stitch.tcl
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+
+#-------------------------------------------------------------------------------
+# Clock tree
+#-------------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the flow SDC is read again after it
+# and repair runs there, not in the stock step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_DIR)/clock.tcl
+export POST_CTS_TCL           = $(COMMON_DIR)/post_clock.tcl
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+#-------------------------------------------------------------------------------
+# Routing
+#-------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export SKIP_REPORT_METRICS = 1

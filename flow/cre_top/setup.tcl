@@ -1,0 +1,27 @@
+#-------------------------------------------------------------------------------
+# setup.tcl
+# Top hook set-up: flow library and floorplan sizes
+#-------------------------------------------------------------------------------
+
+foreach library {floorplan scan clock report} {
+  source $::env(FLOW_COMMON_DIR)/$library.tcl
+}
+
+set ::state_master      fakeregfile_128x64
+set ::descriptor_master fakeram7_64x256
+set ::peer_master       fakeram_256x64
+
+set ::margin_um         5.0
+set ::channel_um        10.0
+set ::west_strip_um     35.0
+set ::pin_room_um       6.0
+set ::macro_gap_um      4.0
+set ::link_span_um      40.0
+set ::scan_column_um    6.0
+
+set ::control_east_room_um  25.0
+set ::control_north_room_um 6.0
+set ::control_height_um     30.0
+
+set ::top_scan_in       [list {scan_in\[2[4-9]\]} {scan_in\[3[0-9]\]}]
+set ::top_scan_out      [list {scan_out\[2[4-9]\]} {scan_out\[3[0-9]\]}]

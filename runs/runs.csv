@@ -1,0 +1,14 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization_pct,record,note
+slice-try1,cre_slice,3_4_place_resized,,,,,,2376.8,61.4,slice_hold_room.rst,first RTL; detailed placement stopped (DPL-0033) on row-end cells in partial blockages
+slice-try2,cre_slice,3_5_place_dp,-1.5,-1.5,-7.3,,,2136.7,52.7,slice_hold_room.rst,lane split RTL; hold room released after global placement; no boundary drivers; ideal clocks
+slice-base-synth,cre_slice,1_synth,,,,,,1934.6,,,"16,102 cells (estimate 27,000), 1,806 flops, 8 clock gates, 4 chains of 600 needed; SLVT 19.7%"
+slice-base-place,cre_slice,3_5_place_dp,10.6,0.0,-12.9,,,2136.3,52.7,slice_first_placement.rst,BUFx2 drivers and 4 fF loads; ideal clocks; SLVT 12.5%
+slice-cts-a,cre_slice,4_cts,-0.5,-0.5,6.3,,,2397.0,56.4,slice_macro_clocks.rst,macro clocks hung on gated leaves: functional fault; discarded
+slice-cts-b,cre_slice,4_cts,-53.0,-1293.8,-136.2,,,2536.9,58.4,slice_macro_clocks.rst,macro clocks on the ungated control-flop leaves; 170 ps wire; RSZ-0064
+slice-cts-c,cre_slice,4_cts,0.3,0.0,2.0,,,2409.5,56.6,slice_macro_clocks.rst,macros on the tree builder's macro tree; 2196 hold buffers (6.6% of cell area); skew 111 ps at SS
+slice-base-grt,cre_slice,5_1_grt,0.2,0.0,5.0,0,,,,,global route M2-M6; 124089 um; repair added 47 setup and 191 hold buffers
+slice-route-1,cre_slice,5_2_route,,,,0,637,,,slice_pin_shapes.rst,stopped at iteration 13: 636 Rect Only on M4 pin shapes and 1 Metal Spacing at the ports
+top-region,cre_top,3_5_place_dp,,,,,,,,cre_top_floorplan.rst,"trial RTL; inclusive AXI region shut out 122 cells (DPL-0034); provisional slice abstract"
+top-base-synth,cre_top,1_synth,,,,,,,,cre_top_placement.rst,"31,906 cells, 7,770 flops, 232 clock gates; 16 top chains of 486"
+top-base-place-a,cre_top,3_place,-266.3,-568622.7,-11.9,,,5482.5,53.0,cre_top_placement.rst,"scan ports at 450/500 ps; ideal clocks; provisional slice abstract; estimate"
+top-base-place-b,cre_top,3_place,-196.5,-4798.0,-11.9,,,5482.5,53.0,cre_top_placement.rst,"scan ports at 50 ps; axi_clk WNS +296.6; ideal clocks; provisional slice abstract; estimate"
