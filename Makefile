@@ -145,11 +145,5 @@ ci-early: ci-flow
 	  --out $(CI_BUILD)/top_early
 
 ci-floorplan: ci-flow
-	if [ -f scripts/check_floorplan.py ]; then \
-	  $(PYTHON) scripts/check_floorplan.py --levels cre_slice \
-	    --slice-odb $(call results,cre_slice)/3_3_place_gp.odb; \
-	elif [ -f scripts/check_floorplan.tcl ]; then \
-	  openroad -exit -no_init scripts/check_floorplan.tcl; \
-	else \
-	  echo "no floorplan check script"; \
-	fi
+	$(PYTHON) scripts/check_floorplan.py --levels cre_slice \
+	  --slice-odb $(call results,cre_slice)/3_3_place_gp.odb
