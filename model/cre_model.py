@@ -325,7 +325,7 @@ class Engine:
     def write(self, address, data, strobe=0xF):
         """AXI write. Returns the response code."""
         data &= MASK32
-        if strobe != 0xF:
+        if strobe != 0xF or address & 3:
             return SLVERR
         if address == RELEASE_CHUNK:
             self.release_chunk = data
@@ -370,6 +370,8 @@ class Engine:
 
     def read(self, address):
         """AXI read. Returns (data, response); data None where it is not known."""
+        if address & 3:
+            return 0, SLVERR
         if address in (COUNT_ISOLATION, COUNT_DUPLICATE, COUNT_CONFLICT, COUNT_WINDOW, COUNT_DISCARD):
             return self.counters[COUNTERS[address // 4]] & MASK32, OKAY
         if address == RELEASE_CHUNK:

@@ -79,3 +79,11 @@ name      = "*"
 modes     = ["scan_shift"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "cre_axi_slave"
+text   = ["default: begin"]
+reason = "state is reset to STATE_IDLE and assigned only its six defined codes, so no input reaches codes 6 and 7"

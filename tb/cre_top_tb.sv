@@ -41,6 +41,8 @@ module cre_top_tb;
   localparam int F_EITHER      = 4;
   localparam int F_AFTER_RESET = 5;
   localparam int F_MAY_ABANDON = 6;
+  localparam int F_LEAD        = 12;
+  localparam int F_ADDRESS     = 14;
 
   localparam int CREDIT_FREE     = 0;
   localparam int CREDIT_WITHHOLD = 1;
@@ -226,6 +228,7 @@ module cre_top_tb;
   int      axi_done;
   longint  access_count;
   longint  access_start;
+  int      lead_edges;
 
   // resets
   logic    reset_pending;
@@ -280,6 +283,7 @@ module cre_top_tb;
     axi_done = 0;
     access_count = 0;
     access_start = 0;
+    lead_edges = 0;
     reset_pending = 1'b0;
     reset_delay = NOW;
     reset_parity = 3;
@@ -600,6 +604,7 @@ module cre_top_tb;
     s_axi_bready = 1'b0;
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
+    lead_edges = 0;
     if (axi_busy) begin
       if (!stim[axi_current][128 + F_MAY_ABANDON])
         fail($sformatf("access to %h cut off by an AXI reset", stim[axi_current][111:96]));
@@ -616,11 +621,14 @@ module cre_top_tb;
     access_start = cycle;
     if (line[159:152] == OP_WRITE) begin
       s_axi_awaddr = line[111:96];
-      s_axi_awvalid = 1'b1;
       s_axi_wdata = line[95:64];
       s_axi_wstrb = line[139:136];
-      s_axi_wvalid = 1'b1;
       s_axi_bready = 1'b1;
+
+      // one channel may lead the other by a few AXI edges
+      lead_edges = int'(line[128 + F_LEAD +: 2]);
+      s_axi_awvalid = lead_edges == 0 || line[128 + F_ADDRESS];
+      s_axi_wvalid = lead_edges == 0 || !line[128 + F_ADDRESS];
     end else begin
       s_axi_araddr = line[111:96];
       s_axi_arvalid = 1'b1;
@@ -700,6 +708,8 @@ module cre_top_tb;
           fail("write response before the address and data were taken");
         if (s_axi_rready && rvalid && s_axi_arvalid)
           fail("read data before the address was taken");
+        if (lead_edges > 0 && (s_axi_awvalid && awready || s_axi_wvalid && wready))
+          fail($sformatf("write %h: one channel taken before both valids were high", stim[axi_current][111:96]));
         if (s_axi_awvalid && awready)
           s_axi_awvalid = 1'b0;
         if (s_axi_wvalid && wready)
@@ -712,6 +722,17 @@ module cre_top_tb;
         end else if (s_axi_rready && rvalid) begin
           s_axi_rready = 1'b0;
           finish_access(rresp, rdata, 1'b1);
+        end
+      end
+
+      // lagging write channel
+      if (axi_edge && aresetn_before && axi_busy && lead_edges > 0) begin
+        lead_edges--;
+        if (lead_edges == 0) begin
+          if (stim[axi_current][128 + F_ADDRESS])
+            s_axi_wvalid = 1'b1;
+          else
+            s_axi_awvalid = 1'b1;
         end
       end
 

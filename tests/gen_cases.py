@@ -45,6 +45,8 @@ EITHER = 1 << 4
 AFTER_RESET = 1 << 5
 MAY_ABANDON = 1 << 6
 STROBE_SHIFT = 8
+LEAD_SHIFT = 12
+ADDRESS_LEADS = 1 << 14
 
 # credit modes
 CREDIT_FREE = 0
@@ -169,12 +171,14 @@ class Case:
     # Register access
     # --------------------------------------------------------------------------
     def write(self, address, data, wait=True, strobe=0xF, either=False, after_reset=False, may_abandon=False,
-              apply=True, response=None):
+              apply=True, response=None, lead=0):
+        """lead: AXI edges by which wvalid (positive) or awvalid (negative) comes first, up to 3."""
         if apply:
             response = self.engine.write(address, data, strobe)
             self.collect()
         flags = (WAIT if wait else 0) | ((response or OKAY) << RESPONSE_SHIFT) | (EITHER if either else 0)
         flags |= (AFTER_RESET if after_reset else 0) | (MAY_ABANDON if may_abandon else 0) | (strobe << STROBE_SHIFT)
+        flags |= (abs(lead) << LEAD_SHIFT) | (ADDRESS_LEADS if lead < 0 else 0)
         self.op(OP_WRITE, flags, address, data)
 
     def read(self, address, wait=True, expected=None, alternative=None, mask=MASK32, either=False, after_reset=False,
@@ -551,6 +555,19 @@ def axi_traffic():
     case.read(0x0030)
     case.read(RELEASE)
     case.read(window_address(2, 0x14))
+    for address in (COUNT_DUPLICATE + 2, RELEASE_CHUNK + 1, window_address(2, 0x03), descriptor_address(3, 1) + 1,
+                    peer_address(3, True) + 3):
+        case.read(address)
+    case.write(RELEASE_CHUNK + 2, 0x0BAD_CAFE)
+
+    # write data ahead of the address and the address ahead of the data
+    for lead in (1, 2, 3, -1, -2, -3):
+        case.write(RELEASE_CHUNK, 0x5A00_0000 + lead, lead=lead)
+        case.read(RELEASE_CHUNK)
+        case.write(peer_address(250, False), 0x0123_4500 + lead, lead=lead, wait=False)
+        case.write(peer_address(250, True), 0x00AB_CD00 - lead, lead=-lead)
+        case.read(peer_address(250, False))
+        case.read(peer_address(250, True))
     case.write(COUNT_DUPLICATE, 5)
     case.write(0x0040, 5)
     case.write(descriptor_address(3, 2), 0x1111, strobe=0x3)
@@ -701,6 +718,42 @@ def release():
     case.release(12, 9, 3)
     case.flit(0x22, 2, 1, 12, 3, random_vector(case.rng), gap=4)
     case.drain()
+
+    # A release of chunk C+1 written just after the flit that completes chunk C. The flit was transferred
+    # before the write was accepted, so it is matched first and the release retires the slot with C+1,
+    # which turns both later copies of C+1 into duplicates.
+    standard_job(case, 3, 0x22, 2, 12, 16, 127, 1)
+    for offset in range(4):
+        for slot in (16, 42, 85, 111, 127):
+            chunk = 2 * offset
+            case.flit(0x22, 3, 0, slot, chunk, random_vector(case.rng))
+            case.wait_flits()
+            case.wait(8)
+            case.write(RELEASE_CHUNK, chunk + 1)
+            case.flit(0x22, 3, 1, slot, chunk, random_vector(case.rng), completing=True)
+            case.wait(offset)
+            case.write(RELEASE, slot | (3 << 8))
+            case.drain()
+            case.flit(0x22, 3, 0, slot, chunk + 1, random_vector(case.rng))
+            case.flit(0x22, 3, 1, slot, chunk + 1, random_vector(case.rng))
+            case.drain()
+
+    # A release of chunk C into a slot retired with C-1, with the first flit of C+1 sent while the
+    # write is in flight. Both orders leave the slot busy with C+1, so the second flit completes it.
+    # Some offsets bring the release into the match one to three cycles behind that flit, where it
+    # must wait for the flit's write-back.
+    for offset in range(10):
+        for slot in (16, 26, 77, 85, 104, 127):
+            chunk = 3 * offset + 10
+            case.chunk_flits(3, slot, chunk - 1, 2)
+            case.drain()
+            case.write(RELEASE_CHUNK, chunk)
+            case.write(RELEASE, slot | (3 << 8), wait=False)
+            case.wait(offset)
+            case.flit(0x22, 3, 0, slot, chunk + 1, random_vector(case.rng))
+            case.drain()
+            case.flit(0x22, 3, 1, slot, chunk + 1, random_vector(case.rng), completing=True)
+            case.drain()
     case.read(RELEASE_CHUNK)
     case.read_counters()
     return case
@@ -806,6 +859,23 @@ def fp_special():
         value = pack(value)
         data = [value, value ^ pack([0x8000] * 32), pack(first), pack(second)]
         case.chunk_flits(5, 56 + index, index, 4, data=data, order=[0, 1, 2, 3])
+
+    # ties and rounding on the carry path: A + ulp/2 + A, then -2A shows how the carry sum was rounded
+    for index in range(8):
+        tie, above = [[] for _ in range(4)], [[] for _ in range(5)]
+        for _ in range(32):
+            exponent = case.rng.randint(100, 140)
+            sign = case.rng.getrandbits(1)
+            mantissa = case.rng.getrandbits(7)
+            value = bf16(sign, exponent, mantissa)
+            double = bf16(sign ^ 1, exponent + 1, mantissa)
+            for term, element in zip(tie, [value, bf16(sign, exponent - 23, 0), value, double]):
+                term.append(element)
+            for term, element in zip(above, [value, bf16(sign, exponent - 22, 0), bf16(sign, exponent - 23, 0), value,
+                                             double]):
+                term.append(element)
+        case.chunk_flits(5, 56 + index, 100 + index, 4, data=[pack(term) for term in tie], order=[0, 1, 2, 3])
+        case.chunk_flits(4, 48 + index, 100 + index, 5, data=[pack(term) for term in above], order=[0, 1, 2, 3, 4])
 
     # partial sums that grow, shrink and cancel, so that the sum itself is shifted and rounded
     profiles = [
