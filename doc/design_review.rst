@@ -7,8 +7,8 @@ Heimaey-CRE Design Review Findings
 
 The plan was reviewed twice against the Heimaey-CRE statement of work by
 reviewers who had no part in it. Each finding below was shown with a failing
-case worked through the plan, and each is fixed in doc/plan.rst and
-doc/interface.rst. The last column names the testbench run, protocol model or
+case worked through the plan, and each is fixed in the Heimaey-CRE Implementation
+Specification and the Heimaey-CRE Interface Specification. The last column names the testbench run, protocol model or
 timing run that covers it.
 
 ======  ==========================================  ========  ==========================================  =============================
@@ -85,7 +85,7 @@ R2-5    A release meant for chunk 40 of slot 9      high      A release names sl
 
 The first review also noted two estimates close to their limits without a
 failing case: the partial sum normalise and write stage at about 1,020 ps in
-RVT, since restructured (doc/plan.rst, section 5), and hold buffers at about
+RVT, since restructured (Implementation Specification, section 5), and hold buffers at about
 9% of cell area. Both are watched at each placement and clock tree.
 
 2. Later Changes

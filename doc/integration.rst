@@ -8,10 +8,11 @@ Heimaey-CRE Integration Notes
 Heimaey-CRE is delivered as one hard block, cre_top, with the four cre_slice
 partitions inside it. The switch places eight copies, one per port group. The
 block is a rectangle, 213.5 um by 342.4 um with the slice outline of the first
-synthesis (doc/plan.rst, section 6). It takes contributions on its west edge
+synthesis (Implementation Specification, section 6). It takes contributions on its west edge
 and gives results on its east edge, and has its control, clock, reset and
 scan pins on the north edge. Its ports, registers and behaviour are
-specified in doc/interface.rst, and its implementation in doc/plan.rst.
+specified in the Heimaey-CRE Interface Specification, and its implementation in
+the Heimaey-CRE Implementation Specification.
 
 2. Clocks
 =========

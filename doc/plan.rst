@@ -20,7 +20,7 @@ chunk's completing contribution reaches the east edge as its first result flit
 within 14 cycles when nothing contends. The engine is built in ASAP7 with 28
 SRAM macros, closed for setup at SS (0.63 V, 100 C) and for hold at FF. The
 requirements are those of the Heimaey-CRE statement of work. What is seen at
-the ports and registers is specified in doc/interface.rst.
+the ports and registers is specified in the Heimaey-CRE Interface Specification.
 
 2. Levels and Units
 ===================
@@ -590,9 +590,9 @@ gives it to the read data.
 11.1 Reference Model and Testbench
 ----------------------------------
 
-A bit-exact Python model in model/ implements doc/interface.rst and generates
+A bit-exact Python model in model/ implements the Interface Specification and generates
 the vector files in tests/cases/, which are committed with their generator.
-The self-checking testbench of cre_top is written from doc/interface.rst by an
+The self-checking testbench of cre_top is written from the Interface Specification by an
 engineer who did not write the RTL, with its own scoreboard and the model's
 vectors, and tests the slices where they stand. Each run has a watchdog, and
 all twelve runs together take less than 40 seconds. The runs are listed
@@ -684,7 +684,7 @@ match pipeline      write-back in flight at a job end still       ended job hold
                     writes
 ==================  ============================================  =============================================
 
-The models settled the rules below, which doc/interface.rst states.
+The models settled the rules below, which the Interface Specification states.
 
 - A release leaves its slot retired with the released chunk rather than free,
   because a freed slot is reopened by a late copy of the released chunk, which
