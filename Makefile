@@ -122,8 +122,9 @@ signoff-clean:
 # Continuous integration
 #-------------------------------------------------------------------------------
 
-# The slice is taken through global placement only, and both levels' constraints
-# are judged early: the slice on that database, the top on its netlist.
+# The slice is taken through placement only. Its power grid is judged after
+# detailed placement, since cells that global placement left off the rows
+# reach no rail.
 CI_BUILD := $(BUILD)/ci
 
 .PHONY: ci ci-signoff ci-flow ci-early ci-floorplan
@@ -134,16 +135,15 @@ ci-signoff:
 	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench,mutants --out $(CI_BUILD)/top
 
 ci-flow:
-	$(call orfs,cre_slice,$(call results,cre_slice)/3_3_place_gp.odb)
+	$(call orfs,cre_slice,$(call results,cre_slice)/3_5_place_dp.odb)
 	$(call orfs,cre_slice,run RUN_SCRIPT=$(CURDIR)/flow/common/gate.tcl)
 
+# The top's early check needs the slice's abstract views, which only a full
+# slice run writes, so CI runs it at the slice alone.
 ci-early: ci-flow
-	$(SIGNOFF) run signoff/cre_slice.toml --early $(call results,cre_slice)/3_3_place_gp.odb \
+	$(SIGNOFF) run signoff/cre_slice.toml --early $(call results,cre_slice)/3_5_place_dp.odb \
 	  --out $(CI_BUILD)/slice_early
-	$(call orfs,cre_top,synth)
-	$(SIGNOFF) run signoff/cre_top.toml --early $(call results,cre_top)/1_2_yosys.v \
-	  --out $(CI_BUILD)/top_early
 
 ci-floorplan: ci-flow
 	$(PYTHON) scripts/check_floorplan.py --levels cre_slice \
-	  --slice-odb $(call results,cre_slice)/3_3_place_gp.odb
+	  --slice-odb $(call results,cre_slice)/3_5_place_dp.odb

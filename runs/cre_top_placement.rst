@@ -102,16 +102,43 @@ The command was::
     python3 scripts/check_floorplan.py --levels cre_top \
       --top-odb build/topflow/bad_place.odb --top-config build/topflow/bad_config.mk
 
-5. Not run or not checked
+5. Second placement
+-------------------
+
+The whole flow was run again from synthesis on the RTL in which the job table
+lookup is steered from a core register instead of the AXI request, with the
+AXI region's corners on the row grid and the scan ports at 50 ps. Detailed
+placement was clean with the region in place, and the floorplan check passed
+on the top (16 chains, longest 486 flops). The table compares it with the
+first placement under the same constraints.
+
+=========================  ===============  ===============
+Item                       First            Second
+=========================  ===============  ===============
+cells after synthesis      31,906           31,797
+cells after placement      33,549           33,765
+standard cell area         5,482.5 um2      5,497.7 um2
+setup WNS at SS, clk       -196.5 ps        -29.8 ps
+setup TNS at SS, clk       -4,798 ps        -664 ps
+failing endpoints, clk     36               57
+setup WNS at SS, axi_clk   +296.6 ps        +165.8 ps
+hold WNS at FF             -11.9 ps         -11.9 ps
+AXI region                 removed before   kept
+                           legalization
+=========================  ===============  ===============
+
+The worst endpoints are now the slot valid flops of cre_match (-29.8 ps) and
+the job table lookup (-28.3 ps), all within 30 ps and left to repair after
+the clock tree. The picture in runs/cre_top_place.png is of this placement.
+
+6. Not run or not checked
 -------------------------
 
-The AXI region of the floorplan left 38 of its own cells failing the region
-check at detailed placement (DPL-0008). Its corners were off the row grid,
-so rows crossed its edges. The region was removed from this database after
-global placement, so the AXI logic lies where the region put it but was
-legalized without it. On a copy of the same database with the region's
-corners snapped to the row grid, detailed placement and check_placement were
-clean, and the floorplan script now snaps them. That change has not yet been
-through a whole run. The slice abstract is provisional, so no path
-into or out of a slice is final. Hold at FF (-11.9 ps at the state table
+In the first placement the AXI region left 38 of its own cells failing the
+region check at detailed placement (DPL-0008). Its corners were off the row
+grid, so rows crossed its edges. The region was removed from that database
+after global placement, so its AXI logic was legalized without it. The
+floorplan script now puts the corners on the row grid, and the second
+placement kept the region. The slice abstract is provisional, so no path into
+or out of a slice is final. Hold at FF (-11.9 ps at the state table
 inputs) is before any hold repair. Sign-off has not seen this database.

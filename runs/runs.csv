@@ -7,8 +7,12 @@ slice-cts-a,cre_slice,4_cts,-0.5,-0.5,6.3,,,2397.0,56.4,slice_macro_clocks.rst,m
 slice-cts-b,cre_slice,4_cts,-53.0,-1293.8,-136.2,,,2536.9,58.4,slice_macro_clocks.rst,macro clocks on the ungated control-flop leaves; 170 ps wire; RSZ-0064
 slice-cts-c,cre_slice,4_cts,0.3,0.0,2.0,,,2409.5,56.6,slice_macro_clocks.rst,macros on the tree builder's macro tree; 2196 hold buffers (6.6% of cell area); skew 111 ps at SS
 slice-base-grt,cre_slice,5_1_grt,0.2,0.0,5.0,0,,,,,global route M2-M6; 124089 um; repair added 47 setup and 191 hold buffers
-slice-route-1,cre_slice,5_2_route,,,,0,637,,,slice_pin_shapes.rst,stopped at iteration 13: 636 Rect Only on M4 pin shapes and 1 Metal Spacing at the ports
+slice-route-1,cre_slice,5_2_route,,,,0,637,,,slice_first_routes.rst,stopped at iteration 13: 636 Rect Only on M4 pin shapes and 1 Metal Spacing at the ports
 top-region,cre_top,3_5_place_dp,,,,,,,,cre_top_floorplan.rst,"trial RTL; inclusive AXI region shut out 122 cells (DPL-0034); provisional slice abstract"
 top-base-synth,cre_top,1_synth,,,,,,,,cre_top_placement.rst,"31,906 cells, 7,770 flops, 232 clock gates; 16 top chains of 486"
 top-base-place-a,cre_top,3_place,-266.3,-568622.7,-11.9,,,5482.5,53.0,cre_top_placement.rst,"scan ports at 450/500 ps; ideal clocks; provisional slice abstract; estimate"
 top-base-place-b,cre_top,3_place,-196.5,-4798.0,-11.9,,,5482.5,53.0,cre_top_placement.rst,"scan ports at 50 ps; axi_clk WNS +296.6; ideal clocks; provisional slice abstract; estimate"
+top-cts-stock,cre_top,4_1_cts,-749,,,,,,,cre_top_clock_tree.rst,"stock tree: 23 delay buffers before the AXI clock gate; clk skew 370 ps; before repair (stopped); provisional slice abstract"
+top-cts-noinsertion,cre_top,4_1_cts,-354.5,,,,,,,cre_top_clock_tree.rst,"-no_insertion_delay: axi_clk 579-1135 ps, clk 196-651 ps, skew 456 ps; before repair; provisional slice abstract"
+slice-route-2,cre_slice,5_3_fillcell,,,3.8,0,0,2382.7,56.2,slice_first_routes.rst,pins along their layer; detailed route clean in 14 iterations; 94582 um; final report stopped at PSM-0069 (east strip rows without supply)
+top-base-place-c,cre_top,3_place,-29.8,-664.1,-11.9,,,5497.7,53.0,cre_top_placement.rst,"lookup steered from a core register; AXI region on the row grid; axi_clk WNS +165.8; ideal clocks; provisional slice abstract; estimate"

@@ -111,8 +111,12 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net {VDD VSS} {
-  if { [catch { check_power_grid -net $net } message] } {
+  set errors $::env(REPORTS_DIR)/gate_grid_$net.rpt
+  file delete $errors
+  if { [catch { check_power_grid -net $net -error_file $errors } message] } {
     lappend failures "power grid $net: $message"
+  } elseif { [file exists $errors] && [file size $errors] > 0 } {
+    lappend failures "power grid $net: unconnected shapes or pins, see $errors"
   }
 }
 

@@ -121,13 +121,16 @@ proc scan_stitch { in_pattern out_pattern column } {
 }
 
 # Ports of a bus in bit order
-proc scan_ports { pattern } {
+proc scan_ports { patterns } {
   set block [ord::get_db_block]
   set ports {}
   foreach bterm [$block getBTerms] {
-    if { [string match $pattern [$bterm getName]] } {
-      regexp {\[([0-9]+)\]$} [$bterm getName] -> bit
-      lappend ports [list $bterm $bit]
+    foreach pattern $patterns {
+      if { [string match $pattern [$bterm getName]] } {
+        regexp {\[([0-9]+)\]$} [$bterm getName] -> bit
+        lappend ports [list $bterm $bit]
+        break
+      }
     }
   }
   return [lmap port [lsort -integer -index 1 $ports] { lindex $port 0 }]

@@ -19,7 +19,7 @@ export FLOW_BLOCK_DIR   = $(SLICE_DIR)
 export FLOW_SDC         = $(SLICE_DIR)/flow.sdc
 export MODE_SDC_FILES   = $(PROJECT_DIR)/constraints/cre_slice_func.sdc \
                           $(PROJECT_DIR)/constraints/cre_slice_scan.sdc
-export GATE_STAGE      ?= 3_3_place_gp
+export GATE_STAGE      ?= 3_5_place_dp
 
 #-------------------------------------------------------------------------------
 # Libraries and corners

@@ -27,7 +27,13 @@ lassign [master_size [lindex $result 0]] - result_height
 set psum_x [list \
   [expr { $core_x0 + 0.27 * $core_width }] \
   [expr { $core_x0 + 0.58 * $core_width }]]
-set result_x [expr { $core_x1 - $macro_width - 6.0 }]
+
+# The strip east of the result macros holds the result registers. It is
+# sized to keep the last M5 strap of the grid, since its rows would
+# otherwise have no supply.
+set last_strap [expr { $core_x0 + $::strap_offset + \
+  floor(($core_width - $::strap_offset - 0.2) / $::strap_pitch) * $::strap_pitch }]
+set result_x [expr { $last_strap - $::macro_halo - 0.2 - $macro_width }]
 
 # place_macro moves a macro by up to one track to line its pins up, so each
 # is set 0.1 um in from the core edge.

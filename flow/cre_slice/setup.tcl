@@ -12,3 +12,7 @@ set ::result_master  fakeregfile_64x64
 set ::macro_halo     2.0
 set ::scan_column_um 6.0
 set ::hold_room_um   4.0
+
+# M5 supply straps: pitch and offset from the core's west edge
+set ::strap_pitch    5.4
+set ::strap_offset   0.3

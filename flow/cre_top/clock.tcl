@@ -24,4 +24,4 @@ foreach inst [instances_of fake*] {
     $iterm disconnect
   }
 }
-utl::info FLW 925 "Detached [llength $::detached_clock_pins] memory clock pins."
+utl::info FLW 945 "Detached [llength $::detached_clock_pins] memory clock pins."

@@ -130,6 +130,11 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_DIR)/clock.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/post_clock.tcl
+
+# The builder takes the clock gates as macros and delayed the AXI clock gate
+# by a chain of 23 buffers (about 600 ps) to match their subtrees, so it
+# builds no insertion delay.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 

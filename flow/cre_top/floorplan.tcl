@@ -31,7 +31,7 @@ proc on_rows { x y } {
 # leave at its own height.
 set slices [instances_named u_slice*]
 if { [llength $slices] != 4 } {
-  utl::error FLW 920 "expected 4 slices, found [llength $slices]"
+  utl::error FLW 940 "expected 4 slices, found [llength $slices]"
 }
 lassign [master_size [lindex $slices 0]] slice_width slice_height
 set column_x0 [expr { $die_x0 + $::west_strip_um + $::channel_um }]
@@ -51,7 +51,7 @@ for { set k 0 } { $k < 4 } { incr k } {
 set state_low [instances_named *state_ram.u_low]
 set state_high [instances_named *state_ram.u_high]
 if { [llength [instances_of $::state_master]] != 2 || [llength $state_low] != 1 || [llength $state_high] != 1 } {
-  utl::error FLW 921 "expected the state table halves u_low and u_high"
+  utl::error FLW 941 "expected the state table halves u_low and u_high"
 }
 lassign [master_size $state_low] state_width state_height
 set state_x [expr { $die_x0 + $::west_strip_um - $state_width }]
@@ -69,7 +69,7 @@ place_macro_at $state_high {*}[on_rows $state_x [expr { $middle - $gap - $state_
 set descriptor [instances_of $::descriptor_master]
 set peer [instances_of $::peer_master]
 if { [llength $descriptor] != 1 || [llength $peer] != 1 } {
-  utl::error FLW 922 "expected one descriptor and one peer table macro"
+  utl::error FLW 942 "expected one descriptor and one peer table macro"
 }
 lassign [master_size $descriptor] descriptor_width -
 lassign [master_size $peer] peer_width peer_height
@@ -102,12 +102,12 @@ odb::dbBox_create $region \
 set group [odb::dbGroup_create $region north_east_control]
 set control_cells [concat [instances_named u_axi_slave.*] [instances_named u_clock_divider.*]]
 if { [llength $control_cells] == 0 } {
-  utl::error FLW 923 "no cells of u_axi_slave or u_clock_divider found"
+  utl::error FLW 943 "no cells of u_axi_slave or u_clock_divider found"
 }
 foreach inst $control_cells {
   $group addInst $inst
 }
-utl::info FLW 924 "north_east_control holds [llength $control_cells] cells"
+utl::info FLW 944 "north_east_control holds [llength $control_cells] cells"
 
 #-------------------------------------------------------------------------------
 # Pins
