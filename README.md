@@ -10,17 +10,19 @@ and an east egress strip. The design is built in ASAP7 at 1.0 GHz with 28 SRAM m
 
 <img src="runs/cre_top_place.png" width="220" alt="cre_top placed: four slices between the ingress and egress strips">
 
-The picture is the first placement of `cre_top` (run top-base-place-b in runs/runs.csv), read on a
+The picture is the latest placement of `cre_top` (run top-base-place-c in runs/runs.csv), made on a
 provisional slice abstract.
 
 ## Status
 
 The design is **not signed off**. Both levels have their full RTL, which passes all twelve
 testbench runs, the mutant and coverage checks of the sign-off command, the Murphi models and the
-four-state simulation. The slice has been taken through clock tree and global routing, and its first
-detailed route stopped on pin-shape violations. The top has been placed once, on a provisional slice
-abstract, before the RTL change that removed its worst path. No level has reached GDS, so no full
-`signoff run` has been made, and DRC, LVS, parasitic timing, power and IR drop are unmeasured.
+four-state simulation. The slice has been routed with no violation left by the router, and its final
+report then stopped on supply rails that the grid did not reach, which the floorplan scripts now fix
+(seen at detailed placement, not yet routed again). The top has been placed on a provisional slice
+abstract, and its first clock tree trials miss the insertion and skew targets. No level has reached
+GDS, so no full `signoff run` has been made, and DRC, LVS, parasitic timing, power and IR drop are
+unmeasured.
 
 ## Targets and results
 
@@ -35,17 +37,17 @@ typical-only SRAM views, so they are estimates.
 | first result latency | 14 cycles or less | 12 | testbench latency run, commit ce1175e |
 | setup at SS, clk, slice | 0 ps or more | +0.2 ps (global route, estimate) | slice-base-grt |
 | hold at FF, slice | 0 ps or more | +5.0 ps (global route, estimate) | slice-base-grt |
-| setup at SS, clk, top | 0 ps or more | -196.5 ps (placement, ideal clocks, before commit ce1175e) | top-base-place-b |
-| setup at SS, axi_clk, top | 0 ps or more | +296.6 ps (placement, ideal clocks) | top-base-place-b |
+| setup at SS, clk, top | 0 ps or more | -29.8 ps (placement, ideal clocks, provisional slice abstract) | top-base-place-c |
+| setup at SS, axi_clk, top | 0 ps or more | +165.8 ps (placement, ideal clocks) | top-base-place-c |
 | clock arrival spread, flat | 100 ps or less | 111 ps within the slice alone | slice-cts-c |
-| clock insertion delay | 595 ps (clk), 714 ps (axi_clk) | not measured (no top tree yet) | |
+| clock insertion delay | 595 ps (clk), 714 ps (axi_clk) | up to 651 ps (clk) and 1135 ps (axi_clk) in a trial tree before repair | top-cts-noinsertion |
 | hold buffer area | under 10% of cell area | 6.6% (slice) | slice-cts-c |
-| SLVT share | 28% of cells or less | 13.4% (slice), 3.8% (top) | slice-cts-c, top-base-place-b |
+| SLVT share | 28% of cells or less | 13.4% (slice), 4.1% (top) | slice-cts-c, top-base-place-c |
 | partition utilization | 52% | 52.7% placed, 56.6% after the clock tree | slice-base-place, slice-cts-c |
-| channels between partitions | 12 um or less | 9.98 um | top-base-place-b |
+| channels between partitions | 12 um or less | 9.98 um | top-base-place-c |
 | scan chain length | 600 flops or less | 301 (slice), 486 (top's own) | slice-cts-c, top-base-synth |
 | static IR drop | 3% per rail (slice 2.0%, top 1.0%) | not measured | |
-| DRC and LVS | clean | not reached (first slice route stopped with 637 violations) | slice-route-1 |
+| routing violations, slice | none | 0 after detailed routing (the kit's DRC and LVS not run) | slice-route-2 |
 
 Cell counts: the slice synthesised to 16,102 cells with 1,806 flops at LANES = 8, the largest
 accepted lane count, against an estimate of 27,000. The top's own logic synthesised to 31,906 cells
@@ -55,11 +57,15 @@ with 7,770 flops against an estimate of 18,000 (slice-base-synth, top-base-synth
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench and mutants checks of both levels, the slice flow through global placement with its gate, the early checks and the floorplan check |
+| `make ci` | the test command: the sign-off's lock, design, bench and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check and the floorplan check |
 | `make cre_slice-route`, `make cre_top-place` | one level to a stage (ORFS, build under `build/`) |
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level, and the project's own checks |
 | `make model` | the Murphi models of the slot protocol and the match pipeline (outside CI, about six minutes) |
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
+
+CI leaves out the top's early check, because the top needs the slice's abstract views, which only a
+full slice run writes. That check was run by hand on the top's synthesized netlist with the
+provisional abstract, and its lock, sdc, constrained and exceptions items passed in both modes.
 
 `build/` is where every run writes. Keep it on a cache disk (a link is fine); nothing in it is
 committed.
