@@ -22,7 +22,7 @@ report then stopped on supply rails that the grid did not reach, which the floor
 (seen at detailed placement, not yet routed again). The top has been placed on a provisional slice
 abstract, and its first clock tree trials miss the insertion and skew targets. No level has reached
 GDS, so no full `signoff run` has been made, and DRC, LVS, parasitic timing, power and IR drop are
-unmeasured.
+unmeasured. signoff/pending lists each known miss with its figure.
 
 ## Targets and results
 
