@@ -14,5 +14,8 @@ top-base-place-a,cre_top,3_place,-266.3,-568622.7,-11.9,,,5482.5,53.0,cre_top_pl
 top-base-place-b,cre_top,3_place,-196.5,-4798.0,-11.9,,,5482.5,53.0,cre_top_placement.rst,"scan ports at 50 ps; axi_clk WNS +296.6; ideal clocks; provisional slice abstract; estimate"
 top-cts-stock,cre_top,4_1_cts,-749,,,,,,,cre_top_clock_tree.rst,"stock tree: 23 delay buffers before the AXI clock gate; clk skew 370 ps; before repair (stopped); provisional slice abstract"
 top-cts-noinsertion,cre_top,4_1_cts,-354.5,,,,,,,cre_top_clock_tree.rst,"-no_insertion_delay: axi_clk 579-1135 ps, clk 196-651 ps, skew 456 ps; before repair; provisional slice abstract"
-slice-route-2,cre_slice,5_3_fillcell,,,3.8,0,0,2382.7,56.2,slice_first_routes.rst,pins along their layer; detailed route clean in 14 iterations; 94582 um; final report stopped at PSM-0069 (east strip rows without supply)
+slice-route-2,cre_slice,5_3_fillcell,,,,0,0,,,slice_first_routes.rst,pins along their layer; detailed route clean in 14 iterations; 94582 um; final report stopped at PSM-0069 (east strip rows without supply)
 top-base-place-c,cre_top,3_place,-29.8,-664.1,-11.9,,,5497.7,53.0,cre_top_placement.rst,"lookup steered from a core register; AXI region on the row grid; axi_clk WNS +165.8; ideal clocks; provisional slice abstract; estimate"
+slice-route-3,cre_slice,6_final,5.0,0.0,-0.6,0,0,2401.6,56.4,slice_first_routes.rst,"result macros placed from the strap grid; grid clean; OpenRCX parasitics; 2040 hold buffers (6.2% of cell area); SLVT 11.2%; latency 267-352 ps, spread 85 ps at SS"
+slice-route-3-signoff,cre_slice,6_final,5.0,0.0,-0.6,0,0,2401.6,56.4,slice_first_routes.rst,"signoff --only timing: slack fails on 2 hold endpoints (result macro wdata, -0.6 ps) in func and scan_shift at FF; clocks, electrical, sdc, constrained pass"
+slice-route-4,cre_slice,6_final,0.2,0.0,-1.4,0,0,2443.8,57.0,slice_first_routes.rst,"hold margin 10 ps from the tree on; signoff --only timing: 1 hold endpoint at g_result[1] wdata_in[10] (-1.4 ps), setup +0.2 ps; 2612 hold buffers (7.8% of cell area); result macro clock 352 ps, the latest sink"

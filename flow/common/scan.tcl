@@ -60,9 +60,9 @@ proc scan_swap_flops { pattern enable_name } {
   return $swapped
 }
 
-# scan_stitch IN_PATTERN OUT_PATTERN COLUMN_UM
+# scan_stitch IN_PATTERNS OUT_PATTERNS COLUMN_UM
 #   Cuts the placed scan flops into as many chains as there are scan input
-#   ports, in horizontal bands of equal count from north to south. Each band
+#   ports matching IN_PATTERNS (a list), in horizontal bands of equal count from north to south. Each band
 #   is walked west to east in columns COLUMN_UM wide, up and down in turn,
 #   so that a chain starts near the west edge and ends near the east edge.
 proc scan_stitch { in_pattern out_pattern column } {
@@ -120,7 +120,7 @@ proc scan_stitch { in_pattern out_pattern column } {
   return $lengths
 }
 
-# Ports of a bus in bit order
+# Ports matching any of a list of patterns, in bit order
 proc scan_ports { patterns } {
   set block [ord::get_db_block]
   set ports {}

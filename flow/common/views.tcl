@@ -9,7 +9,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 if { [llength $::env(CORNERS)] != 1 } {
   error "views.tcl needs exactly one corner in CORNERS, not '$::env(CORNERS)'"
 }
-set corner $::env(CORNERS)
+set view_corner $::env(CORNERS)
 
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -24,7 +24,7 @@ source $::env(FLOW_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-if { $corner == [lindex $::env(VIEW_CORNERS) 0] } {
+write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+if { $view_corner == [lindex $::env(VIEW_CORNERS) 0] } {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }

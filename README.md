@@ -17,9 +17,9 @@ provisional slice abstract.
 
 The design is **not signed off**. Both levels have their full RTL, which passes all twelve
 testbench runs, the mutant and coverage checks of the sign-off command, the Murphi models and the
-four-state simulation. The slice has been routed with no violation left by the router, and its final
-report then stopped on supply rails that the grid did not reach, which the floorplan scripts now fix
-(seen at detailed placement, not yet routed again). The top has been placed on a provisional slice
+four-state simulation. The slice has been routed with no violation left by the router, meets setup by
+5.0 ps and misses hold at FF by 0.6 ps at two endpoints in the sign-off's timing check (run
+slice-route-3). The top has been placed on a provisional slice
 abstract, and its first clock tree trials miss the insertion and skew targets. No level has reached
 GDS, so no full `signoff run` has been made, and DRC, LVS, parasitic timing, power and IR drop are
 unmeasured. signoff/pending lists each known miss with its figure.
@@ -35,11 +35,11 @@ typical-only SRAM views, so they are estimates.
 | contribution throughput | 990 flits per kcycle or more | 1000 | testbench workload run, commit ce1175e |
 | result throughput | 990 flits per kcycle or more | 1000 | testbench workload run, commit ce1175e |
 | first result latency | 14 cycles or less | 12 | testbench latency run, commit ce1175e |
-| setup at SS, clk, slice | 0 ps or more | +0.2 ps (global route, estimate) | slice-base-grt |
-| hold at FF, slice | 0 ps or more | +5.0 ps (global route, estimate) | slice-base-grt |
+| setup at SS, clk, slice | 0 ps or more | +5.0 ps (routed, sign-off timing) | slice-route-3 |
+| hold at FF, slice | 0 ps or more | -0.6 ps at 2 result buffer write-data pins (routed) | slice-route-3 |
 | setup at SS, clk, top | 0 ps or more | -29.8 ps (placement, ideal clocks, provisional slice abstract) | top-base-place-c |
 | setup at SS, axi_clk, top | 0 ps or more | +165.8 ps (placement, ideal clocks) | top-base-place-c |
-| clock arrival spread, flat | 100 ps or less | 111 ps within the slice alone | slice-cts-c |
+| clock arrival spread, flat | 100 ps or less | 85 ps within the slice alone (111 ps in slice-cts-c) | slice-route-3 |
 | clock insertion delay | 595 ps (clk), 714 ps (axi_clk) | up to 651 ps (clk) and 1135 ps (axi_clk) in a trial tree before repair | top-cts-noinsertion |
 | hold buffer area | under 10% of cell area | 6.6% (slice) | slice-cts-c |
 | SLVT share | 28% of cells or less | 13.4% (slice), 4.1% (top) | slice-cts-c, top-base-place-c |
@@ -47,7 +47,7 @@ typical-only SRAM views, so they are estimates.
 | channels between partitions | 12 um or less | 9.98 um | top-base-place-c |
 | scan chain length | 600 flops or less | 301 (slice), 486 (top's own) | slice-cts-c, top-base-synth |
 | static IR drop | 3% per rail (slice 2.0%, top 1.0%) | not measured | |
-| routing violations, slice | none | 0 after detailed routing (the kit's DRC and LVS not run) | slice-route-2 |
+| routing violations, slice | none | 0 after detailed routing (the kit's DRC and LVS not run) | slice-route-3 |
 
 Cell counts: the slice synthesised to 16,102 cells with 1,806 flops at LANES = 8, the largest
 accepted lane count, against an estimate of 27,000. The top's own logic synthesised to 31,906 cells
