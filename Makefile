@@ -26,9 +26,12 @@ all: $(addsuffix -finish,$(LEVELS))
 #-------------------------------------------------------------------------------
 
 # make cre_slice-place, make cre_top-route, make cre_slice-clean-cts
+# Each starts by comparing the level's inputs with those of its build
+# (scripts/level_inputs.sh), since the flow itself goes by file dates.
 define level_rules
 .PHONY: $(1)-$(2) $(1)-clean-$(2)
 $(1)-$(2):
+	scripts/level_inputs.sh $(1) $(BUILD)
 	$$(call orfs,$(1),$(2))
 endef
 
@@ -131,8 +134,8 @@ CI_BUILD := $(BUILD)/ci
 ci: ci-signoff ci-flow ci-early ci-floorplan
 
 ci-signoff:
-	$(SIGNOFF) run signoff/cre_slice.toml --only lock,design,bench,mutants --out $(CI_BUILD)/slice
-	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench,mutants --out $(CI_BUILD)/top
+	$(SIGNOFF) run signoff/cre_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/slice
+	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/top
 
 ci-flow:
 	$(call orfs,cre_slice,$(call results,cre_slice)/3_5_place_dp.odb)

@@ -8,6 +8,9 @@ source $::env(FLOW_BLOCK_DIR)/setup.tcl
 if { [info exists ::detached_clock_pins] } {
   attach_to_register_tree $::detached_clock_pins
 }
+if { [info exists ::early_clock_pins] } {
+  attach_early_pins $::early_clock_pins BUFx16f_ASAP7_75t_L
+}
 
 # Port budgets count from the mean register clock arrival, which exists only
 # now, so the constraints are read again before repair.

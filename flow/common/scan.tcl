@@ -60,12 +60,17 @@ proc scan_swap_flops { pattern enable_name } {
   return $swapped
 }
 
-# scan_stitch IN_PATTERNS OUT_PATTERNS COLUMN_UM
+# scan_stitch IN_PATTERNS OUT_PATTERNS COLUMN_UM ?CLOCK_GATES?
 #   Cuts the placed scan flops into as many chains as there are scan input
-#   ports matching IN_PATTERNS (a list), in horizontal bands of equal count from north to south. Each band
-#   is walked west to east in columns COLUMN_UM wide, up and down in turn,
-#   so that a chain starts near the west edge and ends near the east edge.
-proc scan_stitch { in_pattern out_pattern column } {
+#   ports matching IN_PATTERNS (a list). A clock gate whose instance name
+#   matches one of CLOCK_GATES roots a clock of its own (a generated clock
+#   in the SDC), and its flops form chains of their own, so that no chain
+#   mixes clocks; each clock gets chains in proportion to its flops, at least
+#   one. Within a clock, the chains are horizontal bands of equal count from
+#   north to south, each walked west to east in columns COLUMN_UM wide, up
+#   and down in turn, so that a chain starts near the west edge and ends
+#   near the east edge.
+proc scan_stitch { in_pattern out_pattern column { clock_gates {} } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -76,8 +81,8 @@ proc scan_stitch { in_pattern out_pattern column } {
     utl::error FLW 904 "scan ports $in_pattern and $out_pattern do not pair up"
   }
 
-  # Flops by location, north first
-  set flops {}
+  # Flops by clock and location, north first
+  set domains [dict create]
   foreach inst [$block getInsts] {
     if { ![string match SDFH* [[$inst getMaster] getName]] } {
       continue
@@ -86,38 +91,120 @@ proc scan_stitch { in_pattern out_pattern column } {
       utl::error FLW 905 "scan flop [$inst getName] is not placed"
     }
     set box [$inst getBBox]
-    lappend flops [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] \
-      [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    dict lappend domains [scan_clock_domain $inst $clock_gates] [list $inst \
+      [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
-  set flops [lsort -integer -decreasing -index 2 $flops]
-  set total [llength $flops]
+  set total 0
+  dict for {domain flops} $domains {
+    incr total [llength $flops]
+  }
+  if { [dict size $domains] > $count } {
+    utl::error FLW 907 "[dict size $domains] clocks need more chains than the $count scan ports"
+  }
+
+  # Chains per clock, in proportion, at least one, adding up to COUNT
+  set shares [dict create]
+  set given 0
+  dict for {domain flops} $domains {
+    set share [expr { max(1, int(floor(double([llength $flops]) * $count / $total))) }]
+    dict set shares $domain $share
+    incr given $share
+  }
+  while { $given < $count } {
+    set best ""
+    dict for {domain flops} $domains {
+      set load [expr { double([llength $flops]) / [dict get $shares $domain] }]
+      if { $best == "" || $load > $best_load } {
+        set best $domain
+        set best_load $load
+      }
+    }
+    dict incr shares $best
+    incr given
+  }
+  while { $given > $count } {
+    set best ""
+    dict for {domain flops} $domains {
+      if { [dict get $shares $domain] < 2 } {
+        continue
+      }
+      set load [expr { double([llength $flops]) / ([dict get $shares $domain] - 1) }]
+      if { $best == "" || $load < $best_load } {
+        set best $domain
+        set best_load $load
+      }
+    }
+    dict incr shares $best -1
+    incr given -1
+  }
 
   set width [expr { round($column * $dbu) }]
   set lengths {}
-  for { set chain 0 } { $chain < $count } { incr chain } {
-    set first [expr { $chain * $total / $count }]
-    set last [expr { ($chain + 1) * $total / $count - 1 }]
-    set band {}
-    foreach flop [lrange $flops $first $last] {
-      lassign $flop inst x y
-      set slot [expr { $x / $width }]
-      set rank [expr { $slot % 2 ? $y : -$y }]
-      lappend band [list $inst $slot $rank]
-    }
-    set band [lsort -integer -index 2 $band]
-    set band [lsort -integer -index 1 $band]
+  set chain 0
+  foreach domain [lsort [dict keys $domains]] {
+    set flops [lsort -integer -decreasing -index 2 [dict get $domains $domain]]
+    set size [llength $flops]
+    set chains [dict get $shares $domain]
+    for { set k 0 } { $k < $chains } { incr k } {
+      set first [expr { $k * $size / $chains }]
+      set last [expr { ($k + 1) * $size / $chains - 1 }]
+      set band {}
+      foreach flop [lrange $flops $first $last] {
+        lassign $flop inst x y
+        set slot [expr { $x / $width }]
+        set rank [expr { $slot % 2 ? $y : -$y }]
+        lappend band [list $inst $slot $rank]
+      }
+      set band [lsort -integer -index 2 $band]
+      set band [lsort -integer -index 1 $band]
 
-    set previous [[lindex $inputs $chain] getNet]
-    foreach entry $band {
-      set inst [lindex $entry 0]
-      [$inst findITerm SI] connect $previous
-      set previous [scan_output_net $inst]
+      set previous [[lindex $inputs $chain] getNet]
+      foreach entry $band {
+        set inst [lindex $entry 0]
+        [$inst findITerm SI] connect $previous
+        set previous [scan_output_net $inst]
+      }
+      scan_drive_port [lindex $outputs $chain] $previous
+      lappend lengths [llength $band]
+      incr chain
     }
-    scan_drive_port [lindex $outputs $chain] $previous
-    lappend lengths [llength $band]
+    utl::info FLW 908 "Clock $domain: $size scan flops in $chains chains."
   }
   utl::info FLW 906 "Stitched $total scan flops into $count chains: $lengths"
   return $lengths
+}
+
+# scan_clock_domain INST CLOCK_GATES
+#   The name of the first clock gate matching CLOCK_GATES on the way from a
+#   flop's clock pin to the clock port, or 'root' if there is none.
+proc scan_clock_domain { inst clock_gates } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net != "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      break
+    }
+    foreach pattern $clock_gates {
+      if { [string match $pattern [$driver getName]] } {
+        return [$driver getName]
+      }
+    }
+    set input "NULL"
+    foreach pin {CLK A} {
+      set iterm [$driver findITerm $pin]
+      if { $iterm != "NULL" } {
+        set input [$iterm getNet]
+        break
+      }
+    }
+    set net $input
+  }
+  return root
 }
 
 # Ports matching any of a list of patterns, in bit order

@@ -91,8 +91,11 @@ export POST_GLOBAL_PLACE_TCL         = $(SLICE_DIR)/place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLICE_DIR)/clock.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/post_clock.tcl
-export HOLD_SLACK_MARGIN      = 5
-export SETUP_SLACK_MARGIN     = 0
+# Routing took 6.4 ps of hold at FF from the repair at global route (run
+# slice-route-3: -1.4 ps at sign-off from a 5 ps margin), and hold inside a
+# block reads 4 to 6 ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 10
 
 #-------------------------------------------------------------------------------
 # Routing
@@ -101,3 +104,4 @@ export SETUP_SLACK_MARGIN     = 0
 # M7 and above belong to cre_top.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+

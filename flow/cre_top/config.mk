@@ -24,10 +24,11 @@ export MODE_SDC_FILES   = $(PROJECT_DIR)/constraints/cre_top_func.sdc \
 # Hardened slice
 #-------------------------------------------------------------------------------
 
-SLICE_RESULTS            ?= $(PROJECT_DIR)/build/cre_slice/results/asap7/cre_slice/base
-export SLICE_LEF         ?= $(SLICE_RESULTS)/cre_slice.lef
-export SLICE_LIB_SLOW    ?= $(SLICE_RESULTS)/cre_slice_slow.lib
-export SLICE_LIB_FAST    ?= $(SLICE_RESULTS)/cre_slice_fast.lib
+# The hand-off views of the slice, as make cre_slice-views writes them
+SLICE_VIEWS              ?= $(PROJECT_DIR)/build/views/cre_slice
+export SLICE_LEF         ?= $(SLICE_VIEWS)/cre_slice.lef
+export SLICE_LIB_SLOW    ?= $(SLICE_VIEWS)/cre_slice_slow.lib
+export SLICE_LIB_FAST    ?= $(SLICE_VIEWS)/cre_slice_fast.lib
 
 export ADDITIONAL_LEFS    = $(SLICE_LEF) \
                             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
@@ -39,6 +40,10 @@ TOP_MACRO_LIBS            = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 export ADDITIONAL_LIBS    = $(SLICE_LIB_SLOW) $(TOP_MACRO_LIBS)
+
+# The slice's layout is merged into the top's GDS.
+export SLICE_GDS         ?= $(SLICE_VIEWS)/cre_slice.gds
+export ADDITIONAL_GDS     = $(SLICE_GDS)
 
 #-------------------------------------------------------------------------------
 # Synthesis
@@ -131,11 +136,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_DIR)/clock.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/post_clock.tcl
 
-# The builder takes the clock gates as macros and delayed the AXI clock gate
-# by a chain of 23 buffers (about 600 ps) to match their subtrees, so it
-# builds no insertion delay.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
-export HOLD_SLACK_MARGIN      = 20
+# The slices' and the AXI clock gate's clock pins are off the net while the
+# tree is built (clock.tcl). Without a buffer distance, branches of the
+# register tree ran up to 150 um unbuffered and gave leaves 150 to 180 ps
+# late (runs top-cts-2 and top-cts-4).
+export CTS_ARGS               = -sink_clustering_enable -distance_between_buffers 40 \
+                                -repair_clock_nets
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 #-------------------------------------------------------------------------------
@@ -144,4 +151,6 @@ export SETUP_SLACK_MARGIN     = 0
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl
 export SKIP_REPORT_METRICS = 1

@@ -25,3 +25,9 @@ set ::control_height_um     30.0
 
 set ::top_scan_in       [list {scan_in\[2[4-9]\]} {scan_in\[3[0-9]\]}]
 set ::top_scan_out      [list {scan_out\[2[4-9]\]} {scan_out\[3[0-9]\]}]
+
+# The clock gate that makes axi_clk
+set ::axi_clock_gate    {u_clock_divider.u_gate.*}
+
+# Clock gates are resized to this cell before the tree (clock.tcl).
+set ::clock_gate_master ICGx4_ASAP7_75t_L

@@ -13,6 +13,7 @@ global_placement -density [place_density_with_lb_addon] \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
 # Ports 0 to 23 belong to the slices' own chains, so the top stitches only
-# the bits above them.
-scan_stitch $::top_scan_in $::top_scan_out $::scan_column_um
+# the bits above them. The divider's clock gate roots axi_clk, whose flops
+# get chains of their own.
+scan_stitch $::top_scan_in $::top_scan_out $::scan_column_um $::axi_clock_gate
 scan_report $::env(REPORTS_DIR)/3_scan_chains.rpt

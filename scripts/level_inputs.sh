@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+#-------------------------------------------------------------------------------
+# level_inputs.sh
+# Keeps a level's build only while its inputs' content is unchanged
+#-------------------------------------------------------------------------------
+
+# level_inputs.sh LEVEL BUILD_DIR
+#
+# The flow orders its stages by file dates, which neither a fresh checkout
+# nor an edited hook script keeps in step with the build. The digest of the
+# level's inputs is kept in BUILD_DIR/LEVEL/inputs.sha; when it differs, the
+# level's flow results are removed, and the level is built again from
+# synthesis.
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+level=$1
+build=$2
+case $level in
+  cre_slice) extra=() ;;
+  cre_top)   extra=("$build"/views/cre_slice/*) ;;
+  *) echo "level_inputs.sh: unknown level $level" >&2; exit 1 ;;
+esac
+
+files=(Makefile flow/common/* "flow/$level"/* constraints/"$level"_*.sdc
+       "designs/$level.json" rtl/*.sv rtl/models/*.sv "${extra[@]}")
+for file in "${files[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "level_inputs.sh: missing input $file" >&2
+    exit 1
+  fi
+done
+
+digest=$(sha256sum "${files[@]}" | sed "s#$build/##" | sha256sum | cut -d' ' -f1)
+stamp=$build/$level/inputs.sha
+if [ "$digest" != "$(cat "$stamp" 2>/dev/null || true)" ]; then
+  if [ -d "$build/$level/results" ]; then
+    echo "$level: inputs changed since the last build, building again from synthesis"
+  fi
+  rm -rf "$build/$level/results" "$build/$level/logs" "$build/$level/reports" "$build/$level/objects"
+  mkdir -p "$build/$level"
+  echo "$digest" > "$stamp"
+fi
