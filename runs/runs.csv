@@ -19,3 +19,11 @@ top-base-place-c,cre_top,3_place,-29.8,-664.1,-11.9,,,5497.7,53.0,cre_top_placem
 slice-route-3,cre_slice,6_final,5.0,0.0,-0.6,0,0,2401.6,56.4,slice_first_routes.rst,"result macros placed from the strap grid; grid clean; OpenRCX parasitics; 2040 hold buffers (6.2% of cell area); SLVT 11.2%; latency 267-352 ps, spread 85 ps at SS"
 slice-route-3-signoff,cre_slice,6_final,5.0,0.0,-0.6,0,0,2401.6,56.4,slice_first_routes.rst,"signoff --only timing: slack fails on 2 hold endpoints (result macro wdata, -0.6 ps) in func and scan_shift at FF; clocks, electrical, sdc, constrained pass"
 slice-route-4,cre_slice,6_final,0.2,0.0,-1.4,0,0,2443.8,57.0,slice_first_routes.rst,"hold margin 10 ps from the tree on; signoff --only timing: 1 hold endpoint at g_result[1] wdata_in[10] (-1.4 ps), setup +0.2 ps; 2612 hold buffers (7.8% of cell area); result macro clock 352 ps, the latest sink"
+slice-eco-1,cre_slice,5_2_route,0.2,,-1.4,,,,,slice_hold_eco.rst,"hold ECO on the routed database of slice-route-4 (134 buffers, 266 nets): detailed_route laid new wires over the old (511657 violations in iteration 0) and stopped with a segmentation fault; not taken into the flow"
+top-cts-1,cre_top,4_1_cts,,,-159,,,,,cre_top_clock_tree.rst,"early taps for slices and AXI gate; core registers 502.1-654.1 ps (mean 586.9) before the taps; hold repair stuck at -159 ps on SI pins of chains mixing clk and axi_clk; stopped"
+top-cts-2,cre_top,4_1_cts,0.6,0.0,-85.1,,,,55.1,cre_top_clock_tree.rst,"ICGx4 gates, chains per clock; registers 497.3-603.3 ps (mean 550.4); 7035 hold buffers; hold -67.8 ps at FF; 48501 cells"
+top-cts-3,cre_top,4_1_cts,,,,,,,,cre_top_clock_tree.rst,"slices left on the net: 188 delay buffers, registers 730.4-885.7 ps (mean 801.3); stopped"
+top-cts-4,cre_top,4_1_cts,,,-85.9,,,,,cre_top_clock_tree.rst,"clusters of 16 sinks and 20 um; registers 534.4-683.5 ps (mean 592.3); hold left at -85.9 ps after repair"
+top-cts-5,cre_top,4_1_cts,-0.1,0.0,4.6,,,,,cre_top_clock_tree.rst,"builder's clusters, buffers every 40 um; registers 499.4-604.6 ps (mean 553.3); 5675 hold buffers; hold +4.2 ps at FF; 49054 cells"
+top-grt-5,cre_top,5_1_grt,0.0,0.0,,0,,,,cre_top_clock_tree.rst,"global route of top-cts-5: no overflow, 12.45% of routing resources, 512814 um; setup repaired from -116.5 to 0.0 ps; 23 minutes, mostly hold repair; detailed route stopped unfinished to free the cores"
+slice-route-5,cre_slice,6_final,11.7,0.0,7.9,0,0,2424.6,57.6,slice_hold_eco.rst,"rebuilt from synthesis with 15/10 ps hold/setup margins; SIGNOFF PASS (build/signoff/cre_slice, recorded in runs/signoff.csv); IR drop 1.91% VDD, 1.78% VSS; 60.1 mW at TT; 19895 placed cells"

@@ -8,9 +8,9 @@
 #
 # The flow orders its stages by file dates, which neither a fresh checkout
 # nor an edited hook script keeps in step with the build. The digest of the
-# level's inputs is kept in BUILD_DIR/LEVEL/inputs.sha; when it differs, the
-# level's flow results are removed, and the level is built again from
-# synthesis.
+# level's inputs is kept in BUILD_DIR/LEVEL/inputs_VARIANT.sha; when it
+# differs, the flow's folders of that variant are removed, and the level is
+# built again from synthesis.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -32,13 +32,20 @@ for file in "${files[@]}"; do
   fi
 done
 
+# The flow's own folders of this variant (FLOW_VARIANT, base by default)
+variant=${FLOW_VARIANT:-base}
+folders=()
+for kind in results logs reports objects; do
+  folders+=("$build/$level/$kind/asap7/$level/$variant")
+done
+
 digest=$(sha256sum "${files[@]}" | sed "s#$build/##" | sha256sum | cut -d' ' -f1)
-stamp=$build/$level/inputs.sha
+stamp=$build/$level/inputs_$variant.sha
 if [ "$digest" != "$(cat "$stamp" 2>/dev/null || true)" ]; then
-  if [ -d "$build/$level/results" ]; then
+  if [ -d "${folders[0]}" ]; then
     echo "$level: inputs changed since the last build, building again from synthesis"
   fi
-  rm -rf "$build/$level/results" "$build/$level/logs" "$build/$level/reports" "$build/$level/objects"
+  rm -rf "${folders[@]}"
   mkdir -p "$build/$level"
   echo "$digest" > "$stamp"
 fi
