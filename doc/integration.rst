@@ -134,14 +134,17 @@ straps. The power figures below are to be measured from the workload run.
 Figure                                   Budget            Measured
 =======================================  ================  ===============
 static IR drop, top                      1.0%              to be measured
-static IR drop, slice                    2.0%              to be measured
+static IR drop, slice                    2.0%              1.91% (VDD)
 macro power, top                         18 mW             by rule
 macro power, each slice                  18 mW             by rule
-total power, workload                                      to be measured
+total power, workload, each slice                          60.1 mW at TT
+total power, workload, block                               to be measured
 =======================================  ================  ===============
 
 The macro power is taken as 3 mW for each 1R1W macro and 6 mW for each
-single-port macro.
+single-port macro. The slice's figures are from the sign-off's power and ir
+checks of run slice-route-5, with the workload's activity and the slice's
+supply pins on M6 as ideal sources.
 
 10. Hand-off Views
 ==================

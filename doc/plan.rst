@@ -70,7 +70,7 @@ cre_window_check        top    the eight isolation windows
 cre_axi_slave           top    AXI4-Lite protocol and staging registers (axi_clk domain)
 cre_config              top    core-side register access, windows and counters
 cre_clock_divider       top    axi_clk and axi_phase
-cre_clock_gate          both   wrapper of the ICGx1 clock gate
+cre_clock_gate          both   wrapper of the ICGx1 clock gate (ICGx4 at the top after synthesis)
 cre_lane                slice  one element lane: BF16 widening, FP32 add, BF16 rounding
 cre_lane_align          slice  operand order and alignment shifts (cycle 3)
 cre_lane_add            slice  29-bit significand add (cycle 4)
@@ -462,6 +462,25 @@ domains exchange their request and acknowledge as single-cycle synchronous
 paths. The clock budget handed over gives, for each slice, the measured
 insertion behind its pin and the top tree's delay to that pin and to each top
 macro. These figures are to be measured.
+
+The top's tree is built as follows (flow/cre_top/clock.tcl and the early
+taps of flow/common/clock.tcl):
+
+- Every clock gate is resized from ICGx1 to ICGx4 before the tree. With
+  ICGx1 the gates' subtrees were the slowest branches, and the tree builder
+  delays every other branch to match the slowest.
+- The top memories' clock pins, the four slices' clk pins and the divider
+  gate's clock pin are taken off the net while the tree is built, so that the
+  builder balances only the clock gates' subtrees against the free registers,
+  with a buffer at least every 40 um.
+- After the tree, each memory clock pin goes on the nearest register leaf. Each
+  slice clk pin and the divider gate's clock pin go, through a buffer of
+  their own beside the pin, on the net of the tree whose arrival plus the
+  insertion behind the pin (the slice's timing view; for the gate, measured
+  to its registers) comes nearest to the mean arrival of the core registers,
+  a micron of distance counting as a picosecond.
+- Hold is then repaired, chiefly on the scan paths from each flop's QN to the
+  next SI; each clock's registers form chains of their own.
 
 8. Resets
 =========

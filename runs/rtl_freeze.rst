@@ -1,0 +1,38 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ce1175e ("Steer the job table lookup from a core
+register, not the AXI request"): rtl/, rtl/models/ and designs/ have not
+changed since. From here on an RTL change needs a reason from a report, a
+review or a failing test, given in its commit message and in a record here.
+
+At freeze the bench passes all twelve runs at both levels, and the
+sign-off's coverage and mutant checks give (CI run of commit 9803835 in a
+clean clone, `.ci/run`):
+
+=========  ==============  ==================  =========================  ==========================
+Level      Lines           Branches            Mutants, all               Mutants, control logic
+=========  ==============  ==================  =========================  ==========================
+cre_slice  100% (129/129)  100% (71/71)        100% (30 of 30)            70% (14 of 20)
+cre_top    100% (778/778)  99.2% (355/358)     86.7% (26 of 30)           90% (18 of 20)
+=========  ==============  ==================  =========================  ==========================
+
+The three branches left at the top are in cre_axi_slave (bready or rready
+held low, a core read cut by a core reset), and the survivors are listed in
+runs/bench_mutants.rst.
+
+Outlines
+--------
+
+=========  ===================  ===================  ================================
+Level      Die (um)             Core (um)            Utilization, measured
+=========  ===================  ===================  ================================
+cre_slice  98.496 x 75.600      96.336 x 73.440      57.6% of the core, routed
+                                                     (slice-route-5, cells and macros)
+cre_top    213.496 x 342.400    211.336 x 340.240    TOP_UTILIZATION
+=========  ===================  ===================  ================================
+
+The slice was placed at 52.7% (check_floorplan.py on 3_place.odb of run
+slice-route-5); the tree, its hold buffers and timing repair took it to 57.6%,
+over the specification's 52% by more than the 4 points that the project's
+floorplan check allows, which signoff/pending lists.

@@ -15,57 +15,50 @@ provisional slice abstract.
 
 ## Status
 
-The design is **not signed off**. Both levels have their full RTL, which passes all twelve
-testbench runs, the mutant and coverage checks of the sign-off command, the Murphi models and the
-four-state simulation. The slice has been routed with no violation left by the router, meets setup by
-5.0 ps and misses hold at FF by 0.6 ps at two endpoints in the sign-off's timing check (run
-slice-route-3). The top has been placed on a provisional slice
-abstract, and its first clock tree trials miss the insertion and skew targets. No level has reached
-GDS, so no full `signoff run` has been made, and DRC, LVS, parasitic timing, power and IR drop are
-unmeasured. signoff/pending lists each known miss with its figure.
+The design is **not signed off**. The slice `cre_slice` is signed off: `signoff run
+signoff/cre_slice.toml` gives SIGNOFF PASS with 28 checks passed (run slice-route-5, setup +11.7 ps at
+SS, hold +7.9 ps at FF, IR drop 1.91%, DRC and LVS clean, figures recorded in runs/signoff.csv).
+The top `cre_top` is STATUS_TOP. signoff/pending lists each known miss with its figure.
+
+The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
 
 ## Targets and results
 
 The table gives each target of the Heimaey-CRE statement of work (Requirements) against the latest
-measured figure. Figures from placement or global routing use estimated parasitics and the
-typical-only SRAM views, so they are estimates.
+measured figure, with the run (runs/runs.csv) that measured it.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | contribution throughput | 990 flits per kcycle or more | 1000 | testbench workload run, commit ce1175e |
 | result throughput | 990 flits per kcycle or more | 1000 | testbench workload run, commit ce1175e |
 | first result latency | 14 cycles or less | 12 | testbench latency run, commit ce1175e |
-| setup at SS, clk, slice | 0 ps or more | +5.0 ps (routed, sign-off timing) | slice-route-3 |
-| hold at FF, slice | 0 ps or more | -0.6 ps at 2 result buffer write-data pins (routed) | slice-route-3 |
-| setup at SS, clk, top | 0 ps or more | -29.8 ps (placement, ideal clocks, provisional slice abstract) | top-base-place-c |
-| setup at SS, axi_clk, top | 0 ps or more | +165.8 ps (placement, ideal clocks) | top-base-place-c |
-| clock arrival spread, flat | 100 ps or less | 85 ps within the slice alone (111 ps in slice-cts-c) | slice-route-3 |
-| clock insertion delay | 595 ps (clk), 714 ps (axi_clk) | up to 651 ps (clk) and 1135 ps (axi_clk) in a trial tree before repair | top-cts-noinsertion |
-| hold buffer area | under 10% of cell area | 6.6% (slice) | slice-cts-c |
-| SLVT share | 28% of cells or less | 13.4% (slice), 4.1% (top) | slice-cts-c, top-base-place-c |
-| partition utilization | 52% | 52.7% placed, 56.6% after the clock tree | slice-base-place, slice-cts-c |
-| channels between partitions | 12 um or less | 9.98 um | top-base-place-c |
-| scan chain length | 600 flops or less | 301 (slice), 486 (top's own) | slice-cts-c, top-base-synth |
-| static IR drop | 3% per rail (slice 2.0%, top 1.0%) | not measured | |
-| routing violations, slice | none | 0 after detailed routing (the kit's DRC and LVS not run) | slice-route-3 |
+| setup at SS, slice | 0 ps or more | +11.7 ps (sign-off) | slice-route-5 |
+| hold at FF, slice | 0 ps or more | +7.9 ps (sign-off) | slice-route-5 |
+TOP_ROWS
+| hold buffer area | under 10% of cell area | HOLD_AREA | OWN_RUN |
+| SLVT share | 28% of cells or less | SLVT_SHARE | OWN_RUN |
+| partition utilization | 52% | 57.6% routed (52.7% placed) | slice-route-5 |
+| scan chain length | 600 flops or less | 301 (slice), 511 (top's own; 15 of 484 and one of 511) | slice-route-5, TOP_RUN |
+| static IR drop | slice 2.0%, top 1.0%, 3% per rail | 1.91% (slice, VDD); TOP_IR | slice-route-5, TOP_RUN |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.2% | CI, commit 9803835 |
 
-Cell counts: the slice synthesised to 16,102 cells with 1,806 flops at LANES = 8, the largest
-accepted lane count, against an estimate of 27,000. The top's own logic synthesised to 31,906 cells
-with 7,770 flops against an estimate of 18,000 (slice-base-synth, top-base-synth).
+Cell counts: the slice synthesised to 16,096 cells with 1,806 flops at LANES = 8, the largest
+accepted lane count, against an estimate of 27,000, and has 19,895 placed cells when routed. The
+top's own logic synthesised to 31,906 cells with 7,770 flops against an estimate of 18,000.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check and the floorplan check |
-| `make cre_slice-route`, `make cre_top-place` | one level to a stage (ORFS, build under `build/`) |
+| `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check and the floorplan check |
+| `make cre_slice-route`, `make cre_top-place` | one level to a stage (ORFS, build under `build/`); a level whose inputs' content changed since its build is built again from synthesis (scripts/level_inputs.sh) |
+| `make cre_slice-views` | the slice to GDS and its hand-off views (LEF, GDS, netlist, and Liberty written one corner to a session) in `build/views/cre_slice`, which the top reads |
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level, and the project's own checks |
 | `make model` | the Murphi models of the slot protocol and the match pipeline (outside CI, about six minutes) |
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
 
 CI leaves out the top's early check, because the top needs the slice's abstract views, which only a
-full slice run writes. That check was run by hand on the top's synthesized netlist with the
-provisional abstract, and its lock, sdc, constrained and exceptions items passed in both modes.
+full slice run writes. CI takes about 22 minutes (clean clone of commit 9803835, empty HOME).
 
 `build/` is where every run writes. Keep it on a cache disk (a link is fine); nothing in it is
 committed.
