@@ -18,7 +18,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# CTS_REPAIR_ARGS adds to the repair's arguments (the top's buffer limit).
+if { [info exists ::env(CTS_REPAIR_ARGS)] } {
+  repair_timing_helper {*}$::env(CTS_REPAIR_ARGS)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 global_connect

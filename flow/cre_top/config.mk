@@ -142,6 +142,10 @@ export POST_CTS_TCL           = $(COMMON_DIR)/post_clock.tcl
 # late (runs top-cts-2 and top-cts-4).
 export CTS_ARGS               = -sink_clustering_enable -distance_between_buffers 40 \
                                 -repair_clock_nets
+# Hold repair after the tree stopped at its default limit of buffers
+# (RSZ-0060 at 8,618 hold buffers, run top-final-1): most of them delay the
+# scan paths from QN to the next SI, 7,770 of them.
+export CTS_REPAIR_ARGS        = -max_buffer_percent 40
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
