@@ -8,17 +8,21 @@ holds ingress, match, egress, address generation and AXI4-Lite control, with fou
 hardened reduction slice `cre_slice` (eight FP32 lanes each) stacked between a west ingress strip
 and an east egress strip. The design is built in ASAP7 at 1.0 GHz with 28 SRAM macros.
 
-<img src="runs/cre_top_place.png" width="220" alt="cre_top placed: four slices between the ingress and egress strips">
+<img src="runs/cre_slice_route.png" width="450" alt="cre_slice routed">
 
-The picture is the latest placement of `cre_top` (run top-base-place-c in runs/runs.csv), made on a
-provisional slice abstract.
+The picture is the routed slice of run slice-route-5 (the flow's final routing image, scaled to
+900 pixels with ImageMagick). runs/cre_top_place.png shows an earlier placement of the top, made
+on a provisional slice abstract (run top-base-place-c).
 
 ## Status
 
 The design is **not signed off**. The slice `cre_slice` is signed off: `signoff run
 signoff/cre_slice.toml` gives SIGNOFF PASS with 28 checks passed (run slice-route-5, setup +11.7 ps at
 SS, hold +7.9 ps at FF, IR drop 1.91%, DRC and LVS clean, figures recorded in runs/signoff.csv).
-The top `cre_top` is STATUS_TOP. signoff/pending lists each known miss with its figure.
+The top `cre_top` has been built from synthesis through the clock tree and global routing on the
+slice's final views (run top-final-2: setup +0.9 ps at global route, no overflow) and was in detailed
+routing when this revision was made, so it has no GDS and no sign-off run yet; flat timing across
+the hierarchy has not been run either. signoff/pending lists each known miss with its figure.
 
 The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
 
@@ -34,12 +38,17 @@ measured figure, with the run (runs/runs.csv) that measured it.
 | first result latency | 14 cycles or less | 12 | testbench latency run, commit ce1175e |
 | setup at SS, slice | 0 ps or more | +11.7 ps (sign-off) | slice-route-5 |
 | hold at FF, slice | 0 ps or more | +7.9 ps (sign-off) | slice-route-5 |
-TOP_ROWS
-| hold buffer area | under 10% of cell area | HOLD_AREA | OWN_RUN |
-| SLVT share | 28% of cells or less | SLVT_SHARE | OWN_RUN |
+| setup at SS, top | 0 ps or more | +0.9 ps after global route (estimate) | top-final-2 |
+| hold at FF, top | 0 ps or more | met within the repair margin after global route (estimate) | top-final-2 |
+| clock insertion, clk | 595 ps or less | core registers up to 609.6 ps after the tree (estimate, before routing) | top-final-2 |
+| clock insertion, axi_clk | 714 ps or less | not measured on the final tree | |
+| clock arrival spread, flat | 100 ps or less | 123 ps over the top's core registers after the tree (estimate); flat not measured | top-final-2 |
+| channels between partitions | 12 um or less | 9.98 um | top-base-place-c (same floorplan in top-final-2) |
+| hold buffer area | under 10% of cell area | slice: 1,425 hold buffers after the tree; assembled figure not measured | slice-route-5 |
+| SLVT share | 28% of cells or less | top 3.8% after the tree; assembled figure not measured | top-final-2 |
 | partition utilization | 52% | 57.6% routed (52.7% placed) | slice-route-5 |
-| scan chain length | 600 flops or less | 301 (slice), 511 (top's own; 15 of 484 and one of 511) | slice-route-5, TOP_RUN |
-| static IR drop | slice 2.0%, top 1.0%, 3% per rail | 1.91% (slice, VDD); TOP_IR | slice-route-5, TOP_RUN |
+| scan chain length | 600 flops or less | 301 (slice), 511 (top's own: 15 chains of 483 or 484 and the axi_clk chain of 511) | slice-route-5, top-final-2 |
+| static IR drop | slice 2.0%, top 1.0%, 3% per rail | 1.91% (slice, VDD); top not measured | slice-route-5 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.2% | CI, commit 9803835 |
 
 Cell counts: the slice synthesised to 16,096 cells with 1,806 flops at LANES = 8, the largest
