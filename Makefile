@@ -64,7 +64,8 @@ VIEWS := $(BUILD)/views
 .PHONY: cre_slice-views cre_top-views views
 views: cre_slice-views cre_top-views
 
-VIEW_CORNERS := slow fast
+# The top's sign-off times the slice at SS, TT and FF.
+VIEW_CORNERS := slow fast typical
 
 $(addsuffix -views,$(LEVELS)): %-views: %-finish
 	for corner in $(VIEW_CORNERS); do \
@@ -77,7 +78,7 @@ $(addsuffix -views,$(LEVELS)): %-views: %-finish
 	cp $(call results,$*)/6_final.sdc $(VIEWS)/$*/$*.sdc
 	cp $(call results,$*)/6_final.spef $(VIEWS)/$*/$*.spef
 	cp $(call results,$*)/$*.lef $(VIEWS)/$*/$*.lef
-	cp $(call results,$*)/$*_slow.lib $(call results,$*)/$*_fast.lib $(VIEWS)/$*/
+	cp $(foreach corner,$(VIEW_CORNERS),$(call results,$*)/$*_$(corner).lib) $(VIEWS)/$*/
 
 #-------------------------------------------------------------------------------
 # Models

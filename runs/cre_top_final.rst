@@ -47,3 +47,22 @@ The top has no GDS, so the sign-off of the top, the flat timing of both
 levels, the scan shift simulation of the top's netlist and the assembled
 targets (flat insertion and spread, SLVT share and hold-buffer area counted
 over the top and four slices, the top's share of IR drop) have not been run.
+
+4. The top's early check (runs top-early-1 and top-early-2)
+-----------------------------------------------------------
+
+`signoff run signoff/cre_top.toml --early` on the top's 3_5_place_dp.odb of
+run top-final-2 could not time the top::
+
+    ERROR sdc          0 of 1 items passed, 4 s
+            error run: a macro's lib has no entry for TT, typical or typical
+
+The sign-off times the top at SS, TT and FF, and the slice had views of SS
+and FF only. `make cre_slice-views` now writes a typical view as well
+(TYPICAL_LIB_FILES in flow/cre_slice/config.mk, VIEW_CORNERS in the
+Makefile), and signoff/cre_top.toml names it. The typical view was written by
+flow/common/views.tcl, in a session of its own, from the signed-off slice
+database of run slice-route-5; the slice's next build runs again from
+synthesis, since its flow inputs changed. With it, the early check passed
+lock, placement, exceptions, constrained and sdc (43,056 timed endpoints,
+one exception).

@@ -29,3 +29,5 @@ top-grt-5,cre_top,5_1_grt,0.0,0.0,,0,,,,cre_top_clock_tree.rst,"global route of 
 slice-route-5,cre_slice,6_final,11.7,0.0,7.9,0,0,2424.6,57.6,slice_hold_eco.rst,"rebuilt from synthesis with 15/10 ps hold/setup margins; SIGNOFF PASS (build/signoff/cre_slice, recorded in runs/signoff.csv); IR drop 1.91% VDD, 1.78% VSS; 60.1 mW at TT; 19895 placed cells"
 top-final-1,cre_top,4_1_cts,,,-21.0,,,,,cre_top_clock_tree.rst,"slice views of slice-route-5; NUM_CORES 8 to 3_2 and 12 after; registers 486.6-609.6 ps (mean 550.4); hold repair stopped with RSZ-0060 at 8618 buffers"
 top-final-2,cre_top,5_1_grt,0.9,0.0,,,,,,cre_top_clock_tree.rst,"-max_buffer_percent 40 after the tree; rebuilt from synthesis at NUM_CORES 12; tree as top-final-1; 8908 hold buffers after the tree (setup -16.4 ps, hold +3.8 ps SS, +5.6 ps FF, 48712 cells); global route repaired setup to +0.9 ps with 625 more hold buffers"
+top-early-1,cre_top,3_5_place_dp,,,,,,,,cre_top_final.rst,"signoff --early: sdc, constrained and exceptions could not run: the slice had no TT view"
+top-early-2,cre_top,3_5_place_dp,,,,,,,,cre_top_final.rst,"signoff --early with the slice's typical view: lock, placement, exceptions, constrained, sdc pass; 43056 timed endpoints"

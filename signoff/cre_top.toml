@@ -32,7 +32,7 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "cre_slice"
 lef  = "build/views/cre_slice/cre_slice.lef"
 gds  = "build/views/cre_slice/cre_slice.gds"
-lib  = { slow = "build/views/cre_slice/cre_slice_slow.lib", fast = "build/views/cre_slice/cre_slice_fast.lib" }
+lib  = { slow = "build/views/cre_slice/cre_slice_slow.lib", typical = "build/views/cre_slice/cre_slice_typical.lib", fast = "build/views/cre_slice/cre_slice_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Layout
