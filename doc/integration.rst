@@ -21,15 +21,25 @@ The block needs one clock, clk, at 1.0 GHz on its north edge. It has no
 asynchronous clock. The AXI clock is made inside the block by dividing clk
 by two, and scan shift runs on clk at 200 MHz. The insertion delay from the
 clk pin to the registers is at most 595 ps, and to the AXI registers at most
-714 ps. These figures are listed below and have not been measured yet.
+714 ps. The figures below are the flow's estimates after the top's clock tree
+(run top-final-2, slow corner, before routing); the flat figures from the
+routed layout have not been measured yet.
 
-=======================================  ===========  ===============
-Figure                                   Limit        Measured
-=======================================  ===========  ===============
-clk insertion, pin to registers          595 ps       to be measured
-axi_clk insertion, pin to registers      714 ps       to be measured
-arrival spread, each clock               100 ps       to be measured
-=======================================  ===========  ===============
+=======================================  ===========  ================================
+Figure                                   Limit        Estimate after the tree
+=======================================  ===========  ================================
+clk insertion, pin to core registers     595 ps       486.6 to 609.6 ps
+axi_clk insertion, pin to registers      714 ps       about 571 ps at the mean (tap
+                                                      362.3 ps and 208.8 ps behind the
+                                                      gate's clock pin)
+arrival spread, core registers           100 ps       123 ps
+=======================================  ===========  ================================
+
+The clock budget of each partition: each slice's clk pin hangs on a tap of
+the top's tree that arrives at 298.9 to 301.0 ps, and the slice's slow timing
+view gives 257.9 ps behind the pin (the mean of its minimum and maximum
+clock tree paths). The top memories' clock pins hang on the register tree's
+leaves nearest to them.
 
 3. Resets
 =========

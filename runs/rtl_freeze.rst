@@ -29,10 +29,17 @@ Level      Die (um)             Core (um)            Utilization, measured
 =========  ===================  ===================  ================================
 cre_slice  98.496 x 75.600      96.336 x 73.440      57.6% of the core, routed
                                                      (slice-route-5, cells and macros)
-cre_top    213.496 x 342.400    211.336 x 340.240    TOP_UTILIZATION
+cre_top    213.496 x 342.400    211.336 x 340.240    54.9% of the core with the slices
+                                                     and macros; the top's own cells
+                                                     fill 22.9% of the rest (global
+                                                     route, run top-final-2)
 =========  ===================  ===================  ================================
 
 The slice was placed at 52.7% (check_floorplan.py on 3_place.odb of run
 slice-route-5); the tree, its hold buffers and timing repair took it to 57.6%,
 over the specification's 52% by more than the 4 points that the project's
 floorplan check allows, which signoff/pending lists.
+
+The top's figures were read from 5_1_grt.odb of run top-final-2 with the
+OpenDB Python module: 49,461 instances other than blocks and fillers, of 6,832.9 um2,, 2,820.1 um2 of
+top memories and 29,785.2 um2 of slices in a core of 71,884.9 um2.

@@ -22,7 +22,8 @@ SS, hold +7.9 ps at FF, IR drop 1.91%, DRC and LVS clean, figures recorded in ru
 The top `cre_top` has been built from synthesis through the clock tree and global routing on the
 slice's final views (run top-final-2: setup +0.9 ps at global route, no overflow) and was in detailed
 routing when this revision was made, so it has no GDS and no sign-off run yet; flat timing across
-the hierarchy has not been run either. signoff/pending lists each known miss with its figure.
+the hierarchy has not been run either. Its early check on the placed database passes (run
+top-early-2), and its lock, design, bench, coverage and mutants checks pass in CI. signoff/pending lists each known miss with its figure.
 
 The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
 
