@@ -174,18 +174,23 @@ proc scan_stitch { in_pattern out_pattern column { clock_gates {} } } {
   return $lengths
 }
 
+# The instance that drives a net, or "" for a net driven by a port or nothing
+proc net_driver_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # scan_clock_domain INST CLOCK_GATES
 #   The name of the first clock gate matching CLOCK_GATES on the way from a
 #   flop's clock pin to the clock port, or 'root' if there is none.
 proc scan_clock_domain { inst clock_gates } {
   set net [[$inst findITerm CLK] getNet]
   while { $net != "NULL" } {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver_inst $net]
     if { $driver == "" } {
       break
     }
@@ -263,12 +268,7 @@ proc scan_report { file } {
     set length 0
     set net [$bterm getNet]
     while { $net != "NULL" } {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set driver [$iterm getInst]
-        }
-      }
+      set driver [net_driver_inst $net]
       if { $driver == "" } {
         break
       }
