@@ -35,10 +35,12 @@ again from synthesis. NUM_CORES was 12 throughout.
 - Global route: no overflow, 12.44% of the routing resources, 511,665 um.
   Repair took setup from the route's estimate back to +0.9 ps and added 625
   hold buffers (614 s).
-- Detailed route: its first iteration ended at 9,335 violations after
-  36 minutes on 12 threads, and the run was still in its next iterations
-  when this record was written. It was stopped there, unfinished; the next
-  build resumes from 5_1_grt.odb while the inputs are unchanged.
+- Detailed route: its first pass ended at 9,335 violations after 36 minutes
+  on 12 threads; the next iteration went from 12,997 to 4,165 violations
+  (90% done), and the one after it stood at 1,816 at 40% when the session
+  ended the run, unfinished. The flow's inputs have changed since (the
+  slice's typical view, a shared scan procedure), so the input check builds
+  the top again from synthesis next time.
 
 3. Open
 -------

@@ -68,7 +68,7 @@ top's own logic synthesised to 31,906 cells with 7,770 flops against an estimate
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
 
 CI leaves out the top's early check, because the top needs the slice's abstract views, which only a
-full slice run writes. CI takes about 22 minutes (clean clone of commit 9803835, empty HOME).
+full slice run writes. CI took 22 minutes in a clean clone of commit 458b5a4 with an empty HOME.
 
 `build/` is where every run writes. Keep it on a cache disk (a link is fine); nothing in it is
 committed.
