@@ -1,6 +1,6 @@
 #-------------------------------------------------------------------------------
 # Makefile
-# Flow stages, sign-off, CI and hand-off views
+# Flow stages and hand-off views; sign-off, models and CI in checks.mk
 #-------------------------------------------------------------------------------
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -80,74 +80,6 @@ $(addsuffix -views,$(LEVELS)): %-views: %-finish
 	cp $(call results,$*)/$*.lef $(VIEWS)/$*/$*.lef
 	cp $(foreach corner,$(VIEW_CORNERS),$(call results,$*)/$*_$(corner).lib) $(VIEWS)/$*/
 
-#-------------------------------------------------------------------------------
-# Models
-#-------------------------------------------------------------------------------
-
-.PHONY: model
-model:
-	$(MAKE) -C model/murphi
-
-#-------------------------------------------------------------------------------
-# Sign-off
-#-------------------------------------------------------------------------------
-
-# The project's own checks complete the sign-off, each failing on a miss.
-# Flat timing takes one mode and one corner a session.
-CHECKS       := $(BUILD)/checks
-FLAT_MODES   := func scan_shift
-FLAT_CORNERS := SS FF
-
-.PHONY: signoff signoff-clean own-checks
-signoff: signoff-clean
-	$(MAKE) cre_slice-views
-	$(SIGNOFF) run signoff/cre_slice.toml
-	$(MAKE) cre_top-views
-	$(SIGNOFF) run signoff/cre_top.toml
-	$(MAKE) own-checks
-
-own-checks:
-	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(CHECKS)/flat/$${mode}_$$corner \
-	    sta -exit scripts/flat_timing.tcl || exit 1; \
-	done; done
-	$(PYTHON) scripts/scan_shift.py --top cre_slice --out $(CHECKS)/scan_slice \
-	  --netlist $(call results,cre_slice)/6_final.v
-	$(PYTHON) scripts/scan_shift.py --top cre_top --out $(CHECKS)/scan_top \
-	  --netlist $(call results,cre_top)/6_final.v --netlist $(call results,cre_slice)/6_final.v
-	$(PYTHON) scripts/check_floorplan.py
-	$(PYTHON) scripts/check_targets.py --flat $(CHECKS)/flat \
-	  --top-odb $(call results,cre_top)/6_final.odb --slice-odb $(call results,cre_slice)/6_final.odb
-
-signoff-clean:
-	rm -rf $(BUILD)/cre_slice $(BUILD)/cre_top $(VIEWS)
-
-#-------------------------------------------------------------------------------
-# Continuous integration
-#-------------------------------------------------------------------------------
-
-# The slice is taken through placement only. Its power grid is judged after
-# detailed placement, since cells that global placement left off the rows
-# reach no rail.
-CI_BUILD := $(BUILD)/ci
-
-.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan
-ci: ci-signoff ci-flow ci-early ci-floorplan
-
-ci-signoff:
-	$(SIGNOFF) run signoff/cre_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/slice
-	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/top
-
-ci-flow:
-	$(call orfs,cre_slice,$(call results,cre_slice)/3_5_place_dp.odb)
-	$(call orfs,cre_slice,run RUN_SCRIPT=$(CURDIR)/flow/common/gate.tcl)
-
-# The top's early check needs the slice's abstract views, which only a full
-# slice run writes, so CI runs it at the slice alone.
-ci-early: ci-flow
-	$(SIGNOFF) run signoff/cre_slice.toml --early $(call results,cre_slice)/3_5_place_dp.odb \
-	  --out $(CI_BUILD)/slice_early
-
-ci-floorplan: ci-flow
-	$(PYTHON) scripts/check_floorplan.py --levels cre_slice \
-	  --slice-odb $(call results,cre_slice)/3_5_place_dp.odb
+# Sign-off, models and CI. They are kept apart because the build check
+# (scripts/level_inputs.sh) reads this file as an input of every level.
+include checks.mk

@@ -21,25 +21,27 @@ The block needs one clock, clk, at 1.0 GHz on its north edge. It has no
 asynchronous clock. The AXI clock is made inside the block by dividing clk
 by two, and scan shift runs on clk at 200 MHz. The insertion delay from the
 clk pin to the registers is at most 595 ps, and to the AXI registers at most
-714 ps. The figures below are the flow's estimates after the top's clock tree
-(run top-final-2, slow corner, before routing); the flat figures from the
-routed layout have not been measured yet.
+714 ps. The figures below are flat, from the routed layout of run
+top-final-3 with the sign-off parasitics of both levels, at SS in functional
+mode (scripts/flat_timing.tcl); the clk figures miss their limits, and
+signoff/pending lists them.
 
 =======================================  ===========  ================================
-Figure                                   Limit        Estimate after the tree
+Figure                                   Limit        Flat, routed (top-final-3, SS)
 =======================================  ===========  ================================
-clk insertion, pin to core registers     595 ps       486.6 to 609.6 ps
-axi_clk insertion, pin to registers      714 ps       about 571 ps at the mean (tap
-                                                      362.3 ps and 208.8 ps behind the
-                                                      gate's clock pin)
-arrival spread, core registers           100 ps       123 ps
+clk insertion, pin to every register     595 ps       648.9 ps (top registers 432.4 to
+and memory clock pin                                  585.0, slice registers 597.6 to
+                                                      648.9)
+axi_clk insertion, pin to registers      714 ps       467.6 ps
+arrival spread, clk                      100 ps       216.5 ps (142.3 ps at FF)
+arrival spread, axi_clk                  100 ps       17.4 ps
 =======================================  ===========  ================================
 
-The clock budget of each partition: each slice's clk pin hangs on a tap of
-the top's tree that arrives at 298.9 to 301.0 ps, and the slice's slow timing
-view gives 257.9 ps behind the pin (the mean of its minimum and maximum
-clock tree paths). The top memories' clock pins hang on the register tree's
-leaves nearest to them.
+The clock budget of each partition, from the same run: the four slices' clk
+pins arrive at 333.2 to 345.5 ps (the tree planned a tap near 300 ps), and
+their registers 264.5 to 303.4 ps behind the pin (284 ps at the mean; the
+slice's slow timing view gives 257.9 ps). The top's six memory clock pins
+hang on the register tree's nearest leaves and arrive at 507.3 to 541.3 ps.
 
 3. Resets
 =========

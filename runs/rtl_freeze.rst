@@ -29,10 +29,12 @@ Level      Die (um)             Core (um)            Utilization, measured
 =========  ===================  ===================  ================================
 cre_slice  98.496 x 75.600      96.336 x 73.440      57.6% of the core, routed
                                                      (slice-route-5, cells and macros)
-cre_top    213.496 x 342.400    211.336 x 340.240    54.9% of the core with the slices
-                                                     and macros; the top's own cells
-                                                     fill 22.9% of the rest (global
-                                                     route, run top-final-2)
+cre_top    213.496 x 342.400    211.336 x 340.240    55.2% of the core with the slices
+                                                     and macros, routed (sign-off
+                                                     figure of run top-signoff-1);
+                                                     54.9% at global route, where the
+                                                     top's own cells fill 22.9% of
+                                                     the rest (run top-final-2)
 =========  ===================  ===================  ================================
 
 The slice was placed at 52.7% (check_floorplan.py on 3_place.odb of run
@@ -41,5 +43,9 @@ over the specification's 52% by more than the 4 points that the project's
 floorplan check allows, which signoff/pending lists.
 
 The top's figures were read from 5_1_grt.odb of run top-final-2 with the
-OpenDB Python module: 49,461 instances other than blocks and fillers, of 6,832.9 um2,, 2,820.1 um2 of
+OpenDB Python module: 49,461 instances other than blocks and fillers, of 6,832.9 um2, 2,820.1 um2 of
 top memories and 29,785.2 um2 of slices in a core of 71,884.9 um2.
+
+The routed top of run top-final-3 has the same cells (49,461, 6,832.9 um2 of
+cells in the sign-off's count); the sign-off's placement check gives 55.19%
+utilization over the core that it reports, 211.302 x 340.2 um.

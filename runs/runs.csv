@@ -31,3 +31,7 @@ top-final-1,cre_top,4_1_cts,,,-21.0,,,,,cre_top_clock_tree.rst,"slice views of s
 top-final-2,cre_top,5_1_grt,0.9,0.0,,,,,,cre_top_clock_tree.rst,"-max_buffer_percent 40 after the tree; rebuilt from synthesis at NUM_CORES 12; tree as top-final-1; 8908 hold buffers after the tree (setup -16.4 ps, hold +3.8 ps SS, +5.6 ps FF, 48712 cells); global route repaired setup to +0.9 ps with 625 more hold buffers"
 top-early-1,cre_top,3_5_place_dp,,,,,,,,cre_top_final.rst,"signoff --early: sdc, constrained and exceptions could not run: the slice had no TT view"
 top-early-2,cre_top,3_5_place_dp,,,,,,,,cre_top_final.rst,"signoff --early with the slice's typical view: lock, placement, exceptions, constrained, sdc pass; 43056 timed endpoints"
+slice-rebuild-6,cre_slice,6_final,11.7,0.0,7.9,0,0,2424.6,57.6,cre_top_final.rst,"rebuilt from synthesis at NUM_CORES 6 on the changed inputs: every database and the final netlist byte-identical to slice-route-5, GDS identical by KLayout LayoutDiff"
+slice-signoff-6,cre_slice,6_final,11.7,0.0,7.9,0,0,2424.6,57.6,cre_top_final.rst,"whole signoff run at commit 36c871e: SIGNOFF PASS, 28 passed, figures as slice-route-5"
+top-final-3,cre_top,6_final,-35.9,-421.0,-29.3,0,0,6832.9,55.2,cre_top_final.rst,"rebuilt from synthesis at NUM_CORES 12 on the slice-route-5 views; tree and global route as top-final-2; detailed route 2 h 23 min to 0 violations; GDS; flat timing setup -35.9 ps SS, hold -29.3 ps FF; flat clk insertion 648.9 ps, spread 216.5 ps (SS); scan shift 40 chains pass; hold buffers 11.9% of assembled cell area; SLVT 8.4%"
+top-signoff-1,cre_top,6_final,-35.9,,-30.4,0,0,6832.9,55.2,cre_top_final.rst,"whole signoff run: FAIL, 24 passed; failed structure (AXI response bit 0 constant, now allowed), slack, electrical (34 slew pins), clocks (port skew 76.4 ps, clock slew 104 ps TT), ir (5.61% VSS), record; DRC, LVS, routing, gatesim, levels pass; 289.9 mW at TT"

@@ -118,18 +118,52 @@ read_parasitics [need_file $top_dir/parasitics/$corner.spef]
 foreach slice $slices {
   read_parasitics [need_file $slice_dir/parasitics/$corner.spef] -path $slice
 }
-report_parasitic_annotation > $out/annotation.rpt
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 
 # A name that the reader could not place leaves its net unannotated without
-# an error, so every driver must have parasitics.
+# an error, so every driver of a loaded net must have parasitics. A driver
+# with no load (a tie cell or a dummy clock load left without a net, an
+# unused memory output) has no wire to extract, and is only counted.
 set failures {}
 set source [open $out/annotation.rpt]
 set annotation [read $source]
 close $source
-foreach {kind pattern} {unannotated {Found (\d+) unannotated} partial {Found (\d+) partially}} {
-  if {[regexp $pattern $annotation -> count] && $count > 0} {
-    lappend failures "$count drivers with $kind parasitics"
+if {![regexp {Found (\d+) unannotated} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially} $annotation -> partial]} {
+  fail "report_parasitic_annotation gave no counts ($out/annotation.rpt)"
+}
+set loaded {}
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
   }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    fail "unannotated driver $name is not a pin of the design"
+  }
+  # A pin without a net gives the name NULL.
+  set net [get_nets -quiet -of_objects $pin]
+  set loads {}
+  if {$net ne "" && $net ne "NULL"} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+  }
+  if {[llength $loads] > 0} {
+    lappend loaded $name
+  } else {
+    incr unloaded
+  }
+}
+if {[llength $loaded] > 0} {
+  lappend failures "[llength $loaded] loaded drivers with unannotated parasitics, first [lindex $loaded 0]"
+}
+if {[llength $loaded] + $unloaded != $unannotated} {
+  fail "counted [expr {[llength $loaded] + $unloaded}] unannotated drivers of $unannotated"
+}
+if {$partial > 0} {
+  lappend failures "$partial drivers with partial parasitics"
 }
 
 #-------------------------------------------------------------------------------
@@ -154,6 +188,7 @@ set sta_gated_clock_checks_enabled 1
 set summary [open $out/summary.rpt w]
 puts $summary [format "%-24s %s" mode $mode]
 puts $summary [format "%-24s %s" corner $corner]
+puts $summary [format "%-24s %10d" unloaded_unannotated $unloaded]
 
 foreach {check side} {setup max hold min} {
   set slack [expr {[sta::worst_slack_cmd $side] * 1e12}]

@@ -63,6 +63,16 @@ stage  = "layout"
 reason = "the top's own chains are stitched after placement, onto scan ports that the RTL ties low"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+# Every AXI response is OKAY (0) or SLVERR (2) (Heimaey-CRE Interface
+# Specification, section 7.1), so bit 0 of each response is low by design.
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so bit 0 of bresp and rresp is always 0"
+
+# ------------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ------------------------------------------------------------------------------
 # Scan ports carry no functional traffic, so in functional mode they have all

@@ -8,22 +8,27 @@ holds ingress, match, egress, address generation and AXI4-Lite control, with fou
 hardened reduction slice `cre_slice` (eight FP32 lanes each) stacked between a west ingress strip
 and an east egress strip. The design is built in ASAP7 at 1.0 GHz with 28 SRAM macros.
 
-<img src="runs/cre_slice_route.png" width="450" alt="cre_slice routed">
+<img src="runs/cre_slice_route.png" width="450" alt="cre_slice routed"> <img src="runs/cre_top_route.png" width="300" alt="cre_top routed">
 
-The picture is the routed slice of run slice-route-5 (the flow's final routing image, scaled to
-900 pixels with ImageMagick). runs/cre_top_place.png shows an earlier placement of the top, made
-on a provisional slice abstract (run top-base-place-c).
+The pictures are the routed slice of run slice-route-5 (left, the flow's final routing image, scaled
+to 900 pixels with ImageMagick) and the routed top of run top-final-3 (right, the flow's final
+routing image with its four slices, reduced to 128 colours).
 
 ## Status
 
 The design is **not signed off**. The slice `cre_slice` is signed off: `signoff run
 signoff/cre_slice.toml` gives SIGNOFF PASS with 28 checks passed (run slice-route-5, setup +11.7 ps at
-SS, hold +7.9 ps at FF, IR drop 1.91%, DRC and LVS clean, figures recorded in runs/signoff.csv).
-The top `cre_top` has been built from synthesis through the clock tree and global routing on the
-slice's final views (run top-final-2: setup +0.9 ps at global route, no overflow) and was in detailed
-routing when this revision was made, so it has no GDS and no sign-off run yet; flat timing across
-the hierarchy has not been run either. Its early check on the placed database passes (run
-top-early-2), and its lock, design, bench, coverage and mutants checks pass in CI. signoff/pending lists each known miss with its figure.
+SS, hold +7.9 ps at FF, IR drop 1.91%, DRC and LVS clean, figures recorded in runs/signoff.csv; run
+again as slice-signoff-6 at commit 36c871e with the same result). The top `cre_top` has reached GDS
+(run top-final-3, detailed routing clean) and its whole sign-off run fails (run top-signoff-1): DRC,
+LVS, routing, gate-level simulation and the level check pass, while setup (-35.9 ps at SS), hold
+(-29.3 ps at FF), slew, clock port skew and clock slew, and the top's IR drop (5.61%) miss. Flat
+timing across both levels and the clock targets miss too; the scan shift simulation of every chain
+of both levels passes. signoff/pending lists each miss with its figure and cause, and
+runs/cre_top_final.rst gives the diagnosis and the next steps.
+
+The builds of record were made stage by stage (`make cre_slice-finish`, `make cre_top-finish`); one
+`make signoff` from a clean checkout, which the sign-off of the whole design needs, has not been run.
 
 The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
 
@@ -34,27 +39,33 @@ measured figure, with the run (runs/runs.csv) that measured it.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| contribution throughput | 990 flits per kcycle or more | 1000 | testbench workload run, commit ce1175e |
-| result throughput | 990 flits per kcycle or more | 1000 | testbench workload run, commit ce1175e |
-| first result latency | 14 cycles or less | 12 | testbench latency run, commit ce1175e |
+| contribution throughput | 990 flits per kcycle or more | 1000 | top-signoff-1 (bench on RTL) |
+| result throughput | 990 flits per kcycle or more | 1000 | top-signoff-1 (bench on RTL) |
+| first result latency | 14 cycles or less | 12 | top-signoff-1 (bench on RTL) |
 | setup at SS, slice | 0 ps or more | +11.7 ps (sign-off) | slice-route-5 |
 | hold at FF, slice | 0 ps or more | +7.9 ps (sign-off) | slice-route-5 |
-| setup at SS, top | 0 ps or more | +0.9 ps after global route (estimate) | top-final-2 |
-| hold at FF, top | 0 ps or more | met within the repair margin after global route (estimate) | top-final-2 |
-| clock insertion, clk | 595 ps or less | core registers up to 609.6 ps after the tree (estimate, before routing) | top-final-2 |
-| clock insertion, axi_clk | 714 ps or less | not measured on the final tree | |
-| clock arrival spread, flat | 100 ps or less | 123 ps over the top's core registers after the tree (estimate); flat not measured | top-final-2 |
-| channels between partitions | 12 um or less | 9.98 um | top-base-place-c (same floorplan in top-final-2) |
-| hold buffer area | under 10% of cell area | slice: 1,425 hold buffers after the tree; assembled figure not measured | slice-route-5 |
-| SLVT share | 28% of cells or less | top 3.8% after the tree; assembled figure not measured | top-final-2 |
-| partition utilization | 52% | 57.6% routed (52.7% placed) | slice-route-5 |
-| scan chain length | 600 flops or less | 301 (slice), 511 (top's own: 15 chains of 483 or 484 and the axi_clk chain of 511) | slice-route-5, top-final-2 |
-| static IR drop | slice 2.0%, top 1.0%, 3% per rail | 1.91% (slice, VDD); top not measured | slice-route-5 |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.2% | CI, commit 9803835 |
+| setup at SS, top | 0 ps or more | **-35.9 ps** (sign-off; the same in flat timing) | top-signoff-1, top-final-3 |
+| hold at FF, top | 0 ps or more | **-29.3 ps** in func, -30.4 ps in scan_shift (sign-off) | top-signoff-1 |
+| clock insertion, clk | 595 ps or less | **648.9 ps** at SS, flat | top-final-3 |
+| clock insertion, axi_clk | 714 ps or less | 467.6 ps at SS, flat | top-final-3 |
+| clock arrival spread, flat | 100 ps or less | **216.5 ps** (clk, SS), 142.3 ps (clk, FF), 17.4 ps (axi_clk, SS) | top-final-3 |
+| channels between partitions | 12 um or less | 9.98 to 10.03 um | top-final-3 |
+| hold buffer area | under 10% of cell area | **11.9%** over the top and four slices | top-final-3 |
+| SLVT share | 28% of cells or less | 8.4% over the top and four slices | top-final-3 |
+| partition utilization | 52% | **57.6%** routed (52.7% placed) | slice-route-5 |
+| scan chain length | 600 flops or less | 301 (slice), 511 (top's own: 15 chains of 483 or 484 and the axi_clk chain of 511) | slice-route-5, top-final-3 |
+| scan shift, every chain | flushes | 40 chains, 14,994 flops, pass | top-final-3 |
+| static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91% (VDD); top **5.61%** (VSS) | slice-route-5, top-signoff-1 |
+| power at TT | | 289.9 mW (top with slices and memories), 60.1 mW a slice | top-signoff-1, slice-route-5 |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.2% | top-signoff-1 |
+
+Figures in bold miss their targets. Flat figures come from scripts/flat_timing.tcl and
+scripts/check_targets.py on the sign-off parasitics of both levels.
 
 Cell counts: the slice synthesised to 16,096 cells with 1,806 flops at LANES = 8, the largest
 accepted lane count, against an estimate of 27,000, and has 19,895 placed cells when routed. The
-top's own logic synthesised to 31,906 cells with 7,770 flops against an estimate of 18,000.
+top's own logic synthesised to 31,789 cells with 7,770 flops (the sign-off's count in run top-signoff-1)
+against an estimate of 18,000, and has 49,461 placed cells when routed.
 
 ## Use
 
@@ -63,7 +74,8 @@ top's own logic synthesised to 31,906 cells with 7,770 flops against an estimate
 | `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check and the floorplan check |
 | `make cre_slice-route`, `make cre_top-place` | one level to a stage (ORFS, build under `build/`); a level whose inputs' content changed since its build is built again from synthesis (scripts/level_inputs.sh) |
 | `make cre_slice-views` | the slice to GDS and its hand-off views (LEF, GDS, netlist, and Liberty written one corner to a session) in `build/views/cre_slice`, which the top reads |
-| `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level, and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level, and the project's own checks; it runs every step and fails at the end if any failed |
+| `make own-checks` | the project's own checks on the built levels: flat timing (one session a mode and corner), scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, and the four-state simulation |
 | `make model` | the Murphi models of the slot protocol and the match pipeline (outside CI, about six minutes) |
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
 
