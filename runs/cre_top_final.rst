@@ -141,8 +141,11 @@ and levels passed. The misses, each now a row of signoff/pending:
   own cells at most 1.91% (mean 0.13%). Whether the figure is the slices'
   current entering at one point or the via stacks from M8 to the slices' M6
   pins has not been separated.
-- record: the top had no row in runs/signoff.csv; a second whole run with
-  --record (run top-signoff-2) writes it.
+- record: the top had no row in runs/signoff.csv. A second whole run with
+  --record (run top-signoff-2, after the [[allow]] above) wrote its 15
+  figures, passed structure, and failed on ir, slack, clocks and electrical
+  with the figures above; the pending rows were written while it ran, and a
+  run reads them when it starts.
 
 7. Flat timing, scan shift and the targets (run top-final-3)
 -------------------------------------------------------------

@@ -51,3 +51,23 @@ with no violation; its results were then removed by the build's input check
 slice's build, and the slice was built again from synthesis. Its figures at
 the tree, from its console log: setup +6.7 ps at SS, hold +13.0 ps at FF,
 1,425 hold buffers, 19,605 cells, utilization 57.3%.
+
+3. A trial of incremental routing (run slice-eco-2)
+---------------------------------------------------
+
+To learn what an ECO on the routed top would cost, a scratch copy of the
+slice's 5_route.odb (run slice-route-5) took five buffers (insert_buffer on
+five flop output nets), detailed placement, odb::dbWire_destroy on the ten
+nets touched, global_route -start_incremental and -end_incremental, and
+detailed_route on 4 threads. The script was a scratch one and is not part of
+the flow. The router read guides for every net (176,727) and assigned tracks
+to all of them (83,011 vertical and 57,491 horizontal wires, as in the full
+route), so it routed the whole slice again rather than the ten nets::
+
+    [INFO DRT-0199]   Number of violations = 89.     (iteration 0, 12 min 19 s)
+
+against 6,088 after the first iteration of the full route. The second
+iteration was at 60% after 7.5 minutes when the trial's 25-minute time limit
+ended it. An ECO on the routed top should therefore be planned at about the
+time of a full detailed route (2 h 23 min on 12 threads in run top-final-3),
+less the first iteration's violations.
