@@ -145,7 +145,13 @@ and levels passed. The misses, each now a row of signoff/pending:
   --record (run top-signoff-2, after the [[allow]] above) wrote its 15
   figures, passed structure, and failed on ir, slack, clocks and electrical
   with the figures above; the pending rows were written while it ran, and a
-  run reads them when it starts.
+  run reads them when it starts. A third whole run at commit b81008a (run
+  top-signoff-3) ended::
+
+      SIGNOFF OPEN cre_top (not signed off): 26 passed; open: ir, slack,
+      clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+  with record passing 17 of 17 figures against runs/signoff.csv.
 
 7. Flat timing, scan shift and the targets (run top-final-3)
 -------------------------------------------------------------

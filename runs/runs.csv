@@ -37,3 +37,4 @@ top-final-3,cre_top,6_final,-35.9,-421.0,-29.3,0,0,6832.9,55.2,cre_top_final.rst
 top-signoff-1,cre_top,6_final,-35.9,,-30.4,0,0,6832.9,55.2,cre_top_final.rst,"whole signoff run: FAIL, 24 passed; failed structure (AXI response bit 0 constant, now allowed), slack, electrical (34 slew pins), clocks (port skew 76.4 ps, clock slew 104 ps TT), ir (5.61% VSS), record; DRC, LVS, routing, gatesim, levels pass; 289.9 mW at TT"
 slice-eco-2,cre_slice,5_route,,,,,,,,slice_hold_eco.rst,"scratch trial: 5 buffers inserted on the routed slice, incremental global route, detailed_route rerouted every net (176727 guides, 89 violations after iteration 0 in 12 min on 4 threads); stopped by its time limit in iteration 1"
 top-signoff-2,cre_top,6_final,-35.9,,-30.4,0,0,6832.9,55.2,cre_top_final.rst,"whole signoff run with --record after the [[allow]] of the constant AXI response bits: FAIL, 25 passed; failed ir, slack, clocks, electrical (pending rows written after the run had started); 15 figures recorded in runs/signoff.csv"
+top-signoff-3,cre_top,6_final,-35.9,,-30.4,0,0,6832.9,55.2,cre_top_final.rst,"whole signoff run at commit b81008a: SIGNOFF OPEN, 26 passed (record 17 of 17 against runs/signoff.csv); open ir, slack, clocks, electrical, each a row of signoff/pending"

@@ -20,9 +20,9 @@ The design is **not signed off**. The slice `cre_slice` is signed off: `signoff 
 signoff/cre_slice.toml` gives SIGNOFF PASS with 28 checks passed (run slice-route-5, setup +11.7 ps at
 SS, hold +7.9 ps at FF, IR drop 1.91%, DRC and LVS clean, figures recorded in runs/signoff.csv; run
 again as slice-signoff-6 at commit 36c871e with the same result). The top `cre_top` has reached GDS
-(run top-final-3, detailed routing clean) and its whole sign-off run fails (run top-signoff-1): DRC,
-LVS, routing, gate-level simulation and the level check pass, while setup (-35.9 ps at SS), hold
-(-29.3 ps at FF), slew, clock port skew and clock slew, and the top's IR drop (5.61%) miss. Flat
+(run top-final-3, detailed routing clean), and its whole sign-off run gives SIGNOFF OPEN (run
+top-signoff-3, 26 checks passed): DRC, LVS, routing, gate-level simulation and the level check pass,
+while setup (-35.9 ps at SS), hold (-29.3 ps at FF in func, -30.4 ps in scan shift), slew, clock port skew and clock slew, and the top's IR drop (5.61%) miss. Flat
 timing across both levels and the clock targets miss too; the scan shift simulation of every chain
 of both levels passes. signoff/pending lists each miss with its figure and cause, and
 runs/cre_top_final.rst gives the diagnosis and the next steps.
@@ -80,7 +80,7 @@ against an estimate of 18,000, and has 49,461 placed cells when routed.
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
 
 CI leaves out the top's early check, because the top needs the slice's abstract views, which only a
-full slice run writes. CI took 22 minutes in a clean clone of commit 458b5a4 with an empty HOME.
+full slice run writes. CI took 24 minutes in a clean clone of commit b81008a with an empty HOME.
 
 `build/` is where every run writes. Keep it on a cache disk (a link is fine); nothing in it is
 committed.
