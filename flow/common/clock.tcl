@@ -313,17 +313,7 @@ proc liberty_clock_tree_path { file pin } {
 #   put on an early tap so that its registers land on the mean arrival of the
 #   registers already on the tree of its net.
 proc attach_early_pins { early master } {
-  # The timer crashes on a generated clock whose source path is cut and
-  # joined again, so the generated clocks go until the constraints are read
-  # again. Their master clock then runs through the gates, which is what
-  # the measurement needs.
-  foreach clock [all_clocks] {
-    if { [get_property $clock is_generated] } {
-      delete_generated_clock $clock
-    }
-  }
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  clock_measurement_setup
   set targets [dict create]
   foreach entry $early {
     lassign $entry iterm net insertion
@@ -350,4 +340,308 @@ proc attach_early_pins { early master } {
     attach_on_early_tap $iterm $net $insertion [dict get $targets [$net getName]] $master
   }
   estimate_parasitics -placement
+}
+
+#-------------------------------------------------------------------------------
+# Leaf balance
+#-------------------------------------------------------------------------------
+
+# balance_clock_leaves ROOT PERCENTILE TOLERANCE MASTER ROUNDS
+#   Delays every leaf of ROOT's tree, through buffers and clock gates, whose
+#   registers' mean arrival lies more than TOLERANCE (ps) before the
+#   PERCENTILE of all leaf means, by a chain of MASTER ahead of the leaf's
+#   driver. Each round measures again, so later rounds take the delay of one
+#   buffer as measured. A second call keeps the first call's target. The tree builder balances the gates' clock pins
+#   but misjudges what lies behind them: in run top-final-3 leaves ran from
+#   432 to 585 ps at SS.
+proc balance_clock_leaves { root percentile tolerance master rounds } {
+  clock_measurement_setup
+  if { ![info exists ::clock_delay_buffers] } {
+    set ::clock_delay_buffers 0
+    set ::clock_leaf_buffers 0
+  }
+  set means [clock_leaf_means $root]
+  set sorted [lsort -real [dict values $means]]
+  if { ![info exists ::clock_leaf_target] } {
+    set ::clock_leaf_target [lindex $sorted [expr { int($percentile / 100.0 * ([llength $sorted] - 1)) }]]
+  }
+  set target $::clock_leaf_target
+  utl::info FLW 925 [format "Leaves below %s: %d, %.1f to %.1f ps, target %.1f ps; %d nets that drive buffers as well" \
+    [$root getName] [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target [llength $::clock_mixed_nets]]
+
+  set step 20.0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set added {}
+    foreach entry $::clock_mixed_nets {
+      lassign $entry net mean
+      if { $target - $mean > $tolerance } {
+        isolate_clock_registers $net BUFx8_ASAP7_75t_L
+      }
+    }
+    dict for {driver mean} $means {
+      set count [expr { round(($target - $mean) / $step) }]
+      if { $target - $mean <= $tolerance || $count < 1 } {
+        continue
+      }
+      insert_clock_delay [clock_driver_input $driver] $count $master
+      lappend added [list $driver $mean $count]
+    }
+    estimate_parasitics -placement
+    set means [clock_leaf_means $root]
+    set gained 0.0
+    set buffers 0
+    foreach entry $added {
+      lassign $entry driver before count
+      set gained [expr { $gained + [dict get $means $driver] - $before }]
+      incr buffers $count
+    }
+    if { $buffers > 0 } {
+      set step [expr { max(5.0, $gained / $buffers) }]
+    }
+    set sorted [lsort -real [dict values $means]]
+    utl::info FLW 928 [format "Leaf balance round %d: %d buffers, %.1f ps each, leaves %.1f to %.1f ps" \
+      $round $buffers $step [lindex $sorted 0] [lindex $sorted end]]
+    if { [llength $added] == 0 && [llength $::clock_mixed_nets] == 0 } {
+      break
+    }
+  }
+  utl::info FLW 929 "Leaf balance: $::clock_delay_buffers delay buffers, $::clock_leaf_buffers leaf buffers."
+}
+
+# The timer crashes on a generated clock whose source path is cut and joined
+# again, so the generated clocks go until the constraints are read again.
+# Their master clock then runs through the gates, which is what the
+# measurement needs.
+proc clock_measurement_setup { } {
+  foreach clock [all_clocks] {
+    if { [get_property $clock is_generated] } {
+      delete_generated_clock $clock
+    }
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+# clock_leaf_means ROOT
+#   A dict from each instance that drives register or memory clock pins
+#   below ROOT (a buffer or a gate) and nothing else, to their mean arrival.
+#   Nets that drive such pins and buffers too go to ::clock_mixed_nets as
+#   {net mean}.
+proc clock_leaf_means { root } {
+  set means [dict create]
+  set ::clock_mixed_nets {}
+  set nets [list $root]
+  for { set i 0 } { $i < [llength $nets] } { incr i } {
+    set net [lindex $nets $i]
+    set arrivals {}
+    set pure 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match clktap_* [$inst getName]] } {
+        # An early tap: a slice or the AXI gate, timed on its own
+        set pure 0
+      } elseif { [clock_buffer $inst] || [string match ICG* [[$inst getMaster] getName]] } {
+        set next [inst_output_net $inst]
+        if { $next != "" } {
+          lappend nets $next
+        }
+        set pure 0
+      } elseif { [$iterm isClocked] || [string match fake* [[$inst getMaster] getName]] } {
+        set arrival [iterm_arrival $iterm]
+        if { $arrival != "" } {
+          lappend arrivals $arrival
+        }
+      }
+    }
+    set driver [net_driver_iterm $net]
+    if { $pure && [llength $arrivals] && $driver != "" } {
+      dict set means [$driver getInst] [mean $arrivals]
+    } elseif { [llength $arrivals] } {
+      lappend ::clock_mixed_nets [list $net [mean $arrivals]]
+    }
+  }
+  return $means
+}
+
+proc clock_driver_input { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+      return $iterm
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} } {
+      return $iterm
+    }
+  }
+  error "no clock input on [$inst getName]"
+}
+
+# isolate_clock_registers NET MASTER
+#   Moves the register and memory clock pins of a net that also drives
+#   buffers behind a new buffer of MASTER at their centre, so that they
+#   form a leaf of their own.
+proc isolate_clock_registers { net master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ![clock_buffer $inst] && ![string match ICG* [[$inst getMaster] getName]] } {
+      lappend pins $iterm
+      lassign [iterm_center $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  set name "clkleaf_[incr ::clock_leaf_buffers]"
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr { $sum_x / [llength $pins] }] [expr { $sum_y / [llength $pins] }]
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$mterm getIoType] == "INPUT" } {
+      [$buffer findITerm [$mterm getName]] connect $net
+    } else {
+      [$buffer findITerm [$mterm getName]] connect $out
+    }
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $out
+  }
+}
+
+# insert_clock_delay ITERM COUNT MASTER
+#   Puts a chain of COUNT buffers of MASTER ahead of a clock pin, beside it.
+proc insert_clock_delay { iterm count master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  lassign [iterm_center $iterm] x y
+  set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], $x)) }]
+  set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], $y)) }]
+  for { set k 0 } { $k < $count } { incr k } {
+    set net [$iterm getNet]
+    set name "clkdelay_[incr ::clock_delay_buffers]"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    $iterm disconnect
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] != "SIGNAL" } {
+        continue
+      }
+      if { [$mterm getIoType] == "INPUT" } {
+        [$buffer findITerm [$mterm getName]] connect $net
+      } else {
+        [$buffer findITerm [$mterm getName]] connect $out
+      }
+    }
+    $iterm connect $out
+  }
+}
+
+proc iterm_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+#-------------------------------------------------------------------------------
+# Long clock nets
+#-------------------------------------------------------------------------------
+
+# split_long_clock_nets SPAN MASTER
+#   A clock net whose sinks spread over more than SPAN (um, half perimeter)
+#   gets a buffer of MASTER at the centre of the sinks farther from its
+#   driver, until no net is that long. The tree builder left a gated net of
+#   12 registers over 105 um, whose clock slew was 104 ps at TT against 60
+#   (run top-signoff-3).
+proc split_long_clock_nets { span master } {
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  set queue {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] == "CLOCK" } {
+      lappend queue $net
+    }
+  }
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [net_driver_iterm $net]
+    if { $driver == "" } {
+      continue
+    }
+    if { ![clock_buffer [$driver getInst]] && ![string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+
+    # Register and gate clock pins only, so that trunk nets between
+    # buffers are left as built
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && ![clock_buffer [$iterm getInst]] } {
+        set box [$iterm getBBox]
+        lappend sinks [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      }
+    }
+    if { [llength $sinks] < 2 } {
+      continue
+    }
+    set xs [lsort -integer [lmap s $sinks { lindex $s 1 }]]
+    set ys [lsort -integer [lmap s $sinks { lindex $s 2 }]]
+    set width [expr { [lindex $xs end] - [lindex $xs 0] }]
+    set height [expr { [lindex $ys end] - [lindex $ys 0] }]
+    if { $width + $height <= $span * $dbu } {
+      continue
+    }
+
+    # Cut at the median of the longer side, and buffer the far half
+    set box [$driver getBBox]
+    set driver_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set driver_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set axis [expr { $width >= $height ? 1 : 2 }]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr { [llength $sorted] / 2 }]
+    set low [lrange $sorted 0 [expr { $half - 1 }]]
+    set high [lrange $sorted $half end]
+    set driver_position [expr { $axis == 1 ? $driver_x : $driver_y }]
+    set median [lindex $sorted $half $axis]
+    set far [expr { $driver_position < $median ? $high : $low }]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set x [expr { double($sum_x) / [llength $far] / $dbu }]
+    set y [expr { double($sum_y) / [llength $far] / $dbu }]
+    set name "clksplit_$split"
+    insert_buffer -buffer_cell $master -net [sta::find_net [$net getName]] -load_pins $pins \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set buffer [net_driver_iterm [[lindex $far 0 0] getNet]]
+    if { $buffer == "" || ![clock_buffer [$buffer getInst]] } {
+      error "insert_buffer left no buffer before [[lindex $far 0 0] getInst] getName]"
+    }
+    incr split
+    lappend queue $net [$buffer getNet]
+  }
+  utl::info FLW 927 "Clock nets split over $span um: $split buffers."
 }

@@ -8,8 +8,20 @@ source $::env(FLOW_BLOCK_DIR)/setup.tcl
 if { [info exists ::detached_clock_pins] } {
   attach_to_register_tree $::detached_clock_pins
 }
+if { [info exists ::clock_net_split] } {
+  split_long_clock_nets {*}$::clock_net_split
+}
+if { [info exists ::clock_leaf_balance] } {
+  lassign $::clock_leaf_balance root percentile tolerance master rounds
+  balance_clock_leaves [[ord::get_db_block] findNet $root] $percentile $tolerance $master $rounds
+}
 if { [info exists ::early_clock_pins] } {
   attach_early_pins $::early_clock_pins BUFx16f_ASAP7_75t_L
+}
+
+# The early taps load the tree, so the leaves are balanced again.
+if { [info exists ::clock_leaf_balance] } {
+  balance_clock_leaves [[ord::get_db_block] findNet $root] $percentile $tolerance $master 2
 }
 
 # Port budgets count from the mean register clock arrival, which exists only

@@ -48,7 +48,7 @@ set slice_insertion [liberty_clock_tree_path $::env(SLICE_LIB_SLOW) clk]
 set ::early_clock_pins {}
 foreach inst [instances_of cre_slice] {
   set iterm [$inst findITerm clk]
-  lappend ::early_clock_pins [list $iterm [$iterm getNet] $slice_insertion]
+  lappend ::early_clock_pins [list $iterm [$iterm getNet] [expr { $slice_insertion + $::slice_tap_advance_ps }]]
   $iterm disconnect
 }
 foreach inst [instances_named $::axi_clock_gate] {
@@ -61,4 +61,5 @@ foreach inst [instances_named $::axi_clock_gate] {
 if { [llength $::early_clock_pins] != 5 } {
   error "expected four slice clock pins and the gate matching $::axi_clock_gate, found [llength $::early_clock_pins]"
 }
-utl::info FLW 946 [format "Detached four slice clock pins (insertion %.1f ps) and the AXI clock gate." $slice_insertion]
+utl::info FLW 946 [format "Detached four slice clock pins (insertion %.1f ps, tapped %.1f ps early) and the AXI clock gate." \
+  $slice_insertion $::slice_tap_advance_ps]

@@ -146,8 +146,16 @@ export CTS_ARGS               = -sink_clustering_enable -distance_between_buffer
 # (RSZ-0060 at 8,618 hold buffers, run top-final-1): most of them delay the
 # scan paths from QN to the next SI, 7,770 of them.
 export CTS_REPAIR_ARGS        = -max_buffer_percent 40
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+
+# Routed clock wires moved register arrivals by up to 65 ps against the
+# estimate that hold was repaired on, and 28 setup paths missed by 36 ps
+# (run top-signoff-3), so both repairs keep a margin.
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 10
+
+# Long nets reached 377 ps of slew against 320 after routing (run
+# top-signoff-3), so repair aims 20% under the limit.
+export SLEW_MARGIN            = 20
 
 #-------------------------------------------------------------------------------
 # Routing

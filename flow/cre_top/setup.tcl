@@ -31,3 +31,15 @@ set ::axi_clock_gate    {u_clock_divider.u_gate.*}
 
 # Clock gates are resized to this cell before the tree (clock.tcl).
 set ::clock_gate_master ICGx4_ASAP7_75t_L
+
+# After the tree (post_clock.tcl), leaf nets longer than 50 um are split,
+# and leaves more than 10 ps before the 95th percentile of the leaf means
+# are delayed by chains of buffers.
+set ::clock_net_split    {50 BUFx12f_ASAP7_75t_L}
+set ::clock_leaf_balance {clk 95 10 BUFx2_ASAP7_75t_L 3}
+
+# The slices' pins are tapped this much earlier than their timing view asks.
+# In run top-final-3 the routed tap net came 40 ps later than its estimate,
+# and flat timing put the slice registers 26 ps further behind the pin than
+# the view's clock tree path, while the top registers came 37 ps earlier.
+set ::slice_tap_advance_ps 70
