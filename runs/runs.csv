@@ -38,3 +38,15 @@ top-signoff-1,cre_top,6_final,-35.9,,-30.4,0,0,6832.9,55.2,cre_top_final.rst,"wh
 slice-eco-2,cre_slice,5_route,,,,,,,,slice_hold_eco.rst,"scratch trial: 5 buffers inserted on the routed slice, incremental global route, detailed_route rerouted every net (176727 guides, 89 violations after iteration 0 in 12 min on 4 threads); stopped by its time limit in iteration 1"
 top-signoff-2,cre_top,6_final,-35.9,,-30.4,0,0,6832.9,55.2,cre_top_final.rst,"whole signoff run with --record after the [[allow]] of the constant AXI response bits: FAIL, 25 passed; failed ir, slack, clocks, electrical (pending rows written after the run had started); 15 figures recorded in runs/signoff.csv"
 top-signoff-3,cre_top,6_final,-35.9,,-30.4,0,0,6832.9,55.2,cre_top_final.rst,"whole signoff run at commit b81008a: SIGNOFF OPEN, 26 passed (record 17 of 17 against runs/signoff.csv); open ir, slack, clocks, electrical, each a row of signoff/pending"
+top-ctstrial-2,cre_top,4_1_cts,,,,,,,,cre_top_clock_grid.rst,"trial on the top-final-3 placement: gates more than 15 ps off the mean moved to taps on the tree, four rounds; registers 518.8-661.7 ps (mean 574.9); not kept"
+top-ctstrial-3,cre_top,4_1_cts,,,,,,,,cre_top_clock_grid.rst,"trial: clock gates cloned to at most 32 pins (188 clones); registers 574.6-691.3 ps (mean 620.8) before the taps; not kept"
+top-ctstrial-4,cre_top,4_1_cts,,,,,,,,cre_top_clock_grid.rst,"trial: clock gates cloned to at most 16 pins (460 clones); registers 584.7-696.4 ps (mean 639.4); not kept"
+top-ctstrial-5,cre_top,4_1_cts,,,,,,,,cre_top_clock_grid.rst,"trial: tree as built, per-register dump; gate pins 347.8-574.9 ps, 18.7-198.7 ps behind them; clk registers 498.0-635.1 ps (mean 575.4), 290 more than 50 ps from the mean"
+top-ctstrial-8,cre_top,4_1_cts,,,,,,,,cre_top_clock_grid.rst,"trial: leaf delay chains to the 95th percentile, first step 15 ps; leaves 575.1-652.7 ps; 1149 delay and 328 leaf buffers"
+top-ctstrial-9,cre_top,4_1_cts,,,,,,,,cre_top_clock_grid.rst,"trial: leaf delay to the 90th percentile and late leaves raised a level; registers 496.0-642.1 ps; rounds did not settle; not kept"
+top-ctstrial-10,cre_top,4_1_cts,,,,,,,,cre_top_clock_grid.rst,"trial with the committed settings: clk registers 545.3-652.7 ps, 1st-99th percentile 575.0-616.0 ps (mean 593.7), 2 more than 50 ps from the mean; 938 delay and 328 leaf buffers; 48 long leaf nets split"
+top-grid-1,cre_top,3_place,,,,,,,,cre_top_clock_grid.rst,"drop trial on the top-final-3 placement with the committed grid: slice nodes 5.17% VDD, 5.63% VSS (signoff 5.15%, 5.61%)"
+top-grid-2,cre_top,3_place,,,,,,,,cre_top_clock_grid.rst,"drop trial: M7 5.4 um, M8 and M9 10 um: slice nodes 2.24% VDD, 1.51% VSS"
+top-grid-3,cre_top,3_place,,,,,,,,cre_top_clock_grid.rst,"drop trial: M7 pair at the slice middle, M8 and M9 10 um: 1.62% VDD, 1.00% VSS"
+top-grid-4,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial on the top-final-3 final database without signal wires: 0.8 um M7 pair, M8 and M9 5 um: 0.63% VDD, 0.82% VSS"
+top-grid-5,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: committed grid, pair centred on the slice middle: 0.71% VDD, 0.70% VSS at the slice nodes"

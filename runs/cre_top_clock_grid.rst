@@ -1,0 +1,133 @@
+Top clock leaves and supply grid after the third sign-off run
+=============================================================
+
+Run top-signoff-3 left four checks open on the top: port skew and clock
+slew, hold, slew and IR drop. The signoff report's items were read with the
+timing tables of the FF corner. Of the 1,050 hold endpoints that missed, 983
+were D pins of registers fed from in_data and in_header, 31 were SE pins fed
+from scan_en, 8 were SI pins fed from scan_in and 26 were SI pins fed from a
+register on another clock leaf. The scan links between registers are
+therefore not the main cause. The ingress registers that capture the input
+ports were among the latest of the top (u_ingress_queue.entry_data[0][103]
+at 387.8 ps against a mean of 317.9 ps at FF), so an input that holds for
+the port budget's minimum missed its hold check there.
+
+The trials below were run on the placement of run top-final-3 (3_place.odb)
+with the flow's tree step and a test hook that stops before repair. Their
+arrivals are the timer's latest rise arrivals at SS on the flow's estimated
+parasitics, so they are not sign-off figures.
+
+1. Where the spread comes from (trial top-ctstrial-5)
+-----------------------------------------------------
+
+The builder puts the 229 clock gates on a tree of their own, balanced as
+sinks, and the 380 ungated registers on a second tree, which it delays by a
+chain of seven buffers to match. It does not see what lies behind a gate.
+The gates' clock pins arrived from 347.8 to 574.9 ps, and their subtrees
+added 18.7 to 198.7 ps, so that a gate driving one register landed at 498 ps
+and subtrees of 28 registers with an H-tree of their own at 596 to 605 ps.
+
+2. Trials that failed
+---------------------
+
+The table below lists the trials that did not narrow the spread.
+
+=================  ===============================================  =====================
+Trial              Change                                           Registers (ps)
+=================  ===============================================  =====================
+top-ctstrial-2     each gate more than 15 ps off moved to a tap     518.8 to 661.7
+                   on the tree, four rounds
+top-ctstrial-3     gates cloned to at most 32 pins each             574.6 to 691.3
+top-ctstrial-4     gates cloned to at most 16 pins each             584.7 to 696.4
+top-ctstrial-9     late leaves raised a level, early ones delayed   496.0 to 642.1
+=================  ===============================================  =====================
+
+Taps on the trunk loaded it and made every register below it later. Cloned
+gates were balanced no better than the originals, and cost 70 ps of
+insertion. Raising a leaf to the net above its buffer loaded that net, and
+the rounds did not settle.
+
+3. Leaf delay (trials top-ctstrial-8 and top-ctstrial-10)
+---------------------------------------------------------
+
+post_clock.tcl now balances the leaves after the tree and before repair
+(balance_clock_leaves in flow/common/clock.tcl). A leaf is a buffer or gate
+that drives register or memory clock pins. Each leaf whose registers' mean
+arrival lies more than 10 ps before the 95th percentile of the leaf means
+gets a chain of BUFx2 ahead of its driver, long enough for the difference.
+Registers on a net that also drives buffers first get a BUFx8 of their own.
+Three rounds measure again and take the delay of one buffer as measured
+(20 to 21 ps). The slices and the AXI gate are then put on their taps, and
+two more rounds follow, since the taps load the tree. Leaf nets whose pins
+spread over more than 50 um are first split (48 buffers), which removes the
+105 um leaf that broke the clock slew limit.
+
+The next table gives the arrivals at the 7,311 clk registers and memory
+clock pins below the core tree (the AXI registers, on their own tap, left
+out) in trial top-ctstrial-10, which uses the committed settings, against
+the tree as built (trial top-ctstrial-5), both after the early taps.
+
+================================  ===================  ===================
+Figure                            As built             Leaves balanced
+================================  ===================  ===================
+Leaf means (ps)                   486.6 to 658.6       575.1 to 652.7
+Registers, all (ps)               498.0 to 635.1       545.3 to 652.7
+Registers, 1st to 99th pct (ps)   511.8 to 622.5       575.0 to 616.0
+Mean (ps)                         575.4                593.7
+More than 50 ps from the mean     290                  2
+More than 30 ps from the mean     1,132                51
+Added buffers                     none                 938 BUFx2, 328 BUFx8
+================================  ===================  ===================
+
+The insertion rose by about 18 ps at the mean, since only delay is added.
+
+The slices' clock pins are tapped 70 ps earlier than their slow view asks
+(::slice_tap_advance_ps in flow/cre_top/setup.tcl). After routing in run
+top-final-3, the tap nets came 40 ps later than estimated, the slice
+registers sat 26 ps further behind the pin in flat timing than the view's
+clock tree path gives, and the top's registers came 37 ps earlier.
+
+4. Supply grid (trials top-grid-1 to top-grid-5)
+------------------------------------------------
+
+The drop analysis of run top-signoff-3 draws each slice's 60.1 mW from the
+middle of every one of the slice's M6 supply straps. These all share one x
+at the middle of the column (94.248 um), and the nearest M7 straps lay 3.4 um
+(VDD) and 4.5 um (VSS) away. The currents of the analysis show 5.8 mA in
+the 3.7 um of M6 between that point and the M7 strap at 90.524 um, which is
+28 of the slice node's 36 mV.
+
+Each trial rebuilt the M7 to M9 grid with pdngen on the same placement, set
+each instance's power to that of run top-signoff-3 (with the slices' 60.1 mW),
+fed the M9 straps, and solved with analyze_power_grid. For the committed
+grid the slice nodes came within 0.2 mV of signoff's. The top's own cells
+did not: this analysis put up to 11% of drop in the east strip, where the
+signoff run gave at most 0.2%, so only the slice nodes are compared here.
+
+=================  =========================================  ==========  ==========
+Trial              M7 to M9                                   VDD drop    VSS drop
+=================  =========================================  ==========  ==========
+top-grid-1         as committed: M7 10.8 um, M8 and M9 20 um  5.17%       5.63%
+top-grid-2         M7 5.4 um, M8 and M9 10 um                 2.24%       1.51%
+top-grid-3         M7 pair at the slice middle, M8, M9 10 um  1.62%       1.00%
+top-grid-4         0.8 um M7 pair, M8 and M9 5 um             0.63%       0.82%
+top-grid-5         as top-grid-4, pair centred (committed)    0.71%       0.70%
+=================  =========================================  ==========  ==========
+
+The committed grid (flow/cre_top/pdn.tcl) puts a VSS and a VDD M7 strap of
+0.8 um either side of the slices' middle, 0.128 um apart, repeated every
+5.4 um, and the M8 and M9 mesh every 5 um. The top's limit is 1.0%.
+
+5. Margins
+----------
+
+The flow's hold margin went from 10 to 15 ps and its setup margin from 0 to
+10 ps, and repair_design aims 20% under the slew limit (SLEW_MARGIN), since
+after routing in run top-final-3 long nets reached 377 ps of slew against
+320 ps.
+
+6. Not done
+-----------
+
+None of these trials was routed or signed off. The top is built again from
+synthesis with them as run top-final-4.
