@@ -104,19 +104,36 @@ grid the slice nodes came within 0.2 mV of signoff's. The top's own cells
 did not: this analysis put up to 11% of drop in the east strip, where the
 signoff run gave at most 0.2%, so only the slice nodes are compared here.
 
-=================  =========================================  ==========  ==========
-Trial              M7 to M9                                   VDD drop    VSS drop
-=================  =========================================  ==========  ==========
-top-grid-1         as committed: M7 10.8 um, M8 and M9 20 um  5.17%       5.63%
-top-grid-2         M7 5.4 um, M8 and M9 10 um                 2.24%       1.51%
-top-grid-3         M7 pair at the slice middle, M8, M9 10 um  1.62%       1.00%
-top-grid-4         0.8 um M7 pair, M8 and M9 5 um             0.63%       0.82%
-top-grid-5         as top-grid-4, pair centred (committed)    0.71%       0.70%
-=================  =========================================  ==========  ==========
+=================  ===========================================  ==========  ==========
+Trial              M7 to M9                                     VDD drop    VSS drop
+=================  ===========================================  ==========  ==========
+top-grid-1         as in run top-final-3: M7 10.8 um, M8, M9    5.17%       5.63%
+                   20 um
+top-grid-2         M7 5.4 um, M8 and M9 10 um                   2.24%       1.51%
+top-grid-3         M7 pair at the slice middle, M8, M9 10 um    1.62%       1.00%
+top-grid-4         0.8 um M7 pair, M8 and M9 5 um               0.63%       0.82%
+top-grid-5         as top-grid-4, pair centred                  0.71%       0.70%
+top-grid-6         0.544 um M7 pair, M8 and M9 1.6 um at 5.4    1.13%       0.91%
+top-grid-7         0.608 um M7 pair, M8 and M9 1.6 um at 5.4    1.09%       1.12%
+top-grid-8         0.608 um M7 pair, M8 and M9 1.2 um at 4.4    0.93%       0.90%
+top-grid-9         as top-grid-7, M8 at 5.35 um about the       0.93%       0.98%
+                   slices' strap pairs
+top-grid-10        as top-grid-9, M9 1.2 um at 4.4              0.94%       0.87%
+=================  ===========================================  ==========  ==========
 
-The committed grid (flow/cre_top/pdn.tcl) puts a VSS and a VDD M7 strap of
-0.8 um either side of the slices' middle, 0.128 um apart, repeated every
-5.4 um, and the M8 and M9 mesh every 5 um. The top's limit is 1.0%.
+The figures are the worst of the four slices. The grid of top-grid-5 broke
+two rules of the kit's deck, found by reading it before the top was
+routed: M7 may be at most 0.64 um wide (M7.W.2), and long M8 and M9 edges
+need 1 um between them (M8.S.8, M9.S.8). The run built with it (top-final-4)
+was stopped during placement. Trials 6 to 10 keep to those rules. Where the
+M8 straps fall against each slice's M6 straps differs from slice to slice,
+since the slices stand 85.6 um apart, which top-grid-9 tried to even out.
+
+The committed grid (flow/cre_top/pdn.tcl) is that of top-grid-8, with
+1.04 um between the M8 and M9 straps at a pitch of 4.48 um: a VSS and a VDD
+M7 strap of 0.608 um either side of the slices' middle, 0.128 um apart,
+repeated every 5.4 um. The top's limit is 1.0%, so the slice nodes keep
+about 0.07 points.
 
 5. Margins
 ----------
@@ -130,4 +147,4 @@ after routing in run top-final-3 long nets reached 377 ps of slew against
 -----------
 
 None of these trials was routed or signed off. The top is built again from
-synthesis with them as run top-final-4.
+synthesis with them as run top-final-5.
