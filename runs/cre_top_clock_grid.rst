@@ -113,7 +113,7 @@ top-grid-2         M7 5.4 um, M8 and M9 10 um                   2.24%       1.51
 top-grid-3         M7 pair at the slice middle, M8, M9 10 um    1.62%       1.00%
 top-grid-4         0.8 um M7 pair, M8 and M9 5 um               0.63%       0.82%
 top-grid-5         as top-grid-4, pair centred                  0.71%       0.70%
-top-grid-6         0.544 um M7 pair, M8 and M9 1.6 um at 5.4    1.13%       0.91%
+top-grid-6         0.544 um M7 pair, M8 and M9 1.6 um at 5.4    1.13%       0.88%
 top-grid-7         0.608 um M7 pair, M8 and M9 1.6 um at 5.4    1.09%       1.12%
 top-grid-8         0.608 um M7 pair, M8 and M9 1.2 um at 4.4    0.93%       0.90%
 top-grid-9         as top-grid-7, M8 at 5.35 um about the       0.93%       0.98%

@@ -51,7 +51,7 @@ top-grid-3,cre_top,3_place,,,,,,,,cre_top_clock_grid.rst,"drop trial: M7 pair at
 top-grid-4,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial on the top-final-3 final database without signal wires: 0.8 um M7 pair, M8 and M9 5 um: 0.63% VDD, 0.82% VSS"
 top-grid-5,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: committed grid, pair centred on the slice middle: 0.71% VDD, 0.70% VSS at the slice nodes"
 top-final-4,cre_top,3_3_place_gp,,,,,,,,cre_top_clock_grid.rst,"rebuilt from synthesis at commit 194592f; stopped in global placement once the grid was found to break M7.W.2 (0.8 um M7) and M8.S.8/M9.S.8 (0.9 um spacing)"
-top-grid-6,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: 0.544 um M7 pair centred, M8 and M9 1.6 um at 5.4 um: worst slice 1.13% VDD, 0.91% VSS"
+top-grid-6,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: 0.544 um M7 pair centred, M8 and M9 1.6 um at 5.4 um: worst slice 1.13% VDD, 0.88% VSS"
 top-grid-7,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: 0.608 um M7 pair, M8 and M9 1.6 um at 5.4 um: 1.09% VDD, 1.12% VSS"
 top-grid-8,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: 0.608 um M7 pair, M8 and M9 1.2 um at 4.4 um: 0.93% VDD, 0.90% VSS; committed with 1.04 um spacing at 4.48 um"
 top-grid-9,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: as top-grid-7 with M8 at 5.35 um placed about each slice's strap pairs: 0.93% VDD, 0.98% VSS"
