@@ -56,3 +56,4 @@ top-grid-7,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: 0.608 um M
 top-grid-8,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: 0.608 um M7 pair, M8 and M9 1.2 um at 4.4 um: 0.93% VDD, 0.90% VSS; committed with 1.04 um spacing at 4.48 um"
 top-grid-9,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: as top-grid-7 with M8 at 5.35 um placed about each slice's strap pairs: 0.93% VDD, 0.98% VSS"
 top-grid-10,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: as top-grid-9 with M9 1.2 um at 4.4 um: 0.94% VDD, 0.87% VSS"
+slice-eco-3,cre_slice,6_final,11.7,,0.1,,,,,slice_hold_eco.rst,"scratch trial of a repair stage on the routed slice (hold margin 25 ps, 2 threads): 15 hold buffers, 1774 nets rewired; detailed_route ended its first iteration at 471766 violations and stopped with DRT-0206 (2927 broken nets); not taken into the flow"

@@ -71,3 +71,29 @@ iteration was at 60% after 7.5 minutes when the trial's 25-minute time limit
 ended it. An ECO on the routed top should therefore be planned at about the
 time of a full detailed route (2 h 23 min on 12 threads in run top-final-3),
 less the first iteration's violations.
+
+4. A scripted repair stage on the routed slice (run slice-eco-3)
+-----------------------------------------------------------------
+
+A repair stage was tried on a scratch copy of the slice's 6_final.odb (run
+slice-route-5) on 2 threads, with a hold margin of 25 ps so that it had work
+to do. It extracted the routed wires with OpenRCX and read them for both
+corners, removed the fill, held every present cell in place, and ran
+global_route -start_incremental, repair_design, repair_timing for setup and
+hold, detailed placement, odb::dbWire_destroy on every net whose pins
+changed (1,774), global_route -end_incremental and detailed_route. Its own
+lines::
+
+    [INFO FLW-0950] ECO before: setup 11.7 ps, hold 0.1 ps
+    [INFO RSZ-0046] Found 1684 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 15 hold buffers.
+        Completing 100% with 471766 violations.
+    [ERROR DRT-0206] checkConnectivity error.
+
+The extracted setup figure equals the sign-off's. As in run slice-eco-1, the
+router laid new wires over the kept ones (471,766 violations after its first
+iteration) and then stopped on 2,927 broken nets, most of them through the
+new hold buffers. The stage was not taken into the flow. An ECO on the
+routed top is therefore still planned as a full detailed route from the
+kept guides (2 h 23 min on 12 threads in run top-final-3).
