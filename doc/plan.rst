@@ -402,15 +402,20 @@ M1     slice and top strips   0.018       0.54         rails along the cell rows
 M2     slice and top strips   0.018       0.54         rails along the cell rows
 M5     slice and top strips   0.120       5.4          straps, reach the macro M4 pins
 M6     slice and top strips   0.288       5.4          straps, the slice supply pins
-M7     top                    0.544       10.8         straps between M6 and the mesh
-M8     top                    1.6         20.0         mesh over the whole die
-M9     top                    1.6         20.0         mesh, the top supply pins
+M7     top                    0.608       5.4          straps between M6 and the mesh
+M8     top                    1.2         4.48         mesh over the whole die
+M9     top                    1.2         4.48         mesh, the top supply pins
 =====  =====================  ==========  ===========  =================================
 
 The top M5 and M6 straps stop at the slices. M6 and M8 both run east to west,
 so M7 straps join the M6 straps of the strips and of each slice to the M8 and
 M9 mesh, because a direct stack from M6 to M9 left M6 channels that the grid
-generator could not repair. M7 otherwise carries signals. The macros obstruct
+generator could not repair. M7 otherwise carries signals. The sign-off drop
+analysis draws a slice's current from the middle of each of its M6 supply
+straps, and these all lie at the middle of the column, so one VSS and one VDD
+M7 strap stand either side of that line, 0.128 um apart, and the pair
+repeats every 5.4 um. The kit's deck limits M7 to 0.64 um of width and wants
+1 um between long M8 or M9 edges. The macros obstruct
 M1 to M4 and have their supply pins on M4 across the whole outline, which the
 M5 straps crossing them reach.
 
@@ -479,6 +484,15 @@ taps of flow/common/clock.tcl):
   insertion behind the pin (the slice's timing view; for the gate, measured
   to its registers) comes nearest to the mean arrival of the core registers,
   a micron of distance counting as a picosecond.
+- Before the early taps, leaf nets whose pins spread over more than 50 um are
+  split by a buffer, and every leaf whose registers arrive more than 10 ps
+  before the 95th percentile of the leaf means gets a chain of BUFx2 ahead of
+  its driver. Registers on a net that also drives buffers first get a leaf
+  buffer of their own. The balance is measured again after the early taps,
+  which load the tree.
+- The slice clk pins are tapped 70 ps earlier than their slow view asks,
+  which allows for the routed tap net, the slice's flat insertion and the top
+  registers' shift after routing, as measured in run top-final-3.
 - Hold is then repaired, chiefly on the scan paths from each flop's QN to the
   next SI; each clock's registers form chains of their own.
 
