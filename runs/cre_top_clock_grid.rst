@@ -143,8 +143,42 @@ The flow's hold margin went from 10 to 15 ps and its setup margin from 0 to
 after routing in run top-final-3 long nets reached 377 ps of slew against
 320 ps.
 
-6. Not done
+6. Run top-final-5
+------------------
+
+The top was built again from synthesis at commit f8c1940 (the grid of
+top-grid-8), NUM_CORES 12, on the slice views of run slice-route-5. The
+figures below are the flow's, with both corners in one session and
+estimated parasitics, so none is a sign-off figure.
+
+- Tree: the leaf balance split 40 long leaf nets, gave 357 register groups
+  a leaf buffer of their own and added 1,383 delay buffers (20.3, 19.6 and
+  18.7 ps each in its three rounds). The leaf means went from 531.8 to
+  642.6 ps to a register spread of 611.7 to 649.0 ps (mean 627.6 ps). The
+  slices were tapped at 297.1 to 299.2 ps and the AXI gate at 413.7 ps;
+  after the taps the leaf means ran from 617.6 to 664.8 ps.
+- Repair after the tree: 9,923 hold buffers in 987 s, setup +9.8 ps at SS,
+  hold -32.4 ps at SS and -51.5 ps at FF left (RSZ-0064), 53,672 cells,
+  7,422.8 um2 of cells, utilization 55.7%, SLVT 3.6%.
+- Global route: no overflow, 13.0% of the resources, 529,153 um. Repair took
+  setup from -109.6 ps (605 endpoints) to +9.7 ps and brought every hold
+  endpoint within the 15 ps margin with 45 more buffers (1,363 s).
+- Detailed route: 15,099 violations after its first iteration (35 min),
+  2,473 after the second and 1,810 after the third, against 12,997, 2,089 and
+  1,290 in run top-final-3.
+
+Two checks of the global-route database in sessions of one corner each
+(the way sign-off times) gave the following. Register clock arrivals ran
+from 377.9 to 461.0 ps at FF with none more than 50 ps from the mean, and at
+SS the clk registers lay between about 640 and 714 ps, the AXI registers
+near 588 ps. The SS session found setup at -98.6 ps on 119 endpoints, the
+worst from u_job_table.job_end_slot_first[2] to u_match.completion_push
+through an INVx1 of 290 ps, where the flow's two-corner session after its
+repair gave +9.7 ps. Which of the two the extracted routing follows was not
+known when this record was written.
+
+7. Not done
 -----------
 
-None of these trials was routed or signed off. The top is built again from
-synthesis with them as run top-final-5.
+None of the trials was routed or signed off. Run top-final-5 is recorded as
+far as it had come.
