@@ -27,6 +27,16 @@ timing across both levels and the clock targets miss too; the scan shift simulat
 of both levels passes. signoff/pending lists each miss with its figure and cause, and
 runs/cre_top_final.rst gives the diagnosis and the next steps.
 
+The misses of run top-signoff-3 were traced to the top's clock tree and supply grid
+(runs/cre_top_clock_grid.rst). The tree builder balanced the clock gates' pins but not the
+subtrees behind them, so the ingress registers that capture the input ports came 70 ps late and
+missed hold, and one leaf net ran 105 um. The drop analysis draws each slice's current from the
+middle of its M6 straps, 3.7 um from the nearest M7 strap. The flow now splits long leaf nets,
+delays early clock leaves by chains of buffers, taps the slices 70 ps earlier, puts an M7 pair at
+the slices' middle with a denser M8/M9 mesh, and repairs with larger margins. The top built by it
+(run top-final-5) has not been signed off yet, so the top's figures below are those of
+top-final-3 and top-signoff-3.
+
 The builds of record were made stage by stage (`make cre_slice-finish`, `make cre_top-finish`); one
 `make signoff` from a clean checkout, which the sign-off of the whole design needs, has not been run.
 
