@@ -149,7 +149,7 @@ after routing in run top-final-3 long nets reached 377 ps of slew against
 The top was built again from synthesis at commit f8c1940 (the grid of
 top-grid-8), NUM_CORES 12, on the slice views of run slice-route-5. The
 figures below are the flow's, with both corners in one session and
-estimated parasitics, so none is a sign-off figure.
+estimated parasitics until detailed routing, so none is a sign-off figure.
 
 - Tree: the leaf balance split 40 long leaf nets, gave 357 register groups
   a leaf buffer of their own and added 1,383 delay buffers (20.3, 19.6 and
@@ -164,21 +164,57 @@ estimated parasitics, so none is a sign-off figure.
   setup from -109.6 ps (605 endpoints) to +9.7 ps and brought every hold
   endpoint within the 15 ps margin with 45 more buffers (1,363 s).
 - Detailed route: 15,099 violations after its first iteration (35 min),
-  2,473 after the second and 1,810 after the third, against 12,997, 2,089 and
-  1,290 in run top-final-3.
+  2,473 after the second, 1,810 after the third, 195, 10 and then none, in
+  2 h 30 min on 12 threads (top-final-3: 12,997, 2,089 and 1,290, 2 h 23 min).
 
 Two checks of the global-route database in sessions of one corner each
-(the way sign-off times) gave the following. Register clock arrivals ran
-from 377.9 to 461.0 ps at FF with none more than 50 ps from the mean, and at
-SS the clk registers lay between about 640 and 714 ps, the AXI registers
-near 588 ps. The SS session found setup at -98.6 ps on 119 endpoints, the
-worst from u_job_table.job_end_slot_first[2] to u_match.completion_push
-through an INVx1 of 290 ps, where the flow's two-corner session after its
-repair gave +9.7 ps. Which of the two the extracted routing follows was not
-known when this record was written.
+gave register clock arrivals from 377.9 to 461.0 ps at FF with none more
+than 50 ps from the mean. The SS session found setup at -98.6 ps, where the
+flow's two-corner session gave +9.7 ps; the sign-off figure below (-28.7 ps)
+lies between them.
 
-7. Not done
+7. Sign-off of the rebuilt top (run top-signoff-5)
+--------------------------------------------------
+
+`signoff run signoff/cre_top.toml --record` on the GDS of run top-final-5
+gave SIGNOFF OPEN with 25 checks passed, DRC, LVS and routing among them.
+The table below sets its figures against those of run top-signoff-3.
+
+==========================  =====================  =====================
+Figure                      top-signoff-3          top-signoff-5
+==========================  =====================  =====================
+Setup at SS                 -35.9 ps, 28 ends      -28.7 ps, 11 ends
+Hold at FF, func            -29.3 ps, 1,050 ends   -1.6 ps, 3 ends
+Hold at FF, scan_shift      -30.4 ps               -4.4 ps, 4 ends
+Port skew, clk, SS          76.4 ps, 442 over      38.5 ps, none over
+Clock slew at TT            104.3 ps, 18 pins      67.9 ps, 6 pins
+Slew over 320 ps at SS      34 pins                43 pins
+IR drop                     5.61% (VSS)            1.03% (VDD)
+Power at TT                 289.9 mW               291.5 mW
+Cell area                   6,832.9 um2            7,330.1 um2
+==========================  =====================  =====================
+
+Its own lines::
+
+    fail setup/func/SS: -0.028682 ns (at least 0), u_egress.address_e7[48]$_DFFE_PP_/QN
+      to u_egress.credit_count[1]$_SDFF_PN0_/D; 11 of 24873 endpoints miss
+    fail slew/func/TT: 67.934 ps (at most 60), _53164_/CLK; 6 of 7770 pins over
+    fail drop/VDD: 1.0273 % (at most 1), 7.19 mV at u_slice2 (94.23, 127.797)
+    SIGNOFF OPEN cre_top (not signed off): 25 passed; open: ir, slack, clocks, electrical
+
+The project's own checks on the same layout (make own-checks' steps, run one
+by one): flat timing gives setup -28.7 ps at SS and hold -1.6 ps at FF; the
+clk arrival spread is 92.5 ps at SS and 81.6 ps at FF (it was 216.5 and
+142.3 ps), and passes; clk insertion is 655.3 ps against 595 ps; hold
+buffers are 13.29% of the cell area; scan_clk in scan_shift spreads 146.8 ps
+at SS; the scan shift simulation passes through all 40 chains; the floorplan
+check passes.
+
+8. Not done
 -----------
 
-None of the trials was routed or signed off. Run top-final-5 is recorded as
-far as it had come.
+No repair after detailed routing was made, since on this flow an ECO there
+reroutes the whole top (runs/slice_hold_eco.rst). The remaining misses are
+small: 11 setup endpoints, 7 hold endpoints, 43 slew pins, 6 clock pins and
+0.03 points of drop. The top's figures were not rerun in a second whole
+run after the pending rows were updated.

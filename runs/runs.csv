@@ -57,3 +57,5 @@ top-grid-8,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: 0.608 um M
 top-grid-9,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: as top-grid-7 with M8 at 5.35 um placed about each slice's strap pairs: 0.93% VDD, 0.98% VSS"
 top-grid-10,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: as top-grid-9 with M9 1.2 um at 4.4 um: 0.94% VDD, 0.87% VSS"
 slice-eco-3,cre_slice,6_final,11.7,,0.1,,,,,slice_hold_eco.rst,"scratch trial of a repair stage on the routed slice (hold margin 25 ps, 2 threads): 15 hold buffers, 1774 nets rewired; detailed_route ended its first iteration at 471766 violations and stopped with DRT-0206 (2927 broken nets); not taken into the flow"
+top-final-5,cre_top,6_final,-28.7,-137.4,-1.6,0,0,7330.1,,cre_top_clock_grid.rst,"rebuilt from synthesis at NUM_CORES 12 with the leaf balance, the slice tap advance and the top-grid-8 grid (commit f8c1940 flow); 9923 hold buffers after the tree; global route setup +9.7 ps, hold within 15 ps; detailed route 2 h 30 min to 0 violations; flat timing setup -28.7 ps SS, hold -1.6 ps FF; flat clk spread 92.5 ps SS, 81.6 ps FF; clk insertion 655.3 ps; hold buffers 13.29%; SLVT 8.7%; scan shift 40 chains pass"
+top-signoff-5,cre_top,6_final,-28.7,,-4.4,0,0,7330.1,,cre_top_clock_grid.rst,"whole signoff run with --record: SIGNOFF OPEN, 25 passed; open slack (setup -28.7 ps SS on 11 endpoints, hold -1.6 ps FF func, -4.4 ps FF scan_shift), electrical (43 slew pins SS, worst 344.5 ps FF), clocks (clock slew 67.9 ps TT on 6 pins; port skew passes, 38.5 ps SS), ir (1.027% VDD); DRC, LVS, routing pass; 291.5 mW at TT"

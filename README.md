@@ -11,7 +11,7 @@ and an east egress strip. The design is built in ASAP7 at 1.0 GHz with 28 SRAM m
 <img src="runs/cre_slice_route.png" width="450" alt="cre_slice routed"> <img src="runs/cre_top_route.png" width="300" alt="cre_top routed">
 
 The pictures are the routed slice of run slice-route-5 (left, the flow's final routing image, scaled
-to 900 pixels with ImageMagick) and the routed top of run top-final-3 (right, the flow's final
+to 900 pixels with ImageMagick) and the routed top of run top-final-5 (right, the flow's final
 routing image with its four slices, reduced to 128 colours).
 
 ## Status
@@ -20,22 +20,22 @@ The design is **not signed off**. The slice `cre_slice` is signed off: `signoff 
 signoff/cre_slice.toml` gives SIGNOFF PASS with 28 checks passed (run slice-route-5, setup +11.7 ps at
 SS, hold +7.9 ps at FF, IR drop 1.91%, DRC and LVS clean, figures recorded in runs/signoff.csv; run
 again as slice-signoff-6 at commit 36c871e with the same result). The top `cre_top` has reached GDS
-(run top-final-3, detailed routing clean), and its whole sign-off run gives SIGNOFF OPEN (run
-top-signoff-3, 26 checks passed): DRC, LVS, routing, gate-level simulation and the level check pass,
-while setup (-35.9 ps at SS), hold (-29.3 ps at FF in func, -30.4 ps in scan shift), slew, clock port skew and clock slew, and the top's IR drop (5.61%) miss. Flat
-timing across both levels and the clock targets miss too; the scan shift simulation of every chain
-of both levels passes. signoff/pending lists each miss with its figure and cause, and
-runs/cre_top_final.rst gives the diagnosis and the next steps.
+(run top-final-5, detailed routing clean), and its whole sign-off run gives SIGNOFF OPEN (run
+top-signoff-5, 25 checks passed, figures recorded in runs/signoff.csv): DRC, LVS, routing, gate-level
+simulation, port skew and the level check pass, while setup (-28.7 ps at SS on 11 endpoints), hold
+(-1.6 ps at FF in func, -4.4 ps in scan shift, 7 endpoints), slew (43 pins, worst 344.5 ps against
+320), clock slew (67.9 ps at TT on 6 pins against 60) and the top's IR drop (1.03% on VDD against 1.0%)
+miss by small margins. signoff/pending lists each miss with its figure and cause.
 
-The misses of run top-signoff-3 were traced to the top's clock tree and supply grid
-(runs/cre_top_clock_grid.rst). The tree builder balanced the clock gates' pins but not the
+The previous top (run top-signoff-3) had missed by more: setup -35.9 ps, hold -29.3 ps on 1,050
+endpoints, port skew 76.4 ps and IR drop 5.61%. Its misses were traced to the clock tree and supply
+grid (runs/cre_top_clock_grid.rst). The tree builder balanced the clock gates' pins but not the
 subtrees behind them, so the ingress registers that capture the input ports came 70 ps late and
 missed hold, and one leaf net ran 105 um. The drop analysis draws each slice's current from the
 middle of its M6 straps, 3.7 um from the nearest M7 strap. The flow now splits long leaf nets,
 delays early clock leaves by chains of buffers, taps the slices 70 ps earlier, puts an M7 pair at
-the slices' middle with a denser M8/M9 mesh, and repairs with larger margins. The top built by it
-(run top-final-5) has not been signed off yet, so the top's figures below are those of
-top-final-3 and top-signoff-3.
+the slices' middle with a denser M8/M9 mesh, and repairs with larger margins. No repair after
+detailed routing has been made, since on this flow an ECO there reroutes the whole top.
 
 The builds of record were made stage by stage (`make cre_slice-finish`, `make cre_top-finish`); one
 `make signoff` from a clean checkout, which the sign-off of the whole design needs, has not been run.
@@ -54,19 +54,19 @@ measured figure, with the run (runs/runs.csv) that measured it.
 | first result latency | 14 cycles or less | 12 | top-signoff-1 (bench on RTL) |
 | setup at SS, slice | 0 ps or more | +11.7 ps (sign-off) | slice-route-5 |
 | hold at FF, slice | 0 ps or more | +7.9 ps (sign-off) | slice-route-5 |
-| setup at SS, top | 0 ps or more | **-35.9 ps** (sign-off; the same in flat timing) | top-signoff-1, top-final-3 |
-| hold at FF, top | 0 ps or more | **-29.3 ps** in func, -30.4 ps in scan_shift (sign-off) | top-signoff-1 |
-| clock insertion, clk | 595 ps or less | **648.9 ps** at SS, flat | top-final-3 |
-| clock insertion, axi_clk | 714 ps or less | 467.6 ps at SS, flat | top-final-3 |
-| clock arrival spread, flat | 100 ps or less | **216.5 ps** (clk, SS), 142.3 ps (clk, FF), 17.4 ps (axi_clk, SS) | top-final-3 |
-| channels between partitions | 12 um or less | 9.98 to 10.03 um | top-final-3 |
-| hold buffer area | under 10% of cell area | **11.9%** over the top and four slices | top-final-3 |
-| SLVT share | 28% of cells or less | 8.4% over the top and four slices | top-final-3 |
+| setup at SS, top | 0 ps or more | **-28.7 ps** on 11 endpoints (sign-off; the same in flat timing) | top-signoff-5, top-final-5 |
+| hold at FF, top | 0 ps or more | **-1.6 ps** in func, -4.4 ps in scan_shift (sign-off) | top-signoff-5 |
+| clock insertion, clk | 595 ps or less | **655.3 ps** at SS, flat (437.3 ps at FF) | top-final-5 |
+| clock insertion, axi_clk | 714 ps or less | 525.9 ps at SS, flat | top-final-5 |
+| clock arrival spread, flat | 100 ps or less | 92.5 ps (clk, SS), 81.6 ps (clk, FF), 17.4 ps (axi_clk, SS); **146.8 ps** (scan_clk in scan_shift, SS) | top-final-5 |
+| channels between partitions | 12 um or less | 9.98 to 10.03 um | top-final-5 |
+| hold buffer area | under 10% of cell area | **13.29%** over the top and four slices | top-final-5 |
+| SLVT share | 28% of cells or less | 8.7% over the top and four slices | top-final-5 |
 | partition utilization | 52% | **57.6%** routed (52.7% placed) | slice-route-5 |
 | scan chain length | 600 flops or less | 301 (slice), 511 (top's own: 15 chains of 483 or 484 and the axi_clk chain of 511) | slice-route-5, top-final-3 |
-| scan shift, every chain | flushes | 40 chains, 14,994 flops, pass | top-final-3 |
-| static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91% (VDD); top **5.61%** (VSS) | slice-route-5, top-signoff-1 |
-| power at TT | | 289.9 mW (top with slices and memories), 60.1 mW a slice | top-signoff-1, slice-route-5 |
+| scan shift, every chain | flushes | 40 chains, 14,994 flops, pass | top-final-5 |
+| static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91% (VDD); top **1.03%** (VDD); both 2.94% | slice-route-5, top-signoff-5 |
+| power at TT | | 291.5 mW (top with slices and memories), 60.1 mW a slice | top-signoff-5, slice-route-5 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.2% | top-signoff-1 |
 
 Figures in bold miss their targets. Flat figures come from scripts/flat_timing.tcl and
@@ -75,7 +75,7 @@ scripts/check_targets.py on the sign-off parasitics of both levels.
 Cell counts: the slice synthesised to 16,096 cells with 1,806 flops at LANES = 8, the largest
 accepted lane count, against an estimate of 27,000, and has 19,895 placed cells when routed. The
 top's own logic synthesised to 31,789 cells with 7,770 flops (the sign-off's count in run top-signoff-1)
-against an estimate of 18,000, and has 49,461 placed cells when routed.
+against an estimate of 18,000, and has 54,820 cells after global routing (run top-final-5).
 
 ## Use
 
