@@ -90,7 +90,7 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
 
 CI leaves out the top's early check, because the top needs the slice's abstract views, which only a
-full slice run writes. CI took 24 minutes in a clean clone of commit b81008a with an empty HOME.
+full slice run writes. CI took 19.5 minutes in a clean clone of commit 27cce52 with an empty HOME; the later commits change only documents, run records and signoff/pending.
 
 `build/` is where every run writes. Keep it on a cache disk (a link is fine); nothing in it is
 committed.
