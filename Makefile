@@ -67,18 +67,47 @@ views: cre_slice-views cre_top-views
 # The top's sign-off times the slice at SS, TT and FF.
 VIEW_CORNERS := slow fast typical
 
-$(addsuffix -views,$(LEVELS)): %-views: %-finish
+cre_slice-views: cre_slice-finish
+cre_top-views: cre_top-eco
+$(addsuffix -views,$(LEVELS)): %-views:
 	for corner in $(VIEW_CORNERS); do \
 	  $(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl CORNERS=$$corner \
-	    VIEW_CORNERS="$(VIEW_CORNERS)" RUN_LOG_NAME_STEM=views_$$corner) || exit 1; \
+	    FLOW_VARIANT=$(FINAL_VARIANT_$*) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	    RUN_LOG_NAME_STEM=views_$$corner) || exit 1; \
 	done
 	mkdir -p $(VIEWS)/$*
-	cp $(call results,$*)/6_final.gds $(VIEWS)/$*/$*.gds
-	cp $(call results,$*)/6_final.v $(VIEWS)/$*/$*.v
-	cp $(call results,$*)/6_final.sdc $(VIEWS)/$*/$*.sdc
-	cp $(call results,$*)/6_final.spef $(VIEWS)/$*/$*.spef
-	cp $(call results,$*)/$*.lef $(VIEWS)/$*/$*.lef
-	cp $(foreach corner,$(VIEW_CORNERS),$(call results,$*)/$*_$(corner).lib) $(VIEWS)/$*/
+	cp $(call final,$*)/6_final.gds $(VIEWS)/$*/$*.gds
+	cp $(call final,$*)/6_final.v $(VIEWS)/$*/$*.v
+	cp $(call final,$*)/6_final.sdc $(VIEWS)/$*/$*.sdc
+	cp $(call final,$*)/6_final.spef $(VIEWS)/$*/$*.spef
+	cp $(call final,$*)/$*.lef $(VIEWS)/$*/$*.lef
+	cp $(foreach corner,$(VIEW_CORNERS),$(call final,$*)/$*_$(corner).lib) $(VIEWS)/$*/
+
+#-------------------------------------------------------------------------------
+# Repair on the routed top
+#-------------------------------------------------------------------------------
+
+# The top's last stage repairs its routed database as variant eco
+# (flow/cre_top/eco.tcl) and draws its supply grid again (eco_grid.tcl).
+# The results of that variant are the top's final ones.
+FINAL_VARIANT_cre_slice := base
+FINAL_VARIANT_cre_top   := eco
+final = $(BUILD)/$(1)/results/asap7/$(1)/$(FINAL_VARIANT_$(1))
+
+.PHONY: cre_top-eco
+cre_top-eco: cre_top-finish
+	$(MAKE) $(call final,cre_top)/6_final.gds
+
+$(call final,cre_top)/6_final.gds: $(call results,cre_top)/6_final.gds
+	rm -rf $(call final,cre_top) $(BUILD)/cre_top/logs/asap7/cre_top/eco \
+	  $(BUILD)/cre_top/reports/asap7/cre_top/eco
+	mkdir -p $(call final,cre_top) $(BUILD)/cre_top/logs/asap7/cre_top/eco \
+	  $(BUILD)/cre_top/reports/asap7/cre_top/eco
+	$(call orfs,cre_top,run RUN_SCRIPT=$(CURDIR)/flow/cre_top/eco.tcl FLOW_VARIANT=eco \
+	  ECO_SOURCE=$(call results,cre_top) RUN_LOG_NAME_STEM=6_0_eco)
+	$(call orfs,cre_top,run RUN_SCRIPT=$(CURDIR)/flow/cre_top/eco_grid.tcl FLOW_VARIANT=eco \
+	  RUN_LOG_NAME_STEM=6_0_eco_grid)
+	$(call orfs,cre_top,do-6_report do-gds FLOW_VARIANT=eco)
 
 # Sign-off, models and CI. They are kept apart because the build check
 # (scripts/level_inputs.sh) reads this file as an input of every level.

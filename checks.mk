@@ -40,12 +40,12 @@ own-checks:
 	    sta -exit scripts/flat_timing.tcl || status=1; \
 	done; done; \
 	$(PYTHON) scripts/scan_shift.py --top cre_slice --out $(CHECKS)/scan_slice \
-	  --netlist $(call results,cre_slice)/6_final.v || status=1; \
+	  --netlist $(call final,cre_slice)/6_final.v || status=1; \
 	$(PYTHON) scripts/scan_shift.py --top cre_top --out $(CHECKS)/scan_top \
-	  --netlist $(call results,cre_top)/6_final.v --netlist $(call results,cre_slice)/6_final.v || status=1; \
+	  --netlist $(call final,cre_top)/6_final.v --netlist $(call final,cre_slice)/6_final.v || status=1; \
 	$(PYTHON) scripts/check_floorplan.py || status=1; \
 	scripts/check_targets.py --flat $(CHECKS)/flat \
-	  --top-odb $(call results,cre_top)/6_final.odb --slice-odb $(call results,cre_slice)/6_final.odb || status=1; \
+	  --top-odb $(call final,cre_top)/6_final.odb --slice-odb $(call final,cre_slice)/6_final.odb || status=1; \
 	bash tests/four_state/run.sh || status=1; \
 	exit $$status
 

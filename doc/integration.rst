@@ -142,6 +142,12 @@ static IR drop of 3% per rail is shared as 1.0% inside the top and 2.0%
 inside each slice, and the chip's grid must deliver the supply at the M9
 straps. The power figures below are to be measured from the workload run.
 
+The M9 straps run north to south over the whole die (213.496 um by
+342.4 um), 1.2 um wide at a pitch of 4.48 um. There are 47 of each rail,
+the first VSS strap starting at x = 2.928 um and the first VDD strap at
+x = 5.168 um, so that one pair is centred on the middle of the slices at
+x = 94.248 um.
+
 =======================================  ================  ===============
 Figure                                   Budget            Measured
 =======================================  ================  ===============

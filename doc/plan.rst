@@ -414,8 +414,10 @@ generator could not repair. M7 otherwise carries signals. The sign-off drop
 analysis draws a slice's current from the middle of each of its M6 supply
 straps, and these all lie at the middle of the column, so one VSS and one VDD
 M7 strap stand either side of that line, 0.128 um apart, and the pair
-repeats every 5.4 um. The kit's deck limits M7 to 0.64 um of width and wants
-1 um between long M8 or M9 edges. The macros obstruct
+repeats every 5.4 um. The M9 VSS and VDD straps are centred over that pair,
+so that a slice's current crosses little M8 on its way up. The kit's deck
+limits M7 to 0.64 um of width and wants 1 um between long M8 or M9 edges.
+The macros obstruct
 M1 to M4 and have their supply pins on M4 across the whole outline, which the
 M5 straps crossing them reach.
 

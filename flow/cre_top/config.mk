@@ -166,3 +166,16 @@ export MAX_ROUTING_LAYER   = M7
 
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl
 export SKIP_REPORT_METRICS = 1
+
+#-------------------------------------------------------------------------------
+# Repair on the routed database (eco.tcl, variant eco)
+#-------------------------------------------------------------------------------
+
+# Routing left setup 28.7 ps short on 11 endpoints, hold 1.6 to 4.4 ps short
+# on 7, 43 pins over the slew limit and one clock leaf over the clock slew
+# limit (run top-signoff-5). The repair reads the routed parasitics, so small
+# margins are enough, and every net that it leaves alone keeps its wires.
+export ECO_SLEW_MARGIN    = 10
+export ECO_SETUP_MARGIN   = 15
+export ECO_HOLD_MARGIN    = 6
+export ECO_CLOCK_SLEW_PS  = 85

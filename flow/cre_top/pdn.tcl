@@ -34,10 +34,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offs
 # M6 to reach the top grid. With the M7 straps at 10.8 um, 3.7 um of M6 cost
 # the slices 28 of their 36 mV (run top-signoff-3). The pair repeats every
 # 5.4 um. The deck allows M7 at most 0.64 um wide, and wants 1 um between
-# long M8 or M9 edges.
+# long M8 or M9 edges. The M9 pair is centred over that M7 pair, since with
+# the VDD M9 straps 2.2 um to either side the slices' current crossed M8 for
+# 0.8 of its 7.2 mV (run top-signoff-5).
 add_pdn_stripe -grid top -layer M7 -width 0.608 -spacing 0.128 -pitch 5.4  -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 1.2   -spacing 1.04  -pitch 4.48 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.2   -spacing 1.04  -pitch 4.48 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.2   -spacing 1.04  -pitch 4.48 -offset 2.448
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -1,0 +1,193 @@
+#-------------------------------------------------------------------------------
+# eco.tcl
+# Timing, slew and clock-slew repair on the routed top
+#-------------------------------------------------------------------------------
+
+# Reads 6_final.odb and 6_final.spef of ECO_SOURCE and writes 6_1_fill.odb
+# and .sdc of this variant, which 'do-6_report do-gds' then finish.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+source $::env(FLOW_BLOCK_DIR)/setup.tcl
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The router's own wires stay. OpenRCX in this session rewrote them, and the
+# router then laid every net again over the old wires (run slice-eco-3), so
+# the final report's extraction is read for each corner instead.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+
+# Shift mode times scan_in from the mean arrival of scan_clk, which spans the
+# axi_clk registers too and lies a few ps after that of clk (hold -4.4 ps at
+# FF in scan_shift, run top-signoff-5), so hold is repaired here against an
+# input 10 ps earlier.
+set_input_delay {*}$core_edge -min -10 [get_ports {scan_in[*]}]
+
+proc eco_report { stage } {
+  report_check_types -max_slew -max_capacitance -violators -digits 1 \
+    > $::env(REPORTS_DIR)/eco_${stage}_electrical.rpt
+  report_checks -path_delay max -group_path_count 5 -digits 1 \
+    > $::env(REPORTS_DIR)/eco_${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 \
+    > $::env(REPORTS_DIR)/eco_${stage}_hold.rpt
+  utl::info FLW 950 [format "ECO %s: setup %.1f ps (%d endpoints under 0), hold %.1f ps (%d)" \
+    $stage [expr { [sta::worst_slack_cmd max] * 1e12 }] \
+    [sta::endpoint_violation_count max] \
+    [expr { [sta::worst_slack_cmd min] * 1e12 }] \
+    [sta::endpoint_violation_count min]]
+}
+eco_report before
+
+#-------------------------------------------------------------------------------
+# Snapshot
+#-------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+remove_fillers
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] \
+    [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+#-------------------------------------------------------------------------------
+# Repair
+#-------------------------------------------------------------------------------
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Clock leaves whose slew the tree left over the limit get a stronger driver
+# ahead of the repairs, which then see their new arrival. Slews are read at
+# the slow corner, about 1.45 times the typical one that the limit applies to.
+set leaf_nets {}
+foreach pin [all_registers -clock_pins] {
+  lappend leaf_nets [get_full_name [get_nets -of_objects $pin]]
+}
+set stronger {
+  BUFx4_ASAP7_75t_L   BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L   BUFx12f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+foreach name [lsort -unique $leaf_nets] {
+  set worst 0.0
+  foreach load [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    set worst [expr { max($worst, [get_property $load slew_max]) }]
+  }
+  if { $worst <= $::env(ECO_CLOCK_SLEW_PS) } {
+    continue
+  }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
+  set master [get_property $driver ref_name]
+  if { ![dict exists $stronger $master] } {
+    utl::warn FLW 952 [format "ECO: leaf %s has %.1f ps of slew behind %s, which has no stronger twin here" \
+      $name $worst $master]
+    continue
+  }
+  replace_cell $driver [dict get $stronger $master]
+  utl::info FLW 953 [format "ECO: %s from %s to %s, leaf slew %.1f ps" \
+    [get_full_name $driver] $master [dict get $stronger $master] $worst]
+}
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
+
+# Unchanged cells are held, so that only new and resized cells move.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells_before $name]
+       && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+eco_report repaired
+
+#-------------------------------------------------------------------------------
+# Nets to route again
+#-------------------------------------------------------------------------------
+
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if { ![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now } {
+    lappend moved $inst
+  }
+}
+set touched [dict create]
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net] } {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 951 "ECO: [llength $moved] cells new, moved or resized; [dict size $touched] nets to route again."
+
+global_route -end_incremental
+
+#-------------------------------------------------------------------------------
+# Detailed route, fill and write
+#-------------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 5
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
