@@ -87,11 +87,13 @@ $(addsuffix -views,$(LEVELS)): %-views:
 # Repair on the routed top
 #-------------------------------------------------------------------------------
 
-# The top's last stage repairs its routed database as variant eco
-# (flow/cre_top/eco.tcl) and draws its supply grid again (eco_grid.tcl).
-# The results of that variant are the top's final ones.
+# The top's last stage repairs its routed database in rounds, each a variant
+# eco_N that starts from the one before (flow/cre_top/eco.tcl) and then draws
+# the supply grid again (eco_grid.tcl). The last round's results are the top's
+# final ones.
+ECO_ROUNDS := 1 2
 FINAL_VARIANT_cre_slice := base
-FINAL_VARIANT_cre_top   := eco
+FINAL_VARIANT_cre_top   := eco_$(lastword $(ECO_ROUNDS))
 final = $(BUILD)/$(1)/results/asap7/$(1)/$(FINAL_VARIANT_$(1))
 
 .PHONY: cre_top-eco
@@ -99,15 +101,19 @@ cre_top-eco: cre_top-finish
 	$(MAKE) $(call final,cre_top)/6_final.gds
 
 $(call final,cre_top)/6_final.gds: $(call results,cre_top)/6_final.gds
-	rm -rf $(call final,cre_top) $(BUILD)/cre_top/logs/asap7/cre_top/eco \
-	  $(BUILD)/cre_top/reports/asap7/cre_top/eco
-	mkdir -p $(call final,cre_top) $(BUILD)/cre_top/logs/asap7/cre_top/eco \
-	  $(BUILD)/cre_top/reports/asap7/cre_top/eco
-	$(call orfs,cre_top,run RUN_SCRIPT=$(CURDIR)/flow/cre_top/eco.tcl FLOW_VARIANT=eco \
-	  ECO_SOURCE=$(call results,cre_top) RUN_LOG_NAME_STEM=6_0_eco)
-	$(call orfs,cre_top,run RUN_SCRIPT=$(CURDIR)/flow/cre_top/eco_grid.tcl FLOW_VARIANT=eco \
-	  RUN_LOG_NAME_STEM=6_0_eco_grid)
-	$(call orfs,cre_top,do-6_report do-gds FLOW_VARIANT=eco)
+	from=$(call results,cre_top); \
+	for round in $(ECO_ROUNDS); do \
+	  for kind in results logs reports objects; do \
+	    rm -rf $(BUILD)/cre_top/$$kind/asap7/cre_top/eco_$$round; \
+	    mkdir -p $(BUILD)/cre_top/$$kind/asap7/cre_top/eco_$$round; \
+	  done; \
+	  $(call orfs,cre_top,run RUN_SCRIPT=$(CURDIR)/flow/cre_top/eco.tcl FLOW_VARIANT=eco_$$round \
+	    ECO_ROUND=$$round ECO_SOURCE=$$from RUN_LOG_NAME_STEM=6_0_eco) || exit 1; \
+	  $(call orfs,cre_top,run RUN_SCRIPT=$(CURDIR)/flow/cre_top/eco_grid.tcl \
+	    FLOW_VARIANT=eco_$$round RUN_LOG_NAME_STEM=6_0_eco_grid) || exit 1; \
+	  $(call orfs,cre_top,do-6_report do-gds FLOW_VARIANT=eco_$$round) || exit 1; \
+	  from=$(BUILD)/cre_top/results/asap7/cre_top/eco_$$round; \
+	done
 
 # Sign-off, models and CI. They are kept apart because the build check
 # (scripts/level_inputs.sh) reads this file as an input of every level.

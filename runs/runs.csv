@@ -59,3 +59,5 @@ top-grid-10,cre_top,6_final,,,,,,,,cre_top_clock_grid.rst,"drop trial: as top-gr
 slice-eco-3,cre_slice,6_final,11.7,,0.1,,,,,slice_hold_eco.rst,"scratch trial of a repair stage on the routed slice (hold margin 25 ps, 2 threads): 15 hold buffers, 1774 nets rewired; detailed_route ended its first iteration at 471766 violations and stopped with DRT-0206 (2927 broken nets); not taken into the flow"
 top-final-5,cre_top,6_final,-28.7,-137.4,-1.6,0,0,7330.1,,cre_top_clock_grid.rst,"rebuilt from synthesis at NUM_CORES 12 with the leaf balance, the slice tap advance and the top-grid-8 grid (commit f8c1940 flow); 9923 hold buffers after the tree; global route setup +9.7 ps, hold within 15 ps; detailed route 2 h 30 min to 0 violations; flat timing setup -28.7 ps SS, hold -1.6 ps FF; flat clk spread 92.5 ps SS, 81.6 ps FF; clk insertion 655.3 ps; hold buffers 13.29%; SLVT 8.7%; scan shift 40 chains pass"
 top-signoff-5,cre_top,6_final,-28.7,,-4.4,0,0,7330.1,,cre_top_clock_grid.rst,"whole signoff run with --record: SIGNOFF OPEN, 25 passed; open slack (setup -28.7 ps SS on 11 endpoints, hold -1.6 ps FF func, -4.4 ps FF scan_shift), electrical (43 slew pins SS, worst 344.5 ps FF), clocks (clock slew 67.9 ps TT on 6 pins; port skew passes, 38.5 ps SS), ir (1.027% VDD); DRC, LVS, routing pass; 291.5 mW at TT"
+top-eco-1,cre_top,6_final,15.1,,6.2,0,0,,,cre_top_eco.rst,"first repair round on the top-final-5 database (variant eco_1, NUM_CORES 12): the final report's extraction read for each corner (setup -28.7 ps as sign-off); one clock leaf driver BUFx8 to BUFx12f; 9 slew buffers, 79 cells resized, 27 hold buffers; estimated setup +15.1 ps, hold +6.2 ps; 110 cells changed, 333 nets rerouted; detailed route kept the other wires, 2611 violations after its first iteration, 0 after 1 h 58 min; antennas clean; supply grid drawn again with the M9 offset 2.448 um, all 126813 shapes below M8 unchanged"
+top-signoff-6,cre_top,6_final,-1.0,,-1.8,0,0,7334.5,,cre_top_eco.rst,"whole signoff run of top-eco-1 with --record: SIGNOFF FAIL only on the pending rows of ir and clocks, which no longer fail (25 passed); ir passes (0.947% VDD, 6.63 mV at u_slice2), clock slew 48.7 ps passes, DRC, LVS and routing pass; open: slack (setup -1.0 ps SS at u_completion_queue.completion_result[5], hold -1.0 ps FF func and -1.8 ps FF scan_shift at scan_in[33] to an SI pin) and electrical (1 pin at 325.9 ps SS); 291.5 mW at TT"

@@ -39,8 +39,8 @@ lib  = { slow = "build/views/cre_slice/cre_slice_slow.lib", typical = "build/vie
 # ------------------------------------------------------------------------------
 [files]
 synth = "build/cre_top/results/asap7/cre_top/base/1_2_yosys.v"
-odb   = "build/cre_top/results/asap7/cre_top/eco/6_final.odb"
-gds   = "build/cre_top/results/asap7/cre_top/eco/6_final.gds"
+odb   = "build/cre_top/results/asap7/cre_top/eco_2/6_final.odb"
+gds   = "build/cre_top/results/asap7/cre_top/eco_2/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -175,7 +175,11 @@ export SKIP_REPORT_METRICS = 1
 # on 7, 43 pins over the slew limit and one clock leaf over the clock slew
 # limit (run top-signoff-5). The repair reads the routed parasitics, so small
 # margins are enough, and every net that it leaves alone keeps its wires.
-export ECO_SLEW_MARGIN    = 10
-export ECO_SETUP_MARGIN   = 15
-export ECO_HOLD_MARGIN    = 6
-export ECO_CLOCK_SLEW_PS  = 85
+# The first round left one setup path, one scan_in hold path and one slew pin
+# about 1 ps short (run top-signoff-6), so a second round (Makefile) repairs
+# its result.
+export ECO_SLEW_MARGIN        = 10
+export ECO_SETUP_MARGIN       = 15
+export ECO_HOLD_MARGIN        = 6
+export ECO_CLOCK_SLEW_PS      = 85
+export ECO_SCAN_IN_ADVANCE_PS = 10 25

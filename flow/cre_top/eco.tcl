@@ -3,8 +3,8 @@
 # Timing, slew and clock-slew repair on the routed top
 #-------------------------------------------------------------------------------
 
-# Reads 6_final.odb and 6_final.spef of ECO_SOURCE and writes 6_1_fill.odb
-# and .sdc of this variant, which 'do-6_report do-gds' then finish.
+# Round ECO_ROUND reads 6_final.odb and 6_final.spef of ECO_SOURCE and writes
+# 6_1_fill.odb and .sdc of this variant, which 'do-6_report do-gds' finish.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -23,11 +23,12 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
 
-# Shift mode times scan_in from the mean arrival of scan_clk, which spans the
-# axi_clk registers too and lies a few ps after that of clk (hold -4.4 ps at
-# FF in scan_shift, run top-signoff-5), so hold is repaired here against an
-# input 10 ps earlier.
-set_input_delay {*}$core_edge -min -10 [get_ports {scan_in[*]}]
+# Sign-off times scan_in from the register at the mean arrival of one corner,
+# while this session picks it with both corners loaded, and shift mode's mean
+# spans the axi_clk registers too. Hold is therefore repaired against an input
+# that many ps earlier, by round.
+set advance [lindex $::env(ECO_SCAN_IN_ADVANCE_PS) [expr { $::env(ECO_ROUND) - 1 }]]
+set_input_delay {*}$core_edge -min [expr { -$advance }] [get_ports {scan_in[*]}]
 
 proc eco_report { stage } {
   report_check_types -max_slew -max_capacitance -violators -digits 1 \

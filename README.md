@@ -83,7 +83,7 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 |---|---|
 | `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check and the floorplan check |
 | `make cre_slice-route`, `make cre_top-place` | one level to a stage (ORFS, build under `build/`); a level whose inputs' content changed since its build is built again from synthesis (scripts/level_inputs.sh) |
-| `make cre_top-eco` | the top's repair on its routed database (variant eco: timing, slew and clock slew repair with incremental routing, then the supply grid drawn again), whose results are the top's final ones |
+| `make cre_top-eco` | the top's repair on its routed database in two rounds (variants eco_1 and eco_2: timing, slew and clock slew repair with incremental routing, then the supply grid drawn again), whose last results are the top's final ones |
 | `make cre_slice-views` | the slice to GDS and its hand-off views (LEF, GDS, netlist, and Liberty written one corner to a session) in `build/views/cre_slice`, which the top reads |
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level, and the project's own checks; it runs every step and fails at the end if any failed |
 | `make own-checks` | the project's own checks on the built levels: flat timing (one session a mode and corner), scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, and the four-state simulation |
