@@ -126,3 +126,12 @@ corner (u_completion_queue.entry_job[5][1] at 333.3 ps at FF), while the
 repair session, with both corners loaded, picked a reference that read the
 path about 22 ps more favourably. The 10 ps advance of the first round was
 therefore too small.
+
+The project's own checks on the first round's database, with the parasitics
+of run top-signoff-6 (run top-eco-1-checks), gave flat timing setup -1.0 ps
+at SS in func on the same endpoint, with hold passing at FF in both modes.
+The scan shift through all 40 chains passed. The drop is 0.95% at the top
+and 2.86% over both levels, within 1.0% and 3%. The clock insertion of clk
+(656.5 ps at SS), the spread of scan_clk in shift mode (146.9 ps) and the
+hold buffers' share of cell area (13.29%) still miss, as before the repair,
+since a round changes too few cells to move them.

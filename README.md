@@ -18,27 +18,28 @@ routing image with its four slices, reduced to 128 colours).
 
 The design is **not signed off**. The slice `cre_slice` is signed off: `signoff run
 signoff/cre_slice.toml` gives SIGNOFF PASS with 28 checks passed (run slice-route-5, setup +11.7 ps at
-SS, hold +7.9 ps at FF, IR drop 1.91%, DRC and LVS clean, figures recorded in runs/signoff.csv; run
-again as slice-signoff-6 at commit 36c871e with the same result). The top `cre_top` has reached GDS
-(run top-final-5, detailed routing clean), and its whole sign-off run gives SIGNOFF OPEN (run
-top-signoff-5, 25 checks passed, figures recorded in runs/signoff.csv): DRC, LVS, routing, gate-level
-simulation, port skew and the level check pass, while setup (-28.7 ps at SS on 11 endpoints), hold
-(-1.6 ps at FF in func, -4.4 ps in scan shift, 7 endpoints), slew (43 pins, worst 344.5 ps against
-320), clock slew (67.9 ps at TT on 6 pins against 60) and the top's IR drop (1.03% on VDD against 1.0%)
-miss by small margins. signoff/pending lists each miss with its figure and cause.
+SS, hold +7.9 ps at FF, IR drop 1.91%, DRC and LVS clean; run again as slice-signoff-6 at commit
+36c871e with the same result).
 
-The previous top (run top-signoff-3) had missed by more: setup -35.9 ps, hold -29.3 ps on 1,050
-endpoints, port skew 76.4 ps and IR drop 5.61%. Its misses were traced to the clock tree and supply
-grid (runs/cre_top_clock_grid.rst). The tree builder balanced the clock gates' pins but not the
-subtrees behind them, so the ingress registers that capture the input ports came 70 ps late and
-missed hold, and one leaf net ran 105 um. The drop analysis draws each slice's current from the
-middle of its M6 straps, 3.7 um from the nearest M7 strap. The flow now splits long leaf nets,
-delays early clock leaves by chains of buffers, taps the slices 70 ps earlier, puts an M7 pair at
-the slices' middle with a denser M8/M9 mesh, and repairs with larger margins. No repair after
-detailed routing has been made, since on this flow an ECO there reroutes the whole top.
+The top `cre_top` is built in two parts: the flow to a routed database (run top-final-5, detailed
+routing clean) and repair rounds on that database (`make cre_top-eco`, flow/cre_top/eco.tcl and
+eco_grid.tcl, runs/cre_top_eco.rst). Each round reads the routed parasitics, repairs clock slew, slew,
+setup and hold with every unchanged cell held in place, reroutes only the nets that changed, and
+draws the supply grid again with the M9 straps centred over the slices' middle. The whole sign-off
+run of the first round (run top-signoff-6, figures in runs/signoff.csv) passes 25 checks, among them
+DRC, LVS, routing, IR drop (0.947% against 1.0%), clock slew (48.7 ps against 60) and port skew. It
+leaves setup -1.0 ps at SS and hold -1.0 ps at FF (-1.8 ps in scan shift) on one endpoint each and
+one pin at 325.9 ps of slew against 320. Its verdict was SIGNOFF FAIL, only because the pending rows
+of ir and clocks had no miss left to cover; they are removed. Before the repair (run top-signoff-5)
+setup had missed by 28.7 ps on 11 endpoints, hold by 4.4 ps on 7, slew on 43 pins, clock slew by
+7.9 ps and IR drop by 0.03%. signoff/pending lists each remaining miss with its figure and cause.
 
-The builds of record were made stage by stage (`make cre_slice-finish`, `make cre_top-finish`); one
-`make signoff` from a clean checkout, which the sign-off of the whole design needs, has not been run.
+The builds of record were made stage by stage (`make cre_slice-finish`, `make cre_top-finish`). The
+repair rounds ran the committed scripts with the same ORFS commands as `make cre_top-eco`, on the
+database of run top-final-5, because the build check would otherwise have rebuilt the top from
+synthesis after the flow's files changed. That database was built before the M9 offset changed in
+pdn.tcl, and its grid takes the new offset in the first round's eco_grid.tcl. One `make signoff` from
+a clean checkout, which the sign-off of the whole design needs, has not been run.
 
 The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
 
@@ -54,19 +55,19 @@ measured figure, with the run (runs/runs.csv) that measured it.
 | first result latency | 14 cycles or less | 12 | top-signoff-1 (bench on RTL) |
 | setup at SS, slice | 0 ps or more | +11.7 ps (sign-off) | slice-route-5 |
 | hold at FF, slice | 0 ps or more | +7.9 ps (sign-off) | slice-route-5 |
-| setup at SS, top | 0 ps or more | **-28.7 ps** on 11 endpoints (sign-off; the same in flat timing) | top-signoff-5, top-final-5 |
-| hold at FF, top | 0 ps or more | **-1.6 ps** in func, -4.4 ps in scan_shift (sign-off) | top-signoff-5 |
-| clock insertion, clk | 595 ps or less | **655.3 ps** at SS, flat (437.3 ps at FF) | top-final-5 |
-| clock insertion, axi_clk | 714 ps or less | 525.9 ps at SS, flat | top-final-5 |
-| clock arrival spread, flat | 100 ps or less | 92.5 ps (clk, SS), 81.6 ps (clk, FF), 17.4 ps (axi_clk, SS); **146.8 ps** (scan_clk in scan_shift, SS) | top-final-5 |
-| channels between partitions | 12 um or less | 9.98 to 10.03 um | top-final-5 |
-| hold buffer area | under 10% of cell area | **13.29%** over the top and four slices | top-final-5 |
-| SLVT share | 28% of cells or less | 8.7% over the top and four slices | top-final-5 |
+| setup at SS, top | 0 ps or more | **-1.0 ps** on 1 endpoint (sign-off; the same in flat timing) | top-signoff-6, top-eco-1 |
+| hold at FF, top | 0 ps or more | **-1.0 ps** in func, -1.8 ps in scan_shift, 1 endpoint (sign-off) | top-signoff-6 |
+| clock insertion, clk | 595 ps or less | **656.5 ps** at SS, flat (438.3 ps at FF) | top-eco-1 |
+| clock insertion, axi_clk | 714 ps or less | 526.7 ps at SS, flat | top-eco-1 |
+| clock arrival spread, flat | 100 ps or less | 93.4 ps (clk, SS), 79.5 ps (clk, FF), 17.1 ps (axi_clk, SS); **146.9 ps** (scan_clk in scan_shift, SS) | top-eco-1 |
+| channels between partitions | 12 um or less | 9.98 to 10.03 um | top-eco-1 |
+| hold buffer area | under 10% of cell area | **13.29%** over the top and four slices | top-eco-1 |
+| SLVT share | 28% of cells or less | 8.7% over the top and four slices | top-eco-1 |
 | partition utilization | 52% | **57.6%** routed (52.7% placed) | slice-route-5 |
 | scan chain length | 600 flops or less | 301 (slice), 511 (top's own: 15 chains of 483 or 484 and the axi_clk chain of 511) | slice-route-5, top-final-3 |
-| scan shift, every chain | flushes | 40 chains, 14,994 flops, pass | top-final-5 |
-| static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91% (VDD); top **1.03%** (VDD); both 2.94% | slice-route-5, top-signoff-5 |
-| power at TT | | 291.5 mW (top with slices and memories), 60.1 mW a slice | top-signoff-5, slice-route-5 |
+| scan shift, every chain | flushes | 40 chains, 14,994 flops, pass | top-eco-1 |
+| static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91% (VDD); top 0.947% (VDD); both 2.86% | slice-route-5, top-signoff-6 |
+| power at TT | | 291.5 mW (top with slices and memories), 60.1 mW a slice | top-signoff-6, slice-route-5 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.2% | top-signoff-1 |
 
 Figures in bold miss their targets. Flat figures come from scripts/flat_timing.tcl and
