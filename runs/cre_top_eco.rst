@@ -135,3 +135,47 @@ and 2.86% over both levels, within 1.0% and 3%. The clock insertion of clk
 (656.5 ps at SS), the spread of scan_clk in shift mode (146.9 ps) and the
 hold buffers' share of cell area (13.29%) still miss, as before the repair,
 since a round changes too few cells to move them.
+
+4. The second round (run top-eco-2)
+-----------------------------------
+
+The second round read the first round's database and extraction. Its
+session found the setup path at -1.0 ps, as sign-off had, and, with scan_in
+moved 25 ps earlier, the scan_in path at -3.9 ps::
+
+    [INFO FLW-0950] ECO before: setup -1.0 ps (1 endpoints under 0), hold -3.9 ps (1)
+    [INFO RSZ-0038] Inserted 1 buffers in 10 nets.
+    [INFO RSZ-0051] Resized 5 instances: 2 up, 0 up match, 0 down, 3 VT
+    [INFO RSZ-0032] Inserted 7 hold buffers.
+    [INFO FLW-0950] ECO repaired: setup 15.0 ps (0 endpoints under 0), hold 6.2 ps (0)
+    [INFO FLW-0951] ECO: 14 cells new, moved or resized; 32 nets to route again.
+    [INFO DRT-0199]   Number of violations = 823.      (iteration 0)
+    [INFO DRT-0199]   Number of violations = 0.        (iteration 6)
+
+The detailed route took 1 h 58 min for 32 nets, as long as the first
+round's for 333, because the router works over every tile of the die in
+each of its iterations. A round therefore costs about two hours on 12
+threads, against about four for a rebuild from synthesis.
+
+5. Sign-off of the second round (run top-signoff-7)
+---------------------------------------------------
+
+A run of the sign-off's slack, electrical and clocks checks on the second
+round's database (`signoff run signoff/cre_top.toml --only
+slack,electrical,clocks`, run top-quick-7) passed slack and electrical::
+
+    PASS  electrical   13 of 13 items passed, 237 s
+    PASS  slack        36 of 36 items passed, 238 s
+
+The worst slacks, from the timer's tables of that run, are below.
+
+==========  ==========  ==========  ==========  ==========
+Mode        Setup SS    Hold SS     Setup FF    Hold FF
+==========  ==========  ==========  ==========  ==========
+func        +14.6 ps    +18.5 ps    +254.7 ps   +6.2 ps
+scan_shift  +3,222 ps   +18.5 ps    +3,495 ps   +6.2 ps
+==========  ==========  ==========  ==========  ==========
+
+A whole sign-off run of the same database (run top-signoff-7) was started
+with it. Its result is given in the run table if it ended within the
+session.

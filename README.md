@@ -27,12 +27,16 @@ eco_grid.tcl, runs/cre_top_eco.rst). Each round reads the routed parasitics, rep
 setup and hold with every unchanged cell held in place, reroutes only the nets that changed, and
 draws the supply grid again with the M9 straps centred over the slices' middle. The whole sign-off
 run of the first round (run top-signoff-6, figures in runs/signoff.csv) passes 25 checks, among them
-DRC, LVS, routing, IR drop (0.947% against 1.0%), clock slew (48.7 ps against 60) and port skew. It
-leaves setup -1.0 ps at SS and hold -1.0 ps at FF (-1.8 ps in scan shift) on one endpoint each and
-one pin at 325.9 ps of slew against 320. Its verdict was SIGNOFF FAIL, only because the pending rows
-of ir and clocks had no miss left to cover; they are removed. Before the repair (run top-signoff-5)
-setup had missed by 28.7 ps on 11 endpoints, hold by 4.4 ps on 7, slew on 43 pins, clock slew by
-7.9 ps and IR drop by 0.03%. signoff/pending lists each remaining miss with its figure and cause.
+DRC, LVS, routing, IR drop (0.947% against 1.0%), clock slew (48.7 ps against 60) and port skew, and
+left setup -1.0 ps at SS, hold -1.8 ps at FF and one slew pin at 325.9 ps against 320. The second round
+(run top-eco-2) repaired those three: the sign-off's slack and electrical checks on its database
+pass, with setup +14.6 ps at SS and hold +6.2 ps at FF in both modes (run top-quick-7). A whole
+sign-off run of the second round (run top-signoff-7) was started, and the run table gives its result
+if it ended within the session. Before the repair (run top-signoff-5) setup had missed by 28.7 ps on
+11 endpoints, hold by 4.4 ps on 7, slew on 43 pins, clock slew by 7.9 ps and IR drop by 0.03%.
+signoff/pending lists the misses that remain with their figures and causes: the project's own
+checks of clock insertion, scan clock spread, hold buffer area and slice utilization, and flat timing,
+last measured on the first round.
 
 The builds of record were made stage by stage (`make cre_slice-finish`, `make cre_top-finish`). The
 repair rounds ran the committed scripts with the same ORFS commands as `make cre_top-eco`, on the
@@ -55,8 +59,8 @@ measured figure, with the run (runs/runs.csv) that measured it.
 | first result latency | 14 cycles or less | 12 | top-signoff-1 (bench on RTL) |
 | setup at SS, slice | 0 ps or more | +11.7 ps (sign-off) | slice-route-5 |
 | hold at FF, slice | 0 ps or more | +7.9 ps (sign-off) | slice-route-5 |
-| setup at SS, top | 0 ps or more | **-1.0 ps** on 1 endpoint (sign-off; the same in flat timing) | top-signoff-6, top-eco-1 |
-| hold at FF, top | 0 ps or more | **-1.0 ps** in func, -1.8 ps in scan_shift, 1 endpoint (sign-off) | top-signoff-6 |
+| setup at SS, top | 0 ps or more | +14.6 ps (sign-off's slack check); flat timing **-1.0 ps** on the first round | top-quick-7, top-eco-1-checks |
+| hold at FF, top | 0 ps or more | +6.2 ps in func and scan_shift (sign-off's slack check) | top-quick-7 |
 | clock insertion, clk | 595 ps or less | **656.5 ps** at SS, flat (438.3 ps at FF) | top-eco-1 |
 | clock insertion, axi_clk | 714 ps or less | 526.7 ps at SS, flat | top-eco-1 |
 | clock arrival spread, flat | 100 ps or less | 93.4 ps (clk, SS), 79.5 ps (clk, FF), 17.1 ps (axi_clk, SS); **146.9 ps** (scan_clk in scan_shift, SS) | top-eco-1 |
