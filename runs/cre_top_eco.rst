@@ -162,10 +162,13 @@ threads, against about four for a rebuild from synthesis.
 
 A run of the sign-off's slack, electrical and clocks checks on the second
 round's database (`signoff run signoff/cre_top.toml --only
-slack,electrical,clocks`, run top-quick-7) passed slack and electrical::
+slack,electrical,clocks`, run top-quick-7) passed all three::
 
     PASS  electrical   13 of 13 items passed, 237 s
     PASS  slack        36 of 36 items passed, 238 s
+    PASS  clocks       13 of 13 items passed, 1159 s
+
+Clock slew is 48.7 ps at TT against 60 ps.
 
 The worst slacks, from the timer's tables of that run, are below.
 
@@ -176,6 +179,10 @@ func        +14.6 ps    +18.5 ps    +254.7 ps   +6.2 ps
 scan_shift  +3,222 ps   +18.5 ps    +3,495 ps   +6.2 ps
 ==========  ==========  ==========  ==========  ==========
 
-A whole sign-off run of the same database (run top-signoff-7) was started
-with it. Its result is given in the run table if it ended within the
-session.
+The whole sign-off run of the same database (run top-signoff-7, made
+without --record, so its figures are not in runs/signoff.csv) ended::
+
+    PASS  drc          3 of 3 items passed, 2143 s
+    SIGNOFF PASS cre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks were not run on this database.

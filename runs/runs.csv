@@ -63,4 +63,5 @@ top-eco-1,cre_top,6_final,15.1,,6.2,0,0,,,cre_top_eco.rst,"first repair round on
 top-signoff-6,cre_top,6_final,-1.0,,-1.8,0,0,7334.5,,cre_top_eco.rst,"whole signoff run of top-eco-1 with --record: SIGNOFF FAIL only on the pending rows of ir and clocks, which no longer fail (25 passed); ir passes (0.947% VDD, 6.63 mV at u_slice2), clock slew 48.7 ps passes, DRC, LVS and routing pass; open: slack (setup -1.0 ps SS at u_completion_queue.completion_result[5], hold -1.0 ps FF func and -1.8 ps FF scan_shift at scan_in[33] to an SI pin) and electrical (1 pin at 325.9 ps SS); 291.5 mW at TT"
 top-eco-1-checks,cre_top,6_final,-1.0,,,,,7334.5,,cre_top_eco.rst,"the project's own checks on top-eco-1 with the parasitics of top-signoff-6: flat timing setup -1.0 ps at SS in func (1 endpoint), hold passes at FF in both modes; scan shift through 40 chains passes; IR drop top 0.95% and both levels 2.86% pass; clk insertion 656.5 ps at SS (miss); clk spread 93.4 ps SS and 79.5 ps FF pass; scan_clk spread 146.9 ps SS and 107.8 ps FF (miss); hold buffers 13.29% (miss); SLVT 8.7%; slice utilization 57.6% (miss)"
 top-eco-2,cre_top,6_final,15.0,,6.2,0,0,,,cre_top_eco.rst,"second repair round on the top-eco-1 database (variant eco_2, NUM_CORES 12, scan_in hold advance 25 ps): setup -1.0 ps and hold -3.9 ps in the session before; 1 slew buffer, 5 cells resized, 7 hold buffers; estimated setup +15.0 ps, hold +6.2 ps; 14 cells changed, 32 nets rerouted; detailed route 1 h 58 min to 0 violations (823 after its first iteration); antennas clean; grid unchanged below M8"
-top-quick-7,cre_top,6_final,14.6,,6.2,0,,,,cre_top_eco.rst,"signoff run --only slack,electrical,clocks on top-eco-2: slack passes (setup +14.6 ps SS, hold +6.2 ps FF in func and scan_shift), electrical passes (no slew, capacitance or fanout miss)"
+top-quick-7,cre_top,6_final,14.6,,6.2,0,,,,cre_top_eco.rst,"signoff run --only slack,electrical,clocks on top-eco-2: slack passes (setup +14.6 ps SS, hold +6.2 ps FF in func and scan_shift), electrical passes (no slew, capacitance or fanout miss), clocks passes (clock slew 48.7 ps TT)"
+top-signoff-7,cre_top,6_final,14.6,,6.2,0,0,,,cre_top_eco.rst,"whole signoff run of top-eco-2 (without --record): SIGNOFF PASS cre_top, 30 passed (frozen, antenna, rebuilt, faults not applicable); DRC (154 of 770 windows), LVS, routing, IR, clocks, slack, electrical pass"

@@ -16,7 +16,8 @@ routing image with its four slices, reduced to 128 colours).
 
 ## Status
 
-The design is **not signed off**. The slice `cre_slice` is signed off: `signoff run
+The design is **not signed off**, since no clean `make signoff` has been run and the project's own
+checks still miss. Each level's last sign-off run passes. The slice `cre_slice` is signed off: `signoff run
 signoff/cre_slice.toml` gives SIGNOFF PASS with 28 checks passed (run slice-route-5, setup +11.7 ps at
 SS, hold +7.9 ps at FF, IR drop 1.91%, DRC and LVS clean; run again as slice-signoff-6 at commit
 36c871e with the same result).
@@ -30,9 +31,10 @@ run of the first round (run top-signoff-6, figures in runs/signoff.csv) passes 2
 DRC, LVS, routing, IR drop (0.947% against 1.0%), clock slew (48.7 ps against 60) and port skew, and
 left setup -1.0 ps at SS, hold -1.8 ps at FF and one slew pin at 325.9 ps against 320. The second round
 (run top-eco-2) repaired those three: the sign-off's slack and electrical checks on its database
-pass, with setup +14.6 ps at SS and hold +6.2 ps at FF in both modes (run top-quick-7). A whole
-sign-off run of the second round (run top-signoff-7) was started, and the run table gives its result
-if it ended within the session. Before the repair (run top-signoff-5) setup had missed by 28.7 ps on
+pass, with setup +14.6 ps at SS and hold +6.2 ps at FF in both modes (run top-quick-7). Its whole
+sign-off run (run top-signoff-7) gives **SIGNOFF PASS** with 30 checks passed, DRC, LVS and IR drop
+among them; it was made without --record, so runs/signoff.csv still holds the figures of
+top-signoff-6. Before the repair (run top-signoff-5) setup had missed by 28.7 ps on
 11 endpoints, hold by 4.4 ps on 7, slew on 43 pins, clock slew by 7.9 ps and IR drop by 0.03%.
 signoff/pending lists the misses that remain with their figures and causes: the project's own
 checks of clock insertion, scan clock spread, hold buffer area and slice utilization, and flat timing,
