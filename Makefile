@@ -4,7 +4,11 @@
 #-------------------------------------------------------------------------------
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+# Threads of each level's flow. The placer and the router repeat their result
+# exactly only at the same count: the slice's builds of record ran at 6, the
+# top's at 12.
+NUM_CORES_cre_slice ?= 6
+NUM_CORES_cre_top   ?= 12
 BUILD     := $(CURDIR)/build
 LEVELS    := cre_slice cre_top
 STAGES    := synth floorplan place cts grt route finish
@@ -14,7 +18,7 @@ PYTHON    ?= python3
 
 # ORFS on one level: $(call orfs,LEVEL,TARGETS)
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) $(2)
+  WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES_$(1)) $(2)
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
@@ -67,9 +71,15 @@ views: cre_slice-views cre_top-views
 # The top's sign-off times the slice at SS, TT and FF.
 VIEW_CORNERS := slow fast typical
 
+# The views are a file target of their own, so that a make that is run again
+# keeps them, and with them their dates, which the top's flow goes by.
 cre_slice-views: cre_slice-finish
+	$(MAKE) $(VIEWS)/cre_slice/views.done
 cre_top-views: cre_top-eco
-$(addsuffix -views,$(LEVELS)): %-views:
+	$(MAKE) $(VIEWS)/cre_top/views.done
+
+.SECONDEXPANSION:
+$(VIEWS)/%/views.done: $$(call final,$$*)/6_final.gds
 	for corner in $(VIEW_CORNERS); do \
 	  $(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl CORNERS=$$corner \
 	    FLOW_VARIANT=$(FINAL_VARIANT_$*) VIEW_CORNERS="$(VIEW_CORNERS)" \
@@ -82,6 +92,7 @@ $(addsuffix -views,$(LEVELS)): %-views:
 	cp $(call final,$*)/6_final.spef $(VIEWS)/$*/$*.spef
 	cp $(call final,$*)/$*.lef $(VIEWS)/$*/$*.lef
 	cp $(foreach corner,$(VIEW_CORNERS),$(call final,$*)/$*_$(corner).lib) $(VIEWS)/$*/
+	touch $@
 
 #-------------------------------------------------------------------------------
 # Repair on the routed top

@@ -21,10 +21,15 @@ CHECKS       := $(BUILD)/checks
 FLAT_MODES   := func scan_shift
 FLAT_CORNERS := SS FF
 
-.PHONY: signoff signoff-clean own-checks
+.PHONY: signoff signoff-continue signoff-clean own-checks
 # Each step runs whatever the one before it found; make fails at the end if
-# any of them failed.
+# any of them failed. signoff-continue takes up a make signoff that was
+# stopped: the flow keeps every finished stage of a level whose inputs'
+# content is unchanged (scripts/level_inputs.sh), and repeats the rest.
 signoff: signoff-clean
+	$(MAKE) signoff-continue
+
+signoff-continue:
 	$(MAKE) cre_slice-views
 	status=0; \
 	$(SIGNOFF) run signoff/cre_slice.toml || status=1; \

@@ -93,12 +93,16 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 | `make cre_top-eco` | the top's repair on its routed database in two rounds (variants eco_1 and eco_2: timing, slew and clock slew repair with incremental routing, then the supply grid drawn again), whose last results are the top's final ones |
 | `make cre_slice-views` | the slice to GDS and its hand-off views (LEF, GDS, netlist, and Liberty written one corner to a session) in `build/views/cre_slice`, which the top reads |
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level, and the project's own checks; it runs every step and fails at the end if any failed |
+| `make signoff-continue` | takes up a `make signoff` that was stopped, without the clean: a level whose inputs' content is unchanged keeps its finished stages, the views keep their dates, and every later step runs again |
 | `make own-checks` | the project's own checks on the built levels: flat timing (one session a mode and corner), scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, and the four-state simulation |
 | `make model` | the Murphi models of the slot protocol and the match pipeline (outside CI, about six minutes) |
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
 
 CI leaves out the top's early check, because the top needs the slice's abstract views, which only a
 full slice run writes. CI took 19.5 minutes in a clean clone of commit 27cce52 with an empty HOME; the later commits change only documents, run records and signoff/pending.
+
+Each level's flow runs at a pinned thread count (NUM_CORES_cre_slice = 6, NUM_CORES_cre_top = 12 in the
+Makefile), since the placer and the router repeat their results exactly only at the same count.
 
 `build/` is where every run writes. Keep it on a cache disk (a link is fine); nothing in it is
 committed.
