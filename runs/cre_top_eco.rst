@@ -186,3 +186,59 @@ without --record, so its figures are not in runs/signoff.csv) ended::
     SIGNOFF PASS cre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The project's own checks were not run on this database.
+
+6. Own checks and recorded sign-off of the second round
+-------------------------------------------------------
+
+`make own-checks` on the second round's database, with the parasitics of
+run top-signoff-7 (run top-eco-2-checks), gave::
+
+    FLAT PASS func SS            setup +11.9 ps, hold +18.5 ps
+    FLAT PASS func FF            hold +6.2 ps
+    FLAT PASS scan_shift SS
+    FLAT PASS scan_shift FF      hold +1.1 ps (s_axi_bresp[1], an output port)
+    PASS  scan shift of cre_top: 40 chains, 14994 flops
+    check_floorplan: PASS
+    FAIL  hold buffer share of cell area, assembled      13.30   < 10.0 %
+    FAIL  cre_slice utilization                          57.6    48 to 56 %
+    FAIL  insertion clk func SS                          656.4   <= 595 ps
+    FAIL  arrival spread scan_clk scan_shift SS          146.9   <= 100 ps
+    FAIL  arrival spread scan_clk scan_shift FF          107.8   <= 100 ps
+    FAIL  19 targets, 5 missed
+    FOUR-STATE PASS
+
+Flat timing now passes, and its row left signoff/pending. The four other
+misses are those of the first round, and stay listed there.
+
+The flat session's port figures (port_budget.rpt, at SS against the mean
+late arrival of each slice's registers) show where the slice's budgets of
+350 ps a side stand against the top as built:
+
+================  ============  ============  ============
+Slice ports       Top side, SS  Slice side    Top side, FF
+================  ============  ============  ============
+contrib_*         219 to 310    347 to 363    -48 to -40
+update_*          310 to 368    355 to 368    -7 to 23
+result_read       300 to 407    318 to 335    85 to 147
+result_index*     185 to 284    294 to 318    0 to 41
+result_data*      178 to 225    164 to 176    17 to 35
+================  ============  ============  ============
+
+The top side takes more than the slice's 350 ps on update_* and result_read,
+and contrib_* reach the slices up to 48 ps before the mean arrival at FF,
+where the slice's budget assumes 0 ps. Flat timing passes on all of these
+paths. The budgets are not rebalanced, since that changes the slice's SDC
+and with it both levels' builds (signoff/pending, row port_budgets).
+
+The whole sign-off run of the same database with --record (run
+top-signoff-8, output in build/signoff_rec8) ended::
+
+    PASS  slack        36 of 36 items passed, 235 s
+    PASS  ir           2 of 2 items passed, 962 s
+    PASS  lvs          7 of 7 items passed, 1116 s
+    PASS  drc          3 of 3 items passed, 2718 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and wrote the round's figures to runs/signoff.csv: setup +14.6 ps at SS,
+hold +6.2 ps at FF, 7,335.3 um2 of cells and 291.5 mW at TT.

@@ -65,3 +65,5 @@ top-eco-1-checks,cre_top,6_final,-1.0,,,,,7334.5,,cre_top_eco.rst,"the project's
 top-eco-2,cre_top,6_final,15.0,,6.2,0,0,,,cre_top_eco.rst,"second repair round on the top-eco-1 database (variant eco_2, NUM_CORES 12, scan_in hold advance 25 ps): setup -1.0 ps and hold -3.9 ps in the session before; 1 slew buffer, 5 cells resized, 7 hold buffers; estimated setup +15.0 ps, hold +6.2 ps; 14 cells changed, 32 nets rerouted; detailed route 1 h 58 min to 0 violations (823 after its first iteration); antennas clean; grid unchanged below M8"
 top-quick-7,cre_top,6_final,14.6,,6.2,0,,,,cre_top_eco.rst,"signoff run --only slack,electrical,clocks on top-eco-2: slack passes (setup +14.6 ps SS, hold +6.2 ps FF in func and scan_shift), electrical passes (no slew, capacitance or fanout miss), clocks passes (clock slew 48.7 ps TT)"
 top-signoff-7,cre_top,6_final,14.6,,6.2,0,0,,,cre_top_eco.rst,"whole signoff run of top-eco-2 (without --record): SIGNOFF PASS cre_top, 30 passed (frozen, antenna, rebuilt, faults not applicable); DRC (154 of 770 windows), LVS, routing, IR, clocks, slack, electrical pass"
+top-eco-2-checks,cre_top,6_final,11.9,,1.1,,,7335.3,,cre_top_eco.rst,"the project's own checks on top-eco-2 with the parasitics of top-signoff-7 (make own-checks): flat timing passes in both modes (setup +11.9 ps SS func, hold +6.2 ps FF func and +1.1 ps FF scan_shift at the s_axi_bresp[1] output); scan shift through 40 chains passes; floorplan check and four-state simulation pass; IR drop top 0.95% and both levels 2.86% pass; clk insertion 656.4 ps SS (miss); clk spread 92.4 ps SS and 82.0 ps FF pass; scan_clk spread 146.9 ps SS and 107.8 ps FF (miss); hold buffers 13.30% (miss); SLVT 8.7%; slice utilization 57.6% (miss); 19 targets, 5 missed"
+top-signoff-8,cre_top,6_final,14.6,,6.2,0,0,7335.3,,cre_top_eco.rst,"whole signoff run of top-eco-2 with --record (out build/signoff_rec8): SIGNOFF PASS cre_top, 29 passed (frozen, antenna, rebuilt, faults and record not applicable); figures written to runs/signoff.csv; IR 0.947% VDD, clock slew 48.7 ps TT, port skew 71.9 ps, 291.5 mW at TT"

@@ -17,15 +17,15 @@ cre_slice,wire_length_um,98371.1
 cre_top,bench_first_result_latency_cycles,12
 cre_top,bench_in_flits_per_kcycle,1000
 cre_top,bench_out_flits_per_kcycle,1000
-cre_top,cell_area_um2,7334.51
+cre_top,cell_area_um2,7335.34
 cre_top,core_area_um2,71884.9
 cre_top,die_area_um2,73101
 cre_top,excepted_endpoints,0
 cre_top,exceptions,1
-cre_top,hold_slack_ns,-0.001812
+cre_top,hold_slack_ns,0.006198
 cre_top,period_ns,1
-cre_top,power_mw,291.483
-cre_top,setup_slack_ns,-0.000986
+cre_top,power_mw,291.482
+cre_top,setup_slack_ns,0.01456
 cre_top,synth_cells,31789
 cre_top,timed_endpoints,43056
-cre_top,wire_length_um,448595
+cre_top,wire_length_um,448587

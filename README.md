@@ -11,8 +11,8 @@ and an east egress strip. The design is built in ASAP7 at 1.0 GHz with 28 SRAM m
 <img src="runs/cre_slice_route.png" width="450" alt="cre_slice routed"> <img src="runs/cre_top_route.png" width="300" alt="cre_top routed">
 
 The pictures are the routed slice of run slice-route-5 (left, the flow's final routing image, scaled
-to 900 pixels with ImageMagick) and the routed top of run top-final-5 (right, the flow's final
-routing image with its four slices, reduced to 128 colours).
+to 900 pixels with ImageMagick) and the routed top (right, the flow's final
+routing image of the second repair round, run top-eco-2, with its four slices, reduced to 128 colours).
 
 ## Status
 
@@ -27,18 +27,18 @@ routing clean) and repair rounds on that database (`make cre_top-eco`, flow/cre_
 eco_grid.tcl, runs/cre_top_eco.rst). Each round reads the routed parasitics, repairs clock slew, slew,
 setup and hold with every unchanged cell held in place, reroutes only the nets that changed, and
 draws the supply grid again with the M9 straps centred over the slices' middle. The whole sign-off
-run of the first round (run top-signoff-6, figures in runs/signoff.csv) passes 25 checks, among them
-DRC, LVS, routing, IR drop (0.947% against 1.0%), clock slew (48.7 ps against 60) and port skew, and
-left setup -1.0 ps at SS, hold -1.8 ps at FF and one slew pin at 325.9 ps against 320. The second round
-(run top-eco-2) repaired those three: the sign-off's slack and electrical checks on its database
-pass, with setup +14.6 ps at SS and hold +6.2 ps at FF in both modes (run top-quick-7). Its whole
-sign-off run (run top-signoff-7) gives **SIGNOFF PASS** with 30 checks passed, DRC, LVS and IR drop
-among them; it was made without --record, so runs/signoff.csv still holds the figures of
-top-signoff-6. Before the repair (run top-signoff-5) setup had missed by 28.7 ps on
+run of the second round's database with --record (run top-signoff-8, figures in runs/signoff.csv)
+gives **SIGNOFF PASS** with 29 checks passed, DRC, LVS, routing, IR drop (0.947% against 1.0%),
+clock slew (48.7 ps against 60) and port skew among them, with setup +14.6 ps at SS and hold
++6.2 ps at FF in both modes. Before the repair (run top-signoff-5) setup had missed by 28.7 ps on
 11 endpoints, hold by 4.4 ps on 7, slew on 43 pins, clock slew by 7.9 ps and IR drop by 0.03%.
-signoff/pending lists the misses that remain with their figures and causes: the project's own
-checks of clock insertion, scan clock spread, hold buffer area and slice utilization, and flat timing,
-last measured on the first round.
+
+The project's own checks on the same database (run top-eco-2-checks) pass flat timing across both
+levels in both modes (setup +11.9 ps at SS, hold +1.1 ps at FF), the scan shift of all 40 chains,
+the floorplan check and the four-state simulation. signoff/pending lists what still misses, with
+figures and causes: clock insertion (656.4 ps against 595), the scan clock's spread in scan shift
+(146.9 ps against 100), hold buffer area (13.30% against 10%), slice utilization (57.6% against
+56%), and the slice port budgets, which are not yet rebalanced against flat timing.
 
 The builds of record were made stage by stage (`make cre_slice-finish`, `make cre_top-finish`). The
 repair rounds ran the committed scripts with the same ORFS commands as `make cre_top-eco`, on the
@@ -61,19 +61,19 @@ measured figure, with the run (runs/runs.csv) that measured it.
 | first result latency | 14 cycles or less | 12 | top-signoff-1 (bench on RTL) |
 | setup at SS, slice | 0 ps or more | +11.7 ps (sign-off) | slice-route-5 |
 | hold at FF, slice | 0 ps or more | +7.9 ps (sign-off) | slice-route-5 |
-| setup at SS, top | 0 ps or more | +14.6 ps (sign-off's slack check); flat timing **-1.0 ps** on the first round | top-quick-7, top-eco-1-checks |
-| hold at FF, top | 0 ps or more | +6.2 ps in func and scan_shift (sign-off's slack check) | top-quick-7 |
-| clock insertion, clk | 595 ps or less | **656.5 ps** at SS, flat (438.3 ps at FF) | top-eco-1 |
-| clock insertion, axi_clk | 714 ps or less | 526.7 ps at SS, flat | top-eco-1 |
-| clock arrival spread, flat | 100 ps or less | 93.4 ps (clk, SS), 79.5 ps (clk, FF), 17.1 ps (axi_clk, SS); **146.9 ps** (scan_clk in scan_shift, SS) | top-eco-1 |
-| channels between partitions | 12 um or less | 9.98 to 10.03 um | top-eco-1 |
-| hold buffer area | under 10% of cell area | **13.29%** over the top and four slices | top-eco-1 |
-| SLVT share | 28% of cells or less | 8.7% over the top and four slices | top-eco-1 |
+| setup at SS, top | 0 ps or more | +14.6 ps (sign-off); +11.9 ps flat across both levels | top-signoff-8, top-eco-2-checks |
+| hold at FF, top | 0 ps or more | +6.2 ps in func and scan_shift (sign-off); +6.2 ps func and +1.1 ps scan_shift flat | top-signoff-8, top-eco-2-checks |
+| clock insertion, clk | 595 ps or less | **656.4 ps** at SS, flat (438.2 ps at FF) | top-eco-2-checks |
+| clock insertion, axi_clk | 714 ps or less | 526.6 ps at SS, flat | top-eco-2-checks |
+| clock arrival spread, flat | 100 ps or less | 92.4 ps (clk, SS), 82.0 ps (clk, FF), 17.1 ps (axi_clk, SS); **146.9 ps** (scan_clk in scan_shift, SS) | top-eco-2-checks |
+| channels between partitions | 12 um or less | 9.98 to 10.03 um | top-eco-2-checks |
+| hold buffer area | under 10% of cell area | **13.30%** over the top and four slices | top-eco-2-checks |
+| SLVT share | 28% of cells or less | 8.7% over the top and four slices | top-eco-2-checks |
 | partition utilization | 52% | **57.6%** routed (52.7% placed) | slice-route-5 |
 | scan chain length | 600 flops or less | 301 (slice), 511 (top's own: 15 chains of 483 or 484 and the axi_clk chain of 511) | slice-route-5, top-final-3 |
-| scan shift, every chain | flushes | 40 chains, 14,994 flops, pass | top-eco-1 |
-| static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91% (VDD); top 0.947% (VDD); both 2.86% | slice-route-5, top-signoff-6 |
-| power at TT | | 291.5 mW (top with slices and memories), 60.1 mW a slice | top-signoff-6, slice-route-5 |
+| scan shift, every chain | flushes | 40 chains, 14,994 flops, pass | top-eco-2-checks |
+| static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91% (VDD); top 0.947% (VDD); both 2.86% | slice-route-5, top-signoff-8, top-eco-2-checks |
+| power at TT | | 291.5 mW (top with slices and memories), 60.1 mW a slice | top-signoff-8, slice-route-5 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.2% | top-signoff-1 |
 
 Figures in bold miss their targets. Flat figures come from scripts/flat_timing.tcl and
