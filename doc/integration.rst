@@ -21,27 +21,32 @@ The block needs one clock, clk, at 1.0 GHz on its north edge. It has no
 asynchronous clock. The AXI clock is made inside the block by dividing clk
 by two, and scan shift runs on clk at 200 MHz. The insertion delay from the
 clk pin to the registers is at most 595 ps, and to the AXI registers at most
-714 ps. The figures below are flat, from the routed layout of run
-top-final-3 with the sign-off parasitics of both levels, at SS in functional
-mode (scripts/flat_timing.tcl); the clk figures miss their limits, and
+714 ps. The figures below are flat, from the final layout (the second repair
+round, run top-eco-2-checks) with the sign-off parasitics of both levels (runs
+top-signoff-7 and slice-signoff-6), at SS in functional mode unless noted (scripts/flat_timing.tcl).
+The clk insertion and the spread of the scan clock miss their limits, and
 signoff/pending lists them.
 
 =======================================  ===========  ================================
-Figure                                   Limit        Flat, routed (top-final-3, SS)
+Figure                                   Limit        Flat, final (top-eco-2-checks)
 =======================================  ===========  ================================
-clk insertion, pin to every register     595 ps       648.9 ps (top registers 432.4 to
-and memory clock pin                                  585.0, slice registers 597.6 to
-                                                      648.9)
-axi_clk insertion, pin to registers      714 ps       467.6 ps
-arrival spread, clk                      100 ps       216.5 ps (142.3 ps at FF)
-arrival spread, axi_clk                  100 ps       17.4 ps
+clk insertion, pin to every register     595 ps       656.4 ps (top registers and
+and memory clock pin                                  memories 564.0 to 631.7, slice
+                                                      registers 604.2 to 656.4);
+                                                      438.2 ps at FF
+axi_clk insertion, pin to registers      714 ps       526.6 ps (350.5 ps at FF)
+arrival spread, clk                      100 ps       92.4 ps (82.0 ps at FF)
+arrival spread, axi_clk                  100 ps       17.1 ps (20.1 ps at FF)
+arrival spread, clk in scan shift        100 ps       146.9 ps (107.8 ps at FF): the
+(scan_clk, every register)                            AXI registers share the clock
 =======================================  ===========  ================================
 
 The clock budget of each partition, from the same run: the four slices' clk
-pins arrive at 333.2 to 345.5 ps (the tree planned a tap near 300 ps), and
-their registers 264.5 to 303.4 ps behind the pin (284 ps at the mean; the
-slice's slow timing view gives 257.9 ps). The top's six memory clock pins
-hang on the register tree's nearest leaves and arrive at 507.3 to 541.3 ps.
+pins arrive at 339.7 to 352.9 ps, and their registers 264.5 to 303.5 ps
+behind the pin (284.0 to 284.3 ps at the mean). The top's six memory clock
+pins hang on the register tree and arrive at 600.5 to 622.9 ps. At FF the
+slice pins arrive at 225.8 to 237.9 ps, the registers 163.7 to 200.3 ps
+behind them, and the top's memory clock pins at 381.6 to 396.1 ps.
 
 3. Resets
 =========
