@@ -597,6 +597,20 @@ wire from the slice pin and setup) takes 350 ps at first, and the slice keeps
 the rest. The budgets are rebalanced against flat timing with extracted
 parasitics of both levels.
 
+The rebalance (scripts/port_budgets.py) gives each functional port group of
+the slice the delay that would give the slice, timed alone, the worst slack
+that flat timing gives it, since the slice counts its delays from one
+register's arrival and flat timing has no exact counterpart of that
+reference. It adds 20 ps for setup and 5 ps for hold, and keeps the first
+budget where that already covers the figure. From the final layout of both
+levels (flat run top-eco-2-checks), the sign-off of the slice now holds
+update_* to 410 ps, result_read to 470 ps, result_index* to 390 ps and the
+hold of result_data* to -37 ps (signoff/cre_slice_budgets.sdc and
+signoff/cre_slice.toml); the other groups keep 350 ps and 0 ps. The flow
+built the slice against the first budgets, and takes these at the next
+rebuild. The scan shift mode's budgets (1.75 ns at 200 MHz) are not
+rebalanced.
+
 Synthesis maps both levels to LVT cells, and the timing repair steps may also
 use RVT and SLVT cells. The SLVT share is counted over all cells of the
 assembled design and must stay at 28% or less, so SLVT is kept for paths that

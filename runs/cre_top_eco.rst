@@ -210,25 +210,8 @@ run top-signoff-7 (run top-eco-2-checks), gave::
 Flat timing now passes, and its row left signoff/pending. The four other
 misses are those of the first round, and stay listed there.
 
-The flat session's port figures (port_budget.rpt, at SS against the mean
-late arrival of each slice's registers) show where the slice's budgets of
-350 ps a side stand against the top as built:
-
-================  ============  ============  ============
-Slice ports       Top side, SS  Slice side    Top side, FF
-================  ============  ============  ============
-contrib_*         219 to 310    347 to 363    -48 to -40
-update_*          310 to 368    355 to 368    -7 to 23
-result_read       300 to 407    318 to 335    85 to 147
-result_index*     185 to 284    294 to 318    0 to 41
-result_data*      178 to 225    164 to 176    17 to 35
-================  ============  ============  ============
-
-The top side takes more than the slice's 350 ps on update_* and result_read,
-and contrib_* reach the slices up to 48 ps before the mean arrival at FF,
-where the slice's budget assumes 0 ps. Flat timing passes on all of these
-paths. The budgets are not rebalanced, since that changes the slice's SDC
-and with it both levels' builds (signoff/pending, row port_budgets).
+The flat session's port figures led to the slice's port budgets being
+rebalanced (runs/slice_port_budgets.rst).
 
 The whole sign-off run of the same database with --record (run
 top-signoff-8, output in build/signoff_rec8) ended::

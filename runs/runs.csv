@@ -68,3 +68,5 @@ top-signoff-7,cre_top,6_final,14.6,,6.2,0,0,,,cre_top_eco.rst,"whole signoff run
 top-eco-2-checks,cre_top,6_final,11.9,,1.1,,,7335.3,,cre_top_eco.rst,"the project's own checks on top-eco-2 with the parasitics of top-signoff-7 (make own-checks): flat timing passes in both modes (setup +11.9 ps SS func, hold +6.2 ps FF func and +1.1 ps FF scan_shift at the s_axi_bresp[1] output); scan shift through 40 chains passes; floorplan check and four-state simulation pass; IR drop top 0.95% and both levels 2.86% pass; clk insertion 656.4 ps SS (miss); clk spread 92.4 ps SS and 82.0 ps FF pass; scan_clk spread 146.9 ps SS and 107.8 ps FF (miss); hold buffers 13.30% (miss); SLVT 8.7%; slice utilization 57.6% (miss); 19 targets, 5 missed"
 top-signoff-8,cre_top,6_final,14.6,,6.2,0,0,7335.3,,cre_top_eco.rst,"whole signoff run of top-eco-2 with --record (out build/signoff_rec8): SIGNOFF PASS cre_top, 29 passed (frozen, antenna, rebuilt, faults and record not applicable); figures written to runs/signoff.csv; IR 0.947% VDD, clock slew 48.7 ps TT, port skew 71.9 ps, 291.5 mW at TT"
 slice-hb-1,cre_slice,5_1_grt,,,15.0,,,,57.0,,"experiment in a scratch clone, not a build of record (NUM_CORES 3): the slice flow of commit 0b0100b with HB1xp67 to HB4xp67 taken off DONT_USE_CELLS (every other *xp* cell still barred); the tree's hold repair used HB4xp67_ASAP7_75t_R for BUFx2: 1,858 hold cells of 189.5 um2 at global route against 3,182 of 232.0 um2 in slice-route-5 (-18% area), hold after the tree 8.9 ps against the 15 ps margin (RSZ-0064) and 15.0 ps after the repair at global route; design area 4,038 against 4,078 um2 (57% against 58%); judged at global route only"
+slice-budgets-1,cre_slice,6_final,11.7,,4.4,,,2424.6,57.6,slice_port_budgets.rst,"slice port budgets rebalanced against flat timing (scripts/port_budgets.py on top-eco-2-checks and the slice's sign-off tables): update_* 410 ps, result_read 470 ps, result_index* 390 ps for setup, result_data* -37 ps for hold (signoff/cre_slice_budgets.sdc); signoff run --only slack,sdc,constrained,exceptions,timing on the slice of slice-route-5 passes (output hold 4.4 ps at FF on result_data[83]); a trial from late-referenced flat figures (contrib_* -60 ps) had failed hold by 38.9 ps on 136 endpoints"
+slice-signoff-7,cre_slice,6_final,11.7,,4.4,0,0,2424.6,57.6,slice_port_budgets.rst,"whole signoff run of the slice of slice-route-5 with the rebalanced port budgets (out build/so_slice_whole7, without --record): SIGNOFF PASS cre_slice, 28 passed (frozen, antenna, rebuilt, levels, goals, faults not applicable); lock, DRC, LVS, IR pass"

@@ -276,6 +276,7 @@ foreach memory $memories {
 set arrivals [open $out/clock_arrivals.tsv w]
 puts $arrivals "clock\tpartition\tkind\tpin\tearly_ps\tlate_ps"
 set latency {}
+set early_latency {}
 foreach {pin kind} $sinks {
   set name [get_full_name $pin]
   foreach clock [lmap item [all_clocks] { get_full_name $item }] {
@@ -287,6 +288,7 @@ foreach {pin kind} $sinks {
     set late [dict get $times max]
     puts $arrivals [format "%s\t%s\t%s\t%s\t%.1f\t%.1f" $clock [partition_of $name] $kind $name $early $late]
     dict lappend latency $clock,[partition_of $name] $late
+    dict lappend early_latency $clock,[partition_of $name] $early
   }
 }
 close $arrivals
@@ -369,8 +371,12 @@ close $budget
 # Slice port budgets
 #-------------------------------------------------------------------------------
 
-# Figures in ps against the mean late arrival of the slice's own registers,
-# which is the reference of the slice's port delays. For an input, outside is
+# Figures in ps against the mean arrival of the slice's own registers, which
+# is the reference of the slice's port delays: the late arrival for setup at
+# SS, and the early arrival for hold at FF, as the slice's own timing counts
+# a -min delay from its reference pin's early arrival. (Against the late mean,
+# the hold figures came out about 40 ps too early at FF, the derates' spread
+# over the whole tree.) For an input, outside is
 # the arrival at the first leaf pin inside the slice. For an output, outside
 # is the output delay that would give the slice the flat slack.
 set period [expr {[get_property [get_clocks $core_clock] period]}]
@@ -382,7 +388,7 @@ puts $ports [format "%-10s %-16s %5s %10s %10s %10s" partition group bits outsid
   [expr {$side eq "max" ? "inside" : "needed"}] slack]
 
 foreach slice $slices {
-  set reference [mean [dict get $latency $core_clock,$slice]]
+  set reference [mean [dict get [expr {$side eq "max" ? $latency : $early_latency}] $core_clock,$slice]]
   foreach {group direction} {contrib_* input update_* input result_read input result_index* input result_data* output} {
     set outside {}
     set inside {}

@@ -27,7 +27,7 @@ gds   = "build/cre_slice/results/asap7/cre_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/cre_slice_func.sdc"]
+sdc  = ["constraints/cre_slice_func.sdc", "signoff/cre_slice_budgets.sdc"]
 
 [[mode]]
 name = "scan_shift"
@@ -56,6 +56,29 @@ input_ns  = [0.0, 0.35]
 output_ns = [0.0, 0.35]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
+
+# Rebalanced against flat timing of both levels (scripts/port_budgets.py,
+# signoff/cre_slice_budgets.sdc): each group whose top side the first budget
+# does not cover with 20 ps for setup and 5 ps for hold.
+[[timing.port]]
+name      = "update_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.41]
+
+[[timing.port]]
+name      = "result_read"
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+
+[[timing.port]]
+name      = "result_index*"
+modes     = ["func"]
+input_ns  = [0.0, 0.39]
+
+[[timing.port]]
+name      = "result_data*"
+modes     = ["func"]
+output_ns = [-0.037, 0.35]
 
 [[timing.port]]
 name      = "*"

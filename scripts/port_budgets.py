@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+#-------------------------------------------------------------------------------
+# port_budgets.py
+# Slice port budgets rebalanced against flat timing of both levels
+#-------------------------------------------------------------------------------
+
+"""Derives the slice's functional port budgets from flat timing.
+
+For each port group the budget that would give the slice, timed alone, the
+same worst slack as flat timing of both levels gives is
+
+    setup, input:   d = d_now + slack_alone - slack_flat
+    setup, output:  d = d_now + slack_alone - slack_flat
+    hold, input:    d = d_now + slack_flat - slack_alone
+    hold, output:   d = d_now + slack_flat - slack_alone
+
+where d_now is the delay of the slice's SDC in force in the sign-off run that
+gave slack_alone. Matching slacks sidesteps the reference of the delays: the
+slice counts them from one register's arrival, which flat timing has no
+exact counterpart for. Each budget then takes a margin (MARGIN_PS) towards the
+pessimistic side, and the first budget stands where it already covers it.
+
+Inputs: the flat session's port_budget.rpt at SS and at FF (func), and the
+slice sign-off run's timing/func/{SS,FF}/sta.tsv and effective.sdc. The
+sign-off's table gives each endpoint's worst path only, so a port path
+hidden behind a worse path from elsewhere is not seen; its slack is then at
+least the one seen, and the budget errs on the pessimistic side.
+"""
+
+import argparse
+import math
+import re
+import sys
+
+GROUPS = [
+    # name, direction, pattern of the port names
+    ("contrib_*", "input", r"contrib_"),
+    ("update_*", "input", r"update_"),
+    ("result_read", "input", r"result_read$"),
+    ("result_index*", "input", r"result_index"),
+    ("result_data*", "output", r"result_data\["),
+]
+MARGIN_PS = {"max": 20.0, "min": 5.0}
+FIRST_PS = {"max": 350.0, "min": 0.0}
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    sys.exit(1)
+
+
+def read_lines(path):
+    try:
+        with open(path) as source:
+            return source.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+def every_group(found, what):
+    """FOUND with a figure for every group, or a failure naming WHAT is missing."""
+    for name, _, _ in GROUPS:
+        if name not in found:
+            fail(f"no {what} of {name}")
+    return found
+
+
+def group_of(port):
+    for name, direction, pattern in GROUPS:
+        if re.match(pattern, port):
+            return name, direction
+    return None, None
+
+
+def flat_slacks(path):
+    """Worst slack of each group over the slice copies, in ps."""
+    worst = {}
+    for line in read_lines(path)[3:]:
+        if not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 6:
+            fail(f"unparsed line in {path}: {line}")
+        group, slack = fields[1], fields[5]
+        if slack == "unconstrained":
+            fail(f"{group} is unconstrained in {path}")
+        worst[group] = min(worst.get(group, math.inf), float(slack))
+    return every_group(worst, f"figure in {path}")
+
+
+def alone_slacks(path, side):
+    """Worst slack of the paths from or to each group, in ps."""
+    worst = {}
+    for line in read_lines(path):
+        fields = line.split("\t")
+        if fields[0] != "slack" or fields[1] != side:
+            continue
+        if len(fields) < 7:
+            fail(f"unparsed line in {path}: {line.strip()}")
+        slack = float(fields[4]) * 1000.0
+        # An output check ends at a port, and an input's path starts at one.
+        # Registers named after a port (result_data[0]$_DFFE_PP_) are neither.
+        kind = "output" if fields[2].startswith("output") else "input"
+        port = fields[5] if kind == "output" else fields[6]
+        if "/" in port or "$" in port:
+            continue
+        name, direction = group_of(port)
+        if name and direction == kind:
+            worst[name] = min(worst.get(name, math.inf), slack)
+    return every_group(worst, f"{side} path in {path}")
+
+
+def delays_now(path, side):
+    """The delay of each group in the sign-off's SDC, in ps; one per group."""
+    found = {}
+    pattern = re.compile(r"^set_(input|output)_delay (\S+) .*-%s .*\[get_ports \{(\S+)\}\]" % side)
+    for line in read_lines(path):
+        match = pattern.match(line)
+        if not match:
+            continue
+        name, direction = group_of(match.group(3))
+        if name is None or direction != match.group(1):
+            continue
+        found.setdefault(name, set()).add(round(float(match.group(2)) * 1000.0, 3))
+    for name, _, _ in GROUPS:
+        if len(found.get(name, ())) != 1:
+            fail(f"{name} has {sorted(found.get(name, ()))} as its -{side} delay in {path}")
+    return {name: values.pop() for name, values in found.items()}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--flat", required=True, help="flat timing output (func_SS, func_FF inside)")
+    parser.add_argument("--alone", required=True, help="slice sign-off output folder")
+    args = parser.parse_args()
+
+    print(f"{'group':16} {'side':5} {'now':>8} {'alone':>8} {'flat':>8} {'equal':>8} {'budget':>8}")
+    for side, corner in (("max", "SS"), ("min", "FF")):
+        flat = flat_slacks(f"{args.flat}/func_{corner}/port_budget.rpt")
+        alone = alone_slacks(f"{args.alone}/timing/func/{corner}/sta.tsv", side)
+        now = delays_now(f"{args.alone}/timing/func/{corner}/effective.sdc", side)
+        for name, _, _ in GROUPS:
+            if side == "max":
+                equal = now[name] + alone[name] - flat[name]
+                budget = max(FIRST_PS[side], math.ceil((equal + MARGIN_PS[side]) / 10.0) * 10.0)
+            else:
+                equal = now[name] + flat[name] - alone[name]
+                budget = min(FIRST_PS[side], math.floor(equal - MARGIN_PS[side]))
+            print(f"{name:16} {side:5} {now[name]:8.1f} {alone[name]:8.1f} {flat[name]:8.1f} "
+                  f"{equal:8.1f} {budget:8.1f}")
+
+
+if __name__ == "__main__":
+    main()

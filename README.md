@@ -38,7 +38,8 @@ levels in both modes (setup +11.9 ps at SS, hold +1.1 ps at FF), the scan shift 
 the floorplan check and the four-state simulation. signoff/pending lists what still misses, with
 figures and causes: clock insertion (656.4 ps against 595), the scan clock's spread in scan shift
 (146.9 ps against 100), hold buffer area (13.30% against 10%), slice utilization (57.6% against
-56%), and the slice port budgets, which are not yet rebalanced against flat timing.
+56%). The slice's port budgets are rebalanced against flat timing for its sign-off
+(runs/slice_port_budgets.rst); the flow still builds the slice against the first budgets.
 
 The builds of record were made stage by stage (`make cre_slice-finish`, `make cre_top-finish`). The
 repair rounds ran the committed scripts with the same ORFS commands as `make cre_top-eco`, on the
@@ -123,6 +124,6 @@ Icarus Verilog, OpenSTA, KLayout and Python 3. `make model` needs the Debian pac
 | constraints/ | SDC of each level by mode (func, scan_shift) |
 | flow/ | the Tcl flow library and each level's setup, floorplan, power grid and clock scripts |
 | signoff/ | sign-off configurations and the locked limits |
-| scripts/ | the project's own checks: scan shift, flat timing, floorplan and targets |
+| scripts/ | the project's own checks: scan shift, flat timing, floorplan and targets; the slice port budgets from flat timing (port_budgets.py) |
 | doc/ | the specification (plan.rst), interface.rst, design_review.rst and integration.rst |
 | runs/ | the run table and a record of each run that decided something |
