@@ -44,6 +44,8 @@ own-checks:
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(CHECKS)/flat/$${mode}_$$corner \
 	    sta -exit scripts/flat_timing.tcl || status=1; \
 	done; done; \
+	$(PYTHON) scripts/port_budgets.py --check --flat $(CHECKS)/flat \
+	  --alone $(BUILD)/signoff/cre_slice || status=1; \
 	$(PYTHON) scripts/scan_shift.py --top cre_slice --out $(CHECKS)/scan_slice \
 	  --netlist $(call final,cre_slice)/6_final.v || status=1; \
 	$(PYTHON) scripts/scan_shift.py --top cre_top --out $(CHECKS)/scan_top \

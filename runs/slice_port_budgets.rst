@@ -91,3 +91,19 @@ slice-signoff-7, output build/so_slice_whole7, without --record) ended::
     PASS  slack        36 of 36 items passed, 104 s
     PASS  drc          3 of 3 items passed, 444 s
     SIGNOFF PASS cre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+4. As a check
+-------------
+
+`make own-checks` runs scripts/port_budgets.py --check on the flat timing
+and the slice's sign-off output, and fails where a delay in force does not
+cover the budget. Run on the trial sign-off output (build/so_slice_budgets)
+it failed on four groups::
+
+    FAIL  slice port budget update_* -max 390.0 ps in force, 410.0 ps needed
+    FAIL  slice port budget result_read -max 430.0 ps in force, 470.0 ps needed
+    FAIL  slice port budget result_index* -max 350.0 ps in force, 390.0 ps needed
+    FAIL  slice port budget result_data* -min 0.0 ps in force, -37.0 ps needed
+    PORT BUDGETS FAIL
+
+and on the output of run slice-budgets-1 it passed (PORT BUDGETS PASS).

@@ -132,9 +132,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--flat", required=True, help="flat timing output (func_SS, func_FF inside)")
     parser.add_argument("--alone", required=True, help="slice sign-off output folder")
+    parser.add_argument("--check", action="store_true",
+                        help="fail unless every delay in force covers the budget")
     args = parser.parse_args()
 
     print(f"{'group':16} {'side':5} {'now':>8} {'alone':>8} {'flat':>8} {'equal':>8} {'budget':>8}")
+    short = []
     for side, corner in (("max", "SS"), ("min", "FF")):
         flat = flat_slacks(f"{args.flat}/func_{corner}/port_budget.rpt")
         alone = alone_slacks(f"{args.alone}/timing/func/{corner}/sta.tsv", side)
@@ -148,6 +151,14 @@ def main():
                 budget = min(FIRST_PS[side], math.floor(equal - MARGIN_PS[side]))
             print(f"{name:16} {side:5} {now[name]:8.1f} {alone[name]:8.1f} {flat[name]:8.1f} "
                   f"{equal:8.1f} {budget:8.1f}")
+            if (side == "max" and now[name] < budget) or (side == "min" and now[name] > budget):
+                short.append(f"{name} -{side} {now[name]:.1f} ps in force, {budget:.1f} ps needed")
+    if args.check:
+        for item in short:
+            print(f"FAIL  slice port budget {item}")
+        print(f"PORT BUDGETS {'FAIL' if short else 'PASS'}")
+        if short:
+            sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -95,7 +95,7 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 | `make cre_slice-views` | the slice to GDS and its hand-off views (LEF, GDS, netlist, and Liberty written one corner to a session) in `build/views/cre_slice`, which the top reads |
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level, and the project's own checks; it runs every step and fails at the end if any failed |
 | `make signoff-continue` | takes up a `make signoff` that was stopped, without the clean: a level whose inputs' content is unchanged keeps its finished stages, the views keep their dates, and every later step runs again |
-| `make own-checks` | the project's own checks on the built levels: flat timing (one session a mode and corner), scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, and the four-state simulation |
+| `make own-checks` | the project's own checks on the built levels: flat timing (one session a mode and corner), the slice port budgets against it, scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, and the four-state simulation |
 | `make model` | the Murphi models of the slot protocol and the match pipeline (outside CI, about six minutes) |
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
 
