@@ -71,3 +71,4 @@ slice-hb-1,cre_slice,5_1_grt,,,15.0,,,,57.0,,"experiment in a scratch clone, not
 slice-budgets-1,cre_slice,6_final,11.7,,4.4,,,2424.6,57.6,slice_port_budgets.rst,"slice port budgets rebalanced against flat timing (scripts/port_budgets.py on top-eco-2-checks and the slice's sign-off tables): update_* 410 ps, result_read 470 ps, result_index* 390 ps for setup, result_data* -37 ps for hold (signoff/cre_slice_budgets.sdc); signoff run --only slack,sdc,constrained,exceptions,timing on the slice of slice-route-5 passes (output hold 4.4 ps at FF on result_data[83]); a trial from late-referenced flat figures (contrib_* -60 ps) had failed hold by 38.9 ps on 136 endpoints"
 slice-signoff-7,cre_slice,6_final,11.7,,4.4,0,0,2424.6,57.6,slice_port_budgets.rst,"whole signoff run of the slice of slice-route-5 with the rebalanced port budgets (out build/so_slice_whole7, without --record): SIGNOFF PASS cre_slice, 28 passed (frozen, antenna, rebuilt, levels, goals, faults not applicable); lock, DRC, LVS, IR pass"
 slice-hb-2,cre_slice,5_1_grt,,,15.0,,,,57.0,,"experiment in a scratch clone, not a build of record (NUM_CORES 3): slice-hb-1's flow with signoff/cre_slice_budgets.sdc also read by the flow's SDC (the rebalanced budgets, commit a592540); the same figures as slice-hb-1 at the tree and global route (1,858 hold cells of 189.6 um2, hold 15.0 ps after repair, design area 4,038 um2): the rebalanced budgets change no repair in the slice up to global route"
+top-views-1,cre_top,views,,,,,,,,,"the top's hand-off views written for the first time, by the views rule on the final database (make build/views/cre_top/views.done, variant eco_2): the typical view stopped on a missing TYPICAL_LIB_FILES (the top's flow has two corners) and the copy on a missing 6_final.sdc (a repair round writes 6_1_fill.sdc); both given in checks.mk, outside the level's inputs; LEF, GDS, netlist, SPEF, SDC and Liberty at slow, fast and typical then written"
