@@ -72,3 +72,4 @@ slice-budgets-1,cre_slice,6_final,11.7,,4.4,,,2424.6,57.6,slice_port_budgets.rst
 slice-signoff-7,cre_slice,6_final,11.7,,4.4,0,0,2424.6,57.6,slice_port_budgets.rst,"whole signoff run of the slice of slice-route-5 with the rebalanced port budgets (out build/so_slice_whole7, without --record): SIGNOFF PASS cre_slice, 28 passed (frozen, antenna, rebuilt, levels, goals, faults not applicable); lock, DRC, LVS, IR pass"
 slice-hb-2,cre_slice,5_1_grt,,,15.0,,,,57.0,,"experiment in a scratch clone, not a build of record (NUM_CORES 3): slice-hb-1's flow with signoff/cre_slice_budgets.sdc also read by the flow's SDC (the rebalanced budgets, commit a592540); the same figures as slice-hb-1 at the tree and global route (1,858 hold cells of 189.6 um2, hold 15.0 ps after repair, design area 4,038 um2): the rebalanced budgets change no repair in the slice up to global route"
 top-views-1,cre_top,views,,,,,,,,,"the top's hand-off views written for the first time, by the views rule on the final database (make build/views/cre_top/views.done, variant eco_2): the typical view stopped on a missing TYPICAL_LIB_FILES (the top's flow has two corners) and the copy on a missing 6_final.sdc (a repair round writes 6_1_fill.sdc); both given in checks.mk, outside the level's inputs; LEF, GDS, netlist, SPEF, SDC and Liberty at slow, fast and typical then written"
+clean-signoff-1,both,6_final,,,,0,0,,,clean_signoff.rst,"make signoff from an empty build in a clone of commit 0b0100b (slice 6 threads, top 12): slice byte for byte as slice-route-5 (every stage's odb SHA-1 equal; views equal but for date stamps), its sign-off SIGNOFF PASS, 27 passed (lock not applicable in the clone's place); top synthesis to global route with the same instances, placement and connections as top-final-5, detailed route 2 h 42 min to 0 violations with the same iteration counts and 448,484 um of wire; its extraction differs slightly (M9 moved), first repair round read setup -54.994 ps against -55.231; stopped at the session's end in the first repair round"

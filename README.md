@@ -45,8 +45,16 @@ The builds of record were made stage by stage (`make cre_slice-finish`, `make cr
 repair rounds ran the committed scripts with the same ORFS commands as `make cre_top-eco`, on the
 database of run top-final-5, because the build check would otherwise have rebuilt the top from
 synthesis after the flow's files changed. That database was built before the M9 offset changed in
-pdn.tcl, and its grid takes the new offset in the first round's eco_grid.tcl. One `make signoff` from
-a clean checkout, which the sign-off of the whole design needs, has not been run.
+pdn.tcl, and its grid takes the new offset in the first round's eco_grid.tcl.
+
+A clean `make signoff` (run clean-signoff-1, runs/clean_signoff.rst) was started from an empty build
+at commit 0b0100b. It takes longer than one working session, and is taken up with `make
+signoff-continue`. So far the slice has been rebuilt byte for byte as run slice-route-5 and signed
+off (SIGNOFF PASS), and the top has been rebuilt to GDS with the same instances, placement,
+connections and routed wire length as top-final-5; its extraction differs slightly, since the M9
+straps moved, so its repair rounds start from slightly different parasitics. The repair rounds, the
+top's views and sign-off and the project's own checks have not yet run in it, so the design is not
+yet signed off from a clean checkout.
 
 The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
 
