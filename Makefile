@@ -71,15 +71,17 @@ views: cre_slice-views cre_top-views
 # The top's sign-off times the slice at SS, TT and FF.
 VIEW_CORNERS := slow fast typical
 
-# The views are a file target of their own, so that a make that is run again
-# keeps them, and with them their dates, which the top's flow goes by.
+# The views are a file target of their own, written from the level's final
+# database, so that a make that is run again keeps them, and with them their
+# dates, which the top's flow goes by. A GDS that the flow merges again (it
+# goes by the dates of its technology files) writes no new views.
 cre_slice-views: cre_slice-finish
 	$(MAKE) $(VIEWS)/cre_slice/views.done
 cre_top-views: cre_top-eco
 	$(MAKE) $(VIEWS)/cre_top/views.done
 
 .SECONDEXPANSION:
-$(VIEWS)/%/views.done: $$(call final,$$*)/6_final.gds
+$(VIEWS)/%/views.done: $$(call final,$$*)/6_final.odb
 	for corner in $(VIEW_CORNERS); do \
 	  $(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl CORNERS=$$corner \
 	    FLOW_VARIANT=$(FINAL_VARIANT_$*) VIEW_CORNERS="$(VIEW_CORNERS)" \
@@ -101,30 +103,40 @@ $(VIEWS)/%/views.done: $$(call final,$$*)/6_final.gds
 # The top's last stage repairs its routed database in rounds, each a variant
 # eco_N that starts from the one before (flow/cre_top/eco.tcl) and then draws
 # the supply grid again (eco_grid.tcl). The last round's results are the top's
-# final ones.
+# final ones. Each round ends in a file of its own, round.done, so that a make
+# that was stopped takes up the round where it stopped; a round starts from
+# the database of the one before, and the first from the flow's final one.
 ECO_ROUNDS := 1 2
 FINAL_VARIANT_cre_slice := base
 FINAL_VARIANT_cre_top   := eco_$(lastword $(ECO_ROUNDS))
 final = $(BUILD)/$(1)/results/asap7/$(1)/$(FINAL_VARIANT_$(1))
+eco   = $(BUILD)/cre_top/results/asap7/cre_top/eco_$(1)
 
 .PHONY: cre_top-eco
 cre_top-eco: cre_top-finish
-	$(MAKE) $(call final,cre_top)/6_final.gds
+	$(MAKE) $(call eco,$(lastword $(ECO_ROUNDS)))/round.done
 
-$(call final,cre_top)/6_final.gds: $(call results,cre_top)/6_final.gds
-	from=$(call results,cre_top); \
-	for round in $(ECO_ROUNDS); do \
-	  for kind in results logs reports objects; do \
-	    rm -rf $(BUILD)/cre_top/$$kind/asap7/cre_top/eco_$$round; \
-	    mkdir -p $(BUILD)/cre_top/$$kind/asap7/cre_top/eco_$$round; \
-	  done; \
-	  $(call orfs,cre_top,run RUN_SCRIPT=$(CURDIR)/flow/cre_top/eco.tcl FLOW_VARIANT=eco_$$round \
-	    ECO_ROUND=$$round ECO_SOURCE=$$from RUN_LOG_NAME_STEM=6_0_eco) || exit 1; \
-	  $(call orfs,cre_top,run RUN_SCRIPT=$(CURDIR)/flow/cre_top/eco_grid.tcl \
-	    FLOW_VARIANT=eco_$$round RUN_LOG_NAME_STEM=6_0_eco_grid) || exit 1; \
-	  $(call orfs,cre_top,do-6_report do-gds FLOW_VARIANT=eco_$$round) || exit 1; \
-	  from=$(BUILD)/cre_top/results/asap7/cre_top/eco_$$round; \
+# $(call eco_round,ROUND,SOURCE_FOLDER,PREREQUISITE)
+# A round writes its constraints as 6_1_fill.sdc, and the flow's own
+# 6_final.sdc is a copy of 5_route.sdc, which a round does not have; the
+# round's file is its final one.
+define eco_round
+$(call eco,$(1))/round.done: $(3)
+	for kind in results logs reports objects; do \
+	  rm -rf $(BUILD)/cre_top/$$$$kind/asap7/cre_top/eco_$(1); \
+	  mkdir -p $(BUILD)/cre_top/$$$$kind/asap7/cre_top/eco_$(1); \
 	done
+	$$(call orfs,cre_top,run RUN_SCRIPT=$(CURDIR)/flow/cre_top/eco.tcl FLOW_VARIANT=eco_$(1) \
+	  ECO_ROUND=$(1) ECO_SOURCE=$(2) RUN_LOG_NAME_STEM=6_0_eco)
+	$$(call orfs,cre_top,run RUN_SCRIPT=$(CURDIR)/flow/cre_top/eco_grid.tcl \
+	  FLOW_VARIANT=eco_$(1) RUN_LOG_NAME_STEM=6_0_eco_grid)
+	$$(call orfs,cre_top,do-6_report do-gds FLOW_VARIANT=eco_$(1))
+	cp $(call eco,$(1))/6_1_fill.sdc $(call eco,$(1))/6_final.sdc
+	touch $$@
+endef
+$(eval $(call eco_round,1,$(call results,cre_top),$(call results,cre_top)/6_final.odb))
+$(foreach round,$(wordlist 2,$(words $(ECO_ROUNDS)),$(ECO_ROUNDS)),$(eval \
+  $(call eco_round,$(round),$(call eco,$(shell expr $(round) - 1)),$(call eco,$(shell expr $(round) - 1))/round.done)))
 
 # Sign-off, models and CI. They are kept apart because the build check
 # (scripts/level_inputs.sh) reads this file as an input of every level.

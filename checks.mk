@@ -60,32 +60,6 @@ signoff-clean:
 	rm -rf $(BUILD)/cre_slice $(BUILD)/cre_top $(VIEWS)
 
 #-------------------------------------------------------------------------------
-# The top's typical view
-#-------------------------------------------------------------------------------
-
-# The top's flow times the slow and fast corners only (CORNERS in
-# flow/cre_top/config.mk), so its configuration has no typical Liberty list,
-# and views.tcl stopped there when it came to the top's typical view. No
-# stage of the flow reads the list; only the view of that corner does, in a
-# session of its own, after the last stage. It is given here, outside the
-# level's inputs (scripts/level_inputs.sh), since it changes no stage. The
-# flow's own values of the platform's and the top's lists are read from it,
-# and an empty one stops make.
-top_flow_value = $(or $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/cre_top/config.mk WORK_HOME=$(BUILD)/cre_top print-$(1) \
-  | sed -n 's/^$(1): *//p'),$(error the top's flow gives no $(1)))
-
-# A repair round writes its constraints as 6_1_fill.sdc, and the flow's own
-# 6_final.sdc is a copy of 5_route.sdc, which a round does not have; the
-# top's views take the round's file.
-$(call final,cre_top)/6_final.sdc: $(call final,cre_top)/6_1_fill.sdc
-	cp $< $@
-
-$(VIEWS)/cre_top/views.done: $(call final,cre_top)/6_final.sdc
-$(VIEWS)/cre_top/views.done: export TYPICAL_LIB_FILES = $(call top_flow_value,TC_NLDM_LIB_FILES) \
-  $(VIEWS)/cre_slice/cre_slice_typical.lib $(call top_flow_value,TOP_MACRO_LIBS)
-
-#-------------------------------------------------------------------------------
 # Continuous integration
 #-------------------------------------------------------------------------------
 

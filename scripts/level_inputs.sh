@@ -11,6 +11,11 @@
 # level's inputs is kept in BUILD_DIR/LEVEL/inputs_VARIANT.sha; when it
 # differs, the flow's folders of that variant are removed, and the level is
 # built again from synthesis.
+#
+# The top's inputs count the slice's by the digest of the slice's own inputs,
+# from which the slice's build repeats byte for byte at its pinned thread
+# count, and not by the slice's hand-off views, whose Liberty, SPEF and GDS
+# carry the date on which they were written.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -19,7 +24,7 @@ level=$1
 build=$2
 case $level in
   cre_slice) extra=() ;;
-  cre_top)   extra=("$build"/views/cre_slice/*) ;;
+  cre_top)   extra=("$build"/cre_slice/inputs_base.sha) ;;
   *) echo "level_inputs.sh: unknown level $level" >&2; exit 1 ;;
 esac
 

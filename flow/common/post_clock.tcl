@@ -24,6 +24,12 @@ if { [info exists ::clock_leaf_balance] } {
   balance_clock_leaves [[ord::get_db_block] findNet $root] $percentile $tolerance $master 2
 }
 
+# Each chain's flops on one leaf follow each other where they sit close
+# (scan.tcl), at a level that gives the reach.
+if { [info exists ::scan_leaf_reach_um] } {
+  scan_order_by_leaf $::scan_out_ports $::scan_leaf_reach_um
+}
+
 # Port budgets count from the mean register clock arrival, which exists only
 # now, so the constraints are read again before repair.
 set ::clock_tree_built 1

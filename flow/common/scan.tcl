@@ -286,3 +286,150 @@ proc scan_report { file } {
   }
   close $out
 }
+
+# scan_order_by_leaf OUT_PATTERNS REACH_UM
+#   After the tree is built: orders each chain so that flops on one leaf
+#   clock net follow each other where they sit close. A scan path between
+#   two flops of one leaf sees almost no clock skew, so that the flop's own
+#   clock-to-output covers the hold margin, while a path between leaves sees
+#   their skew, which hold repair made up with delay buffers. The chain is
+#   walked in its stitched order; after each flop comes the nearest flop of
+#   the same leaf not yet taken, if one lies within REACH_UM (Manhattan), and
+#   otherwise the next one not yet taken in stitched order. A chain keeps its
+#   flops, its ports and its clock. A buffer that fed only the old scan input
+#   of a flop is removed.
+proc scan_order_by_leaf { out_patterns reach } {
+  set block [ord::get_db_block]
+  set reach [expr { round($reach * [$block getDbUnitsPerMicron]) }]
+  set before 0
+  set after 0
+  set removed 0
+  foreach bterm [scan_ports $out_patterns] {
+    # The chain, walked back from its output port through any buffers
+    set flops {}
+    set reader $bterm
+    set net [$bterm getNet]
+    while { $net != "NULL" } {
+      set driver [net_driver_inst $net]
+      if { $driver == "" } {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if { [string match SDFH* $master] } {
+        if { [llength $flops] == 0 } {
+          set tail_reader $reader
+        }
+        set flops [linsert $flops 0 $driver]
+        set reader [$driver findITerm SI]
+        set net [$reader getNet]
+      } elseif { [string match BUF* $master] || [string match HB* $master] } {
+        set reader [$driver findITerm A]
+        set net [$reader getNet]
+      } else {
+        break
+      }
+    }
+    if { [llength $flops] < 2 } {
+      continue
+    }
+    set head [[[lindex $flops 0] findITerm SI] getNet]
+
+    # Flops by leaf, with their centres
+    set leaf_of [dict create]
+    set members [dict create]
+    set place [dict create]
+    foreach inst $flops {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      set box [$inst getBBox]
+      dict set leaf_of $inst $leaf
+      dict set place $inst [list [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+        [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      dict lappend members $leaf $inst
+    }
+    set taken [dict create]
+    set order {}
+    set next 0
+    set current ""
+    while { [llength $order] < [llength $flops] } {
+      set pick ""
+      if { $current ne "" } {
+        lassign [dict get $place $current] x y
+        set best [expr { $reach + 1 }]
+        foreach inst [dict get $members [dict get $leaf_of $current]] {
+          if { [dict exists $taken $inst] } {
+            continue
+          }
+          lassign [dict get $place $inst] u v
+          set distance [expr { abs($u - $x) + abs($v - $y) }]
+          if { $distance < $best } {
+            set best $distance
+            set pick $inst
+          }
+        }
+      }
+      if { $pick eq "" } {
+        while { [dict exists $taken [lindex $flops $next]] } {
+          incr next
+        }
+        set pick [lindex $flops $next]
+      }
+      dict set taken $pick 1
+      lappend order $pick
+      set current $pick
+    }
+    incr before [scan_leaf_changes $flops]
+    incr after [scan_leaf_changes $order]
+    if { $order eq $flops } {
+      continue
+    }
+
+    # Old scan inputs' nets, then the chain again in the new order
+    set old_nets {}
+    foreach inst $flops {
+      set iterm [$inst findITerm SI]
+      lappend old_nets [$iterm getNet]
+      $iterm disconnect
+    }
+    set previous $head
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [scan_output_net $inst]
+    }
+    $tail_reader disconnect
+    $tail_reader connect $previous
+
+    # Buffers that now drive nothing
+    foreach net $old_nets {
+      while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+        set driver [net_driver_inst $net]
+        if { $driver == "" } {
+          break
+        }
+        set master [[$driver getMaster] getName]
+        if { ![string match BUF* $master] && ![string match HB* $master] } {
+          break
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+      }
+    }
+  }
+  utl::info FLW 909 "Scan paths between leaf clock nets: $before before ordering by leaf, $after after; $removed buffers removed."
+}
+
+# Scan paths in a chain whose two flops sit on different leaf clock nets
+proc scan_leaf_changes { flops } {
+  set changes 0
+  set last ""
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if { $last ne "" && $leaf ne $last } {
+      incr changes
+    }
+    set last $leaf
+  }
+  return $changes
+}

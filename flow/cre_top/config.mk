@@ -29,6 +29,7 @@ SLICE_VIEWS              ?= $(PROJECT_DIR)/build/views/cre_slice
 export SLICE_LEF         ?= $(SLICE_VIEWS)/cre_slice.lef
 export SLICE_LIB_SLOW    ?= $(SLICE_VIEWS)/cre_slice_slow.lib
 export SLICE_LIB_FAST    ?= $(SLICE_VIEWS)/cre_slice_fast.lib
+export SLICE_LIB_TYPICAL ?= $(SLICE_VIEWS)/cre_slice_typical.lib
 
 export ADDITIONAL_LEFS    = $(SLICE_LEF) \
                             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
@@ -90,6 +91,9 @@ export SCAN_CHAIN_LENGTH   = 600
 export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW) $(TOP_MACRO_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST) $(TOP_MACRO_LIBS)
+# No stage times the typical corner; the top's typical view does, in a
+# session of its own after the last stage.
+export TYPICAL_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(SLICE_LIB_TYPICAL) $(TOP_MACRO_LIBS)
 
 #-------------------------------------------------------------------------------
 # Floorplan

@@ -25,6 +25,12 @@ set ::control_height_um     30.0
 
 set ::top_scan_in       [list {scan_in\[2[4-9]\]} {scan_in\[3[0-9]\]}]
 set ::top_scan_out      [list {scan_out\[2[4-9]\]} {scan_out\[3[0-9]\]}]
+# After the tree, each chain takes next the nearest flop of the same leaf
+# within this reach (scan_order_by_leaf): 5,344 of the 7,754 scan paths ran
+# between leaves in the routed top of run top-eco-2, and 4,931 of those took
+# hold buffers.
+set ::scan_out_ports    $::top_scan_out
+set ::scan_leaf_reach_um 8.0
 
 # The clock gate that makes axi_clk
 set ::axi_clock_gate    {u_clock_divider.u_gate.*}
