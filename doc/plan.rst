@@ -554,7 +554,10 @@ Every register is a scan flop (SDFH, QN output only, so a chain inverts at
 each flop). Registers with an enable are clock gated through clock gates that
 synthesis infers as ICGx1 with scan_en on the test enable, and the AXI clock
 gate is the one gate instantiated by hand. Chains are stitched by location
-after synthesis and no chain is longer than 600 flops.
+after synthesis and no chain is longer than 600 flops. At the top, once the
+clock tree is built, each chain is ordered again so that flops on one leaf
+clock net follow each other where they sit within 8 um, since a scan path
+between leaves needs hold buffers for their skew (runs/scan_order.rst).
 
 The first synthesis gives 1,806 flops in a slice, which its 6 chains hold at
 about 300 each. The top has 7,761 flops of its own, most of them in the job

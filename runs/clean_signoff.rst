@@ -66,3 +66,52 @@ two-corner flow does not set, and a repair round has no 6_final.sdc. Both are
 given in checks.mk, and the clone takes them up by a pull, since the later
 commits change none of the level inputs (Makefile, flow/, constraints/, rtl/,
 designs/).
+
+3. Taken up, and the top's build removed
+----------------------------------------
+
+The clone was brought to commit fa83298 by a pull and `make
+signoff-continue` was started at 05:20 of the next session. Its log shows
+the chain that ended the run:
+
+- `make cre_slice-views` ran the flow's finish again, which merged the
+  slice's GDS again: the flow goes by file dates, and the technology file
+  that the merge reads (objects/.../klayout.lyt) bore a later date than the
+  GDS (00:34:18 of the first session, after the slice's finish; which step
+  wrote it again was not traced). No stage database changed.
+- The views rule went by the GDS's date, so it wrote the slice's views
+  again. Their content is that of the run before except for the dates that
+  the GDS, the SPEF and the Liberty carry.
+- The slice's sign-off ran and passed (SIGNOFF PASS cre_slice, 27 passed).
+- The top's build check (scripts/level_inputs.sh) counted the views among
+  the top's inputs by content, so the new dates changed the top's digest::
+
+      cre_top: inputs changed since the last build, building again from synthesis
+
+  and the check removed the top's routed build, as it is meant to when an
+  input changes. The run was stopped at 05:31, in the top's synthesis.
+
+The build check was right by its own terms and wrong in what it counted: a
+view's date is no input. Fixed in commit e06f2de:
+
+- The top's inputs count the slice by the digest of the slice's own inputs
+  (build/cre_slice/inputs_base.sha), from which the slice's build repeats
+  byte for byte at its pinned thread count (section 1), not by the views.
+- The views rule goes by the final database (6_final.odb), which only a
+  stage that runs again writes, and not by the GDS.
+- Each repair round ends in a file of its own (round.done), so that a stopped
+  round is taken up at that round, not from the first; each round copies its
+  6_final.sdc itself, and the top's typical Liberty list is in its flow
+  configuration, so checks.mk no longer gives either.
+
+The record of this run ends here: its top is gone, and the clone's commit
+predates the fix. Its slice figures stand (section 1).
+
+4. The second run (clean-signoff-2)
+-----------------------------------
+
+A new clone of commit e06f2de, with build/ an empty folder, ran `make
+signoff` from 06:02. That commit also orders the top's scan chains by leaf
+clock net after the tree (runs/scan_order.rst), so its top is a new design
+and not a repeat of top-final-5; the slice's flow runs the same commands as
+before, since the slice sets no reach for the ordering.

@@ -72,4 +72,9 @@ slice-budgets-1,cre_slice,6_final,11.7,,4.4,,,2424.6,57.6,slice_port_budgets.rst
 slice-signoff-7,cre_slice,6_final,11.7,,4.4,0,0,2424.6,57.6,slice_port_budgets.rst,"whole signoff run of the slice of slice-route-5 with the rebalanced port budgets (out build/so_slice_whole7, without --record): SIGNOFF PASS cre_slice, 28 passed (frozen, antenna, rebuilt, levels, goals, faults not applicable); lock, DRC, LVS, IR pass"
 slice-hb-2,cre_slice,5_1_grt,,,15.0,,,,57.0,,"experiment in a scratch clone, not a build of record (NUM_CORES 3): slice-hb-1's flow with signoff/cre_slice_budgets.sdc also read by the flow's SDC (the rebalanced budgets, commit a592540); the same figures as slice-hb-1 at the tree and global route (1,858 hold cells of 189.6 um2, hold 15.0 ps after repair, design area 4,038 um2): the rebalanced budgets change no repair in the slice up to global route"
 top-views-1,cre_top,views,,,,,,,,,"the top's hand-off views written for the first time, by the views rule on the final database (make build/views/cre_top/views.done, variant eco_2): the typical view stopped on a missing TYPICAL_LIB_FILES (the top's flow has two corners) and the copy on a missing 6_final.sdc (a repair round writes 6_1_fill.sdc); both given in checks.mk, outside the level's inputs; LEF, GDS, netlist, SPEF, SDC and Liberty at slow, fast and typical then written"
-clean-signoff-1,both,6_final,,,,0,0,,,clean_signoff.rst,"make signoff from an empty build in a clone of commit 0b0100b (slice 6 threads, top 12): slice byte for byte as slice-route-5 (every stage's odb SHA-1 equal; views equal but for date stamps), its sign-off SIGNOFF PASS, 27 passed (lock not applicable in the clone's place); top synthesis to global route with the same instances, placement and connections as top-final-5, detailed route 2 h 42 min to 0 violations with the same iteration counts and 448,484 um of wire; its extraction differs slightly (M9 moved), first repair round read setup -54.994 ps against -55.231; stopped at the session's end in the first repair round"
+clean-signoff-1,both,6_final,,,,0,0,,,clean_signoff.rst,"make signoff from an empty build in a clone of commit 0b0100b (slice 6 threads, top 12): slice byte for byte as slice-route-5 (every stage's odb SHA-1 equal; views equal but for date stamps), its sign-off SIGNOFF PASS, 27 passed (lock not applicable in the clone's place); top synthesis to global route with the same instances, placement and connections as top-final-5, detailed route 2 h 42 min to 0 violations with the same iteration counts and 448,484 um of wire; its extraction differs slightly (M9 moved), first repair round read setup -54.994 ps against -55.231; stopped at the session's end in the first repair round; taken up with make signoff-continue at commit fa83298: the slice's GDS was merged again by date, its views written again with new dates, and the top's build check, which counted the views, removed the top's routed build; stopped in the top's synthesis; fixed in commit e06f2de"
+slice-scan-order-1,cre_slice,5_1_grt,-3.6,,,,,2378.8,57.0,scan_order.rst,"trial in a scratch clone, not a build of record (NUM_CORES 3): slice-route-5's placement, the tree and global route with each chain grouped by leaf clock net after the tree; scan paths between leaves 1,026 to 216 (FLW-0909); hold buffers 185.5 um2 at global route against 232.0; scan path length 5,422 um against 4,234; setup at global route -3.6 ps (FLW-0009) against +9.5"
+slice-scan-order-2,cre_slice,5_1_grt,-2.6,,,,,2382.6,57.0,scan_order.rst,"trial in a scratch clone, not a build of record (NUM_CORES 6): as slice-scan-order-1 with the reach order of 8 um (scan_order_by_leaf); paths between leaves 1,026 to 250; hold buffers 190.6 um2 at global route; scan path length 3,936 um; setup -2.6 ps at global route; the slice keeps its stitched order"
+top-scan-order-1,cre_top,4_1_cts,8.0,,4.3,,,6748.1,,scan_order.rst,"trial in a scratch clone, not a build of record (NUM_CORES 12): top-final-5's placement and the tree stage with each chain grouped by leaf clock net; paths between leaves 5,344 to 1,333 (40 buffers that fed only an old SI removed); hold buffers after the tree 782.0 um2 against 1,221.9, hold repair finished (hold +4.3 ps SS, +11.3 ps FF; top-final-5 left -32.4 and -51.5 ps, RSZ-0064); scan path length 39,716 um against 26,681"
+top-scan-order-2,cre_top,4_1_cts,10.2,,-41.7,,,6764.4,,scan_order.rst,"trial in a scratch clone, not a build of record (NUM_CORES 8), on commit e06f2de: the tree stage with the reach order of 8 um; paths between leaves 5,344 to 1,702; hold buffers after the tree 799.4 um2; repair left hold -41.7 ps SS and -51.5 ps FF (RSZ-0064, as top-final-5); scan path length 33,189 um"
+clean-signoff-2,both,,,,,,,,,clean_signoff.rst,"make signoff from an empty build in a clone of commit e06f2de (slice 6 threads, top 12), started 06:02; the top's chains ordered by leaf clock net (reach 8 um); under way"

@@ -47,14 +47,16 @@ database of run top-final-5, because the build check would otherwise have rebuil
 synthesis after the flow's files changed. That database was built before the M9 offset changed in
 pdn.tcl, and its grid takes the new offset in the first round's eco_grid.tcl.
 
-A clean `make signoff` (run clean-signoff-1, runs/clean_signoff.rst) was started from an empty build
-at commit 0b0100b. It takes longer than one working session, and is taken up with `make
-signoff-continue`. So far the slice has been rebuilt byte for byte as run slice-route-5 and signed
-off (SIGNOFF PASS), and the top has been rebuilt to GDS with the same instances, placement,
-connections and routed wire length as top-final-5; its extraction differs slightly, since the M9
-straps moved, so its repair rounds start from slightly different parasitics. The repair rounds, the
-top's views and sign-off and the project's own checks have not yet run in it, so the design is not
-yet signed off from a clean checkout.
+A clean `make signoff` takes longer than one working session, and is taken up with `make
+signoff-continue`. The first (run clean-signoff-1, runs/clean_signoff.rst, commit 0b0100b) rebuilt the
+slice byte for byte as run slice-route-5 and signed it off (SIGNOFF PASS), and the top to GDS with the
+same placement and routing as top-final-5. When it was taken up, the slice's GDS was merged again by
+date, its views were written again with new dates, and the top's build check, which counted the views'
+content, removed the top's routed build. The check now counts the slice by the digest of its inputs,
+the views go by the final database, and each repair round ends in a file of its own (commit e06f2de).
+A second clean run (clean-signoff-2) of that commit is under way; it also builds the top's scan chains
+ordered by leaf clock net after the tree (runs/scan_order.rst), so its top is a new database. The
+design is not yet signed off from a clean checkout.
 
 The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
 
@@ -99,10 +101,10 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 |---|---|
 | `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check and the floorplan check |
 | `make cre_slice-route`, `make cre_top-place` | one level to a stage (ORFS, build under `build/`); a level whose inputs' content changed since its build is built again from synthesis (scripts/level_inputs.sh) |
-| `make cre_top-eco` | the top's repair on its routed database in two rounds (variants eco_1 and eco_2: timing, slew and clock slew repair with incremental routing, then the supply grid drawn again), whose last results are the top's final ones |
+| `make cre_top-eco` | the top's repair on its routed database in two rounds (variants eco_1 and eco_2: timing, slew and clock slew repair with incremental routing, then the supply grid drawn again), whose last results are the top's final ones; each round ends in its own round.done, so a stopped make takes up the round where it stopped |
 | `make cre_slice-views` | the slice to GDS and its hand-off views (LEF, GDS, netlist, and Liberty written one corner to a session) in `build/views/cre_slice`, which the top reads |
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level, and the project's own checks; it runs every step and fails at the end if any failed |
-| `make signoff-continue` | takes up a `make signoff` that was stopped, without the clean: a level whose inputs' content is unchanged keeps its finished stages, the views keep their dates, and every later step runs again |
+| `make signoff-continue` | takes up a `make signoff` that was stopped, without the clean: a level whose inputs' content is unchanged keeps its finished stages (the top counts the slice by the digest of the slice's inputs), the views are written again only from a new final database, and every later step runs again |
 | `make own-checks` | the project's own checks on the built levels: flat timing (one session a mode and corner), the slice port budgets against it, scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, and the four-state simulation |
 | `make model` | the Murphi models of the slot protocol and the match pipeline (outside CI, about six minutes) |
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
@@ -132,6 +134,6 @@ Icarus Verilog, OpenSTA, KLayout and Python 3. `make model` needs the Debian pac
 | constraints/ | SDC of each level by mode (func, scan_shift) |
 | flow/ | the Tcl flow library and each level's setup, floorplan, power grid and clock scripts |
 | signoff/ | sign-off configurations and the locked limits |
-| scripts/ | the project's own checks: scan shift, flat timing, floorplan and targets; the slice port budgets from flat timing (port_budgets.py) |
+| scripts/ | the project's own checks: scan shift, flat timing, floorplan and targets; the slice port budgets from flat timing (port_budgets.py); a report of where a database's hold buffers go (hold_cells.py) |
 | doc/ | the specification (plan.rst), interface.rst, design_review.rst and integration.rst |
 | runs/ | the run table and a record of each run that decided something |
