@@ -61,7 +61,7 @@ the flow's tree stage (for the slice, global routing too) ran on them::
 with the ordering in post_clock.tcl, between the tree's own edits and the
 repair. The slice trials set ::scan_out_ports to scan_out* and
 ::scan_leaf_reach_um to 8.0 in the slice's setup.tcl; the grouping trials
-used the procedure in runs/scan_order_trial.tcl. None is a build of record.
+ordered as runs/scan_order_trial.tcl gives. None is a build of record.
 Two orders were tried:
 
 - grouping: each leaf's flops follow each other, the leaves in the order in
