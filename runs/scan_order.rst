@@ -120,11 +120,28 @@ top-final-5 and top-eco-2; that is an estimate, and the clean run's own
 check gives the figure.
 
 At the slice both orders cut the hold buffer area by about a fifth (232.0 to
-185.5 and 190.6 um2), but setup at global route fell by 12 to 13 ps. In both
+185.5 and 190.6 um2), but setup at global route fell by 12 to 13 ps (see
+'Routed' below). In both
 trials the worst path starts with a hold buffer straight after a register's
 QN, ahead of functional logic (hold4164 and hold3922), which slice-route-5's
 worst path does not have; whether the new order caused that repair, or only
 changed which path it fell on, was not traced, and neither trial was routed.
+
+Routed. slice-scan-order-2 was taken on through detailed routing, fill and
+the final report (slice-scan-order-3, the same scratch clone, 3 threads:
+detailed routing 1 h 04 min to 0 violations), and the sign-off command was
+run on its final database in another scratch clone whose build points at it,
+with the slice's sign-off configuration of commit ba6f26c::
+
+    figures: ... cell_area_um2=2382.6 wire_length_um=97743 power_mw=60.009 period_ns=1
+             setup_slack_ns=0.017407 hold_slack_ns=0.003746 ...
+    SIGNOFF PASS cre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+Setup is +17.4 ps against slice-route-5's +11.7 ps, and hold +3.7 ps against
++4.4 ps (slice-signoff-7, the same port budgets): the 12 to 13 ps lost at
+global route did not survive routing. The hold buffers stay at 190.6 um2
+(8.00% of the slice's 2,382.6 um2 of cells, against 9.57%), and the slice's
+utilization by check_targets.py's count falls from 57.64% to 57.04%.
 
 3. Decision
 -----------
@@ -133,6 +150,7 @@ The top orders its chains with a reach of 8 um (flow/cre_top/setup.tcl,
 commit e06f2de), which the clean run clean-signoff-2 builds. The reach was
 committed and the clean run started before top-scan-order-2 had ended; that
 trial ran alongside, on the same commit. The slice keeps
-its stitched order until a routed trial shows its setup; its hold buffers
-are the smaller share (232.0 um2 a slice against the top's 1,337.2), and its
-sign-off passes as it is.
+its stitched order in that run, which had built the slice before the routed
+trial ended; slice-scan-order-3 shows that the order passes the slice's
+sign-off with better setup, so the slice takes it (with a reach of 8 um) at
+the next rebuild of both levels.
