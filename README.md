@@ -45,7 +45,10 @@ The builds of record were made stage by stage (`make cre_slice-finish`, `make cr
 repair rounds ran the committed scripts with the same ORFS commands as `make cre_top-eco`, on the
 database of run top-final-5, because the build check would otherwise have rebuilt the top from
 synthesis after the flow's files changed. That database was built before the M9 offset changed in
-pdn.tcl, and its grid takes the new offset in the first round's eco_grid.tcl.
+pdn.tcl, and its grid takes the new offset in the first round's eco_grid.tcl. The slice's build of record
+is what the current flow builds (clean-signoff-1 and -2 repeat it byte for byte); the top's is not,
+since commit e06f2de orders the top's scan chains after the tree, and its figures above stand for the
+flow before that commit until clean-signoff-2 gives its own.
 
 A clean `make signoff` takes longer than one working session, and is taken up with `make
 signoff-continue`. The first (run clean-signoff-1, runs/clean_signoff.rst, commit 0b0100b) rebuilt the
