@@ -143,6 +143,26 @@ global route did not survive routing. The hold buffers stay at 190.6 um2
 (8.00% of the slice's 2,382.6 um2 of cells, against 9.57%), and the slice's
 utilization by check_targets.py's count falls from 57.64% to 57.04%.
 
+With the delay cells. A third slice trial (slice-hb-order-1, another scratch
+clone, 3 threads) took the same order with the platform's delay cells
+HB1xp67 to HB4xp67 taken off DONT_USE_CELLS (every other *xp* cell still
+barred, as in slice-hb-1) through the whole flow from slice-route-5's
+placement. Detailed routing ended at 0 violations; the flow's final setup
+was +13.79 ps. The sign-off command on its final database::
+
+    figures: ... cell_area_um2=2328.2 wire_length_um=94904 power_mw=59.751 period_ns=1
+             setup_slack_ns=0.013786 hold_slack_ns=0.003611 ...
+    FAIL  record       15 of 17 items passed, 0 s
+            fail cell_area_um2: 2328.2, recorded as 2424.6 (within 48.5)
+            fail wire_length_um: 94904, recorded as 98371 (within 1.97e+03)
+    SIGNOFF FAIL cre_slice (not signed off): 26 passed; failed: record; ...
+
+Every check of the design passes, DRC, LVS and the gate-level simulation
+with the delay cells among them; only the comparison with the recorded
+figures of slice-route-5 fails, as it must for a different database. Its hold
+buffers (scripts/hold_cells.py) are 1,344 cells of 137.1 um2, 5.89% of its
+2,328.2 um2 of cells, and its utilization 56.27%.
+
 3. Decision
 -----------
 
@@ -153,4 +173,7 @@ trial ran alongside, on the same commit. The slice keeps
 its stitched order in that run, which had built the slice before the routed
 trial ended; slice-scan-order-3 shows that the order passes the slice's
 sign-off with better setup, so the slice takes it (with a reach of 8 um) at
-the next rebuild of both levels.
+the next rebuild of both levels, with the delay cells (slice-hb-order-1).
+Counted with the top's 423 um2 less at the tree stage, four such slices
+would put the assembled share near 9%; that is an estimate from trials, not
+a measurement of a build.
