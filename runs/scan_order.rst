@@ -163,6 +163,14 @@ figures of slice-route-5 fails, as it must for a different database. Its hold
 buffers (scripts/hold_cells.py) are 1,344 cells of 137.1 um2, 5.89% of its
 2,328.2 um2 of cells, and its utilization 56.27%.
 
+At the top, the delay cells were tried at the tree stage only
+(top-hb-order-1, a scratch clone, 3 threads, the reach order of commit
+e06f2de with HB1xp67 to HB4xp67 taken off the top's DONT_USE_CELLS): hold
+buffers after the tree fell to 4,753 cells of 484.7 um2 (against 799.4 um2
+with the order alone), but the repair left setup at -16.6 ps at SS (against
++10.2 ps), with hold +17.6 ps at SS and -1.6 ps at FF. Why setup fell was not
+traced; the top does not take the delay cells until a trial routes them.
+
 3. Decision
 -----------
 
