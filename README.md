@@ -61,6 +61,15 @@ A second clean run (clean-signoff-2) of that commit is under way; it also builds
 ordered by leaf clock net after the tree (runs/scan_order.rst), so its top is a new database. The
 design is not yet signed off from a clean checkout.
 
+Most of the hold buffers sat on scan paths between two leaf clock nets, since the chains are stitched
+before the tree (runs/scan_order.rst, scripts/hold_cells.py). Ordering a chain by leaf after the tree
+took the top's hold buffers after the tree from 1,221.9 to 799.4 um2 in a trial (top-scan-order-2), and
+a routed slice trial with the order and the platform's delay cells freed (slice-hb-order-1) passed every
+design check of the slice's sign-off with 137.1 um2 of hold buffers against 232.0 and a utilization of
+56.27%. The flow changes for the next rebuild of both levels (the slice's order and delay cells, the
+AXI gate tapped 80 ps later for the scan clock's spread, the slice's rebalanced budgets in its flow) are
+on branch next-rebuild and have not been built.
+
 The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
 
 ## Targets and results
