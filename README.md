@@ -122,7 +122,7 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
 
 CI leaves out the top's early check, because the top needs the slice's abstract views, which only a
-full slice run writes. CI passed in 22.5 minutes in a clean clone of commit b573c47, run with an empty HOME and an environment of PATH and FLOW_HOME only.
+full slice run writes. CI passed in 22.9 minutes in a clean clone of commit 3eeacf8, run with an empty HOME and an environment of PATH and FLOW_HOME only (at the lowest priority, beside the clean run).
 
 Each level's flow runs at a pinned thread count (NUM_CORES_cre_slice = 6, NUM_CORES_cre_top = 12 in the
 Makefile), since the placer and the router repeat their results exactly only at the same count.
