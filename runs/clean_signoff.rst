@@ -115,3 +115,23 @@ signoff` from 06:02. That commit also orders the top's scan chains by leaf
 clock net after the tree (runs/scan_order.rst), so its top is a new design
 and not a repeat of top-final-5; the slice's flow runs the same commands as
 before, since the slice sets no reach for the ordering.
+
+Slice. Every stage's database again has the SHA-1 of slice-route-5 (1_synth
+7d6ad9f75161 to 5_3_fillcell 97ed4dc5ea02, as in section 1); detailed
+routing took 36 min. Its sign-off::
+
+    SIGNOFF PASS cre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+Top. Synthesis to global routing ran from 07:22. The tree stage ordered the
+scan chains (5,344 scan paths between leaves before, 1,702 after, 40 buffers
+removed) and its repair ended at setup +10.2 ps and hold -41.7 ps at SS and
+-51.5 ps at FF (RSZ-0064), the same figures as the trial top-scan-order-2 on
+the same commit. Global routing's repair ended at setup +9.35 ps with 300
+more hold buffers (top-final-5: +9.73 ps and 45). Detailed routing started
+at 08:51; its first pass left 10,640 violations (top-final-5: 15,099).
+
+At this record's commit the run is in detailed routing. It is taken up with
+`make signoff-continue` in the same clone, without a pull: a pull that
+changed the Makefile or the flow would change both levels' digests. Still to
+run: the end of detailed routing and the finish, both repair rounds, the
+top's views, its sign-off and the project's own checks.
