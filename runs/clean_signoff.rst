@@ -130,8 +130,13 @@ the same commit. Global routing's repair ended at setup +9.35 ps with 300
 more hold buffers (top-final-5: +9.73 ps and 45). Detailed routing started
 at 08:51; its first pass left 10,640 violations (top-final-5: 15,099).
 
-At this record's commit the run is in detailed routing. It is taken up with
+Detailed routing ended at 11:42 with 0 violations after 3 h 07 min (slower
+than top-final-5's 2 h 30 min, since trials and CI ran beside it), with
+451,828 um of wire (top-final-5: 448,484 um), and the top reached GDS at
+11:52; the first repair round then started.
+
+At this record's commit the run is in the first repair round. It is taken up with
 `make signoff-continue` in the same clone, without a pull: a pull that
 changed the Makefile or the flow would change both levels' digests. Still to
-run: the end of detailed routing and the finish, both repair rounds, the
-top's views, its sign-off and the project's own checks.
+run: both repair rounds, the top's views, its sign-off and the project's
+own checks.

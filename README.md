@@ -57,7 +57,7 @@ same placement and routing as top-final-5. When it was taken up, the slice's GDS
 date, its views were written again with new dates, and the top's build check, which counted the views'
 content, removed the top's routed build. The check now counts the slice by the digest of its inputs,
 the views go by the final database, and each repair round ends in a file of its own (commit e06f2de).
-A second clean run (clean-signoff-2) of that commit is under way; it also builds the top's scan chains
+A second clean run (clean-signoff-2) of that commit has rebuilt the slice byte for byte and signed it off, and routed the top to GDS with 0 violations; its repair rounds, the top's sign-off and the own checks are still to run; it also builds the top's scan chains
 ordered by leaf clock net after the tree (runs/scan_order.rst), so its top is a new database. The
 design is not yet signed off from a clean checkout.
 
