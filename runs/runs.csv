@@ -81,3 +81,8 @@ clean-signoff-2,both,,,,,,,,,clean_signoff.rst,"make signoff from an empty build
 slice-scan-order-3,cre_slice,6_final,17.4,,3.7,,0,2382.6,57.0,scan_order.rst,"trial in a scratch clone, not a build of record (NUM_CORES 3): slice-scan-order-2 taken on through detailed routing (1 h 04 min, 0 violations), fill and the final report (flow's worst setup +17.41 ps against slice-route-5's +11.68); signoff run signoff/cre_slice.toml of commit ba6f26c on its final database: SIGNOFF PASS cre_slice, 27 passed (lock not applicable outside the project's place), setup +17.4 ps, hold +3.7 ps, 60.0 mW; hold buffers 190.6 um2 (8.00%); utilization 57.04% against 57.64%"
 slice-hb-order-1,cre_slice,6_final,13.8,,3.6,,0,2328.2,56.3,scan_order.rst,"trial in a scratch clone, not a build of record (NUM_CORES 3): slice-route-5's placement through the whole flow with the reach order of 8 um and HB1xp67 to HB4xp67 taken off DONT_USE_CELLS; detailed routing 0 violations; signoff run signoff/cre_slice.toml on its final database: every design check passes (DRC, LVS, gatesim among them), record fails on cell area 2,328.2 and wire length 94,904 against slice-route-5's recorded figures (SIGNOFF FAIL, 26 passed, failed: record); setup +13.8 ps, hold +3.6 ps, 59.8 mW; hold buffers 1,344 cells of 137.1 um2 (5.89%); utilization 56.27%"
 top-hb-order-1,cre_top,4_1_cts,-16.6,,-1.6,,,6448.2,,scan_order.rst,"trial in a scratch clone, not a build of record (NUM_CORES 3): top-final-5's placement and the tree stage with the reach order of 8 um (commit e06f2de) and HB1xp67 to HB4xp67 taken off DONT_USE_CELLS; hold buffers after the tree 4,753 cells of 484.7 um2 (799.4 with the order alone); the repair left setup -16.6 ps at SS (+10.2 with the order alone), hold +17.6 ps SS and -1.6 ps FF (RSZ-0064); not routed"
+slice-next-1,cre_slice,6_final,10.5,,-10.5,,0,2346.5,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 6): branch next-rebuild at 5da4b6f (scan order by leaf with a reach of 8 um, HB1xp67 to HB4xp67 freed, rebalanced budgets in the flow's SDC) from an empty folder to GDS and views; global routing's hold repair stopped 11.2 ps short on g_psum[1].u_psum_ram.u_macro/wdata_in[23] (RSZ-0064); signoff run signoff/cre_slice.toml: SIGNOFF FAIL, 25 passed, failed slack (hold -10.5 ps at FF in func and scan_shift on that pin alone) and record; hold buffers 1,490 cells of 152.0 um2 (6.48%)"
+slice-next-eco-1,cre_slice,eco_1,12.4,,7.1,,0,2346.7,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 6): slice-next-1's database through the repair round of branch next-rebuild (commit 20c67ac, flow/common/eco.tcl, run by hand): hold -10.5 to +7.5 ps and setup 10.5 to 15.2 ps in the round's session, 3 cells; first attempt stopped on DRT-1231 at an untouched flop's SE pin, second attempt with that net routed again reached 0 violations (a retry inside the same session had left 47); signoff run: SIGNOFF FAIL, 26 passed, only record fails (cell area and wire against slice-route-5's recorded figures)"
+top-next-1,cre_top,4_1_cts,10.3,,-118.9,,,6879.2,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 12, niced): branch next-rebuild at 5da4b6f on slice-next-1's views, synthesis to the tree stage; AXI gate tapped 80 ps later (tap arrival 482.5 ps, own insertion 128.2 ps with the 80 ps, target 595.4 ps); repair left hold -118.9 ps at an AXI register's SI with 845 hold buffers (RSZ-0064); global routing's repair went on with hold misses of 30 to 52 ps at AXI registers and was stopped"
+top-axi-1,cre_top,4_1_cts,,,,,,,,next_rebuild.rst,"diagnosis in single sessions on the databases of record (top-final-5's tree stage, top-eco-2 routed): the AXI gate's tap driver reads 320.4 ps afresh against the flow's 413.7 ps; 417.1 ps with the gate connected to clk for its measurement and after the disconnect until the parasitics are estimated again; the AXI registers were 67 ps before the core's at the tree stage and 87 ps routed; fixed on branch next-rebuild (commit 9da566a)"
+top-next-2,cre_top,4_1_cts,10.3,,-118.9,,,6879.2,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 12, niced): top-next-1's tree stage run again by hand with commit 9da566a (parasitics estimated again after the AXI measurement, no 80 ps): the same tap (385.7 ps read, 208.2 ps own insertion) and a database with the same SHA-1; its hold miss read with both corners loaded -122.9 ps (76 endpoints, worst in axi_clk) and with the fast corner alone -35.0 ps (41, axi_clk's worst +13.9 ps): axi_clk takes the slow corner's latency up to its divider at the fast corner when both are loaded"

@@ -1,0 +1,145 @@
+Trials for the next rebuild of both levels
+==========================================
+
+The flow changes for the next rebuild stand on branch next-rebuild, apart
+from main, so that the clean run clean-signoff-2 (commit e06f2de) stays the
+flow of record until it is recorded. These trials ran the branch in a
+scratch clone with its own build folder; none is a build of record, and no
+figure here is a sign-off of the project's design.
+
+1. The slice of the branch (slice-next-1)
+-----------------------------------------
+
+Commit 5da4b6f (the slice's scan chains ordered by leaf with a reach of
+8 um, the delay cells HB1xp67 to HB4xp67 freed, the rebalanced port budgets
+read by the flow's SDC) was built from an empty folder with `make
+cre_slice-views` at 6 threads: synthesis to GDS in about an hour (detailed
+routing 30 min). The tree stage ordered the chains (FLW-0909: 951 scan
+paths between leaf clock nets before, 253 after). Global routing's repair
+stopped short on one memory write-data pin::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+        final |  1 |  10 |  0 | +0.5% | -11.204 | -11.204 | g_psum[1].u_psum_ram.u_macro/wdata_in[23]
+
+and `signoff run signoff/cre_slice.toml --out build/so_nr` on the final
+database failed on that pin alone::
+
+    FAIL  slack        34 of 36 items passed
+        fail hold/func/FF: -0.010498 ns (at least 0), g_lane[2].u_lane.sum_exponent[0]$_DFFE_PP_/QN
+             to g_psum[1].u_psum_ram.u_macro/wdata_in[23]; 1 of 4096 endpoints miss
+        fail hold/scan_shift/FF: -0.010498 ns (the same path)
+    SIGNOFF FAIL cre_slice (not signed off): 25 passed; failed: slack, record
+
+The launching flop sits behind a clock gate (clock arrival 155.6 ps at FF),
+and the memory's write clock behind six delay buffers of the tree builder
+(219.2 ps), with the memory's 50 ps hold time. The path's setup slack at SS
+is 154.7 ps, so setup did not stop the repair. In a scratch session on the
+routed database with its own parasitics, `repair_timing -hold -hold_margin
+5` mended it with one buffer (hold +16.2 ps). Setup +10.5 ps; hold buffers
+1,490 cells of 152.0 um2, 6.48% of the slice's 2,346.5 um2 of cells
+(scripts/hold_cells.py; slice-route-5: 232.0 um2, 9.57%).
+
+2. A repair round for the slice (slice-next-eco-1)
+--------------------------------------------------
+
+The top's repair round (eco.tcl) moves to flow/common and the slice gets one
+round (commit 20c67ac on the branch). Run on the database of slice-next-1 by
+the round's commands with the slice's margins::
+
+    [INFO FLW-0950] ECO before: setup 10.5 ps (0 endpoints under 0), hold -10.5 ps (1)
+    [INFO FLW-0950] ECO repaired: setup 15.2 ps (0 endpoints under 0), hold 7.5 ps (0)
+    [INFO FLW-0951] ECO: 3 cells new, moved or resized; 12 nets to route again.
+
+The router then stopped in its first pass::
+
+    [ERROR DRT-1231] Pin g_lane\[7\].u_lane.align_exponent\[2\]$_DFFE_PP_/SE does not have access point
+
+on a flop whose net the round had not touched, 6.8 um from the nearest new
+cell. A first version caught the error, destroyed that net's wires and ran
+the router again in the same session: it ended with 47 violations, all on
+untouched clock nets against the supply rails, so the round instead starts
+again from the beginning with the pins that its log names
+(ECO_REROUTE_PINS, at most three attempts). The second attempt routed to 0
+violations (13 nets routed again). `signoff run signoff/cre_slice.toml
+--out build/so_nr_eco` on the round's database::
+
+    SIGNOFF FAIL cre_slice (not signed off): 26 passed; failed: record
+
+with setup +12.4 ps, hold +7.1 ps, DRC, LVS, IR drop and gate simulation
+passing; record fails only because the figures recorded for slice-route-5
+(cell area 2,424.6 um2, wire 98,371 um) differ from this design's (2,346.7
+um2, 95,889 um), as they must until the next rebuild is recorded.
+
+3. The AXI gate's tap (top-next-1, top-axi-1)
+---------------------------------------------
+
+The branch first tapped the AXI gate 80 ps later than measured, since the
+routed AXI registers had come 87 ps before the core's (signoff/pending,
+clock_spread_top). The top of the branch, built on the slice of
+slice-next-1, reached the tree stage (top-next-1)::
+
+    [INFO FLW-0922] u_clock_divider.u_gate.u_icg/CLK on delaynet_7_clk through clktap_... (tap arrival 482.5 ps, own insertion 128.2 ps, target 595.4 ps)
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+        final |  1 | 845 |  0 | +2.0% | -118.941 | -3738.205 | u_axi_slave.stage_release_chunk[11]$_SDFFE_PN0P_/SI
+    [INFO RSZ-0032] Inserted 845 hold buffers.
+
+and global routing's repair went on with hold misses of 30 to 52 ps at AXI
+registers; it was stopped there. The cause of the early AXI registers was
+then sought in single-corner sessions on the databases of record
+(top-axi-1, scripts not kept):
+
+- Routed (top-eco-2, SS, its own parasitics): the gate's clock pin at
+  344.6 ps, its 511 registers at 509.5 to 526.6 ps (mean 518.1), the top's
+  other registers at a mean of 591.7 ps.
+- The tree stage's database of top-final-5, estimated afresh with the
+  clock wires on M5: the tap's driver (delaybuf_49_clk/Y) at 320.4 ps, the
+  gate at 390.1 ps, its registers at a mean of 567.5 ps against 634.7 ps for
+  the rest: the AXI registers were 67 ps early already at the tree stage,
+  though the flow had tapped the gate where the tree read 413.7 ps.
+- The slices' tap (delaybuf_106_clk/Y) read 300.8 ps afresh against the
+  flow's 299.2 ps, so only the AXI tap was misread.
+- The flow measures the gate's own insertion by connecting it to the root
+  net, estimating, and disconnecting it, and then chooses its tap. Repeated
+  on the same database: the tap's driver read 320.4 ps, then 417.1 ps with
+  the gate on clk, 417.1 ps after the disconnect, and 320.4 ps once the
+  parasitics were estimated again. The root net kept the gate's wire until
+  the next estimate, which slowed the whole tree below it.
+
+The branch now estimates the parasitics again after the measurement (commit
+9da566a) and drops the 80 ps.
+
+4. The tree stage again, and the divided clock at two corners (top-next-2)
+--------------------------------------------------------------------------
+
+The tree stage of top-next-1 was run again by hand (ORFS do-4_1_cts on the
+same placement) with commit 9da566a's clock scripts. The AXI gate's tap now
+reads as it does afresh::
+
+    [INFO FLW-0922] u_clock_divider.u_gate.u_icg/CLK on delaynet_7_clk through clktap_... (tap arrival 385.7 ps, own insertion 208.2 ps, target 595.4 ps)
+
+It is the same net as in top-next-1, where the 80 ps had offset the misread
+almost exactly, so the stage's database came out with the same SHA-1
+(b671c9fe8346) and the same repair (845 hold buffers, hold -118.9 ps,
+RSZ-0064). The fix changes the tap only where the misread and the 80 ps
+differ, as on the tree of record (413.7 against 320.4 ps).
+
+The hold miss itself was then read on that database with the flow's
+constraints, once with both corners loaded, as the flow repairs, and once
+with the fast corner alone, as the sign-off times hold::
+
+    CORNERS = slow fast: hold -122.9 ps, 76 endpoints under 0; worst group axi_clk
+        u_axi_slave.stage_release_chunk[11]$_SDFFE_PN0P_/SI  -122.9
+        u_axi_slave.s_axi_rdata[7]$_SDFFE_PN0P_/D            -100.1
+        u_axi_slave.s_axi_rdata[27]$_SDFFE_PN0P_/D            -96.5
+    CORNERS = fast:      hold -35.0 ps, 41 endpoints under 0; axi_clk group's worst +13.9 ps
+
+On the worst path the AXI gate's output reads 468.0 ps at the fast corner
+with both corners loaded, and 299.8 ps with the fast corner alone: the
+generated clock axi_clk takes the slow corner's latency up to its divider at
+the fast corner too. Every stage of the flow that repairs hold with both
+corners loaded (the tree stage, global routing and each repair round) thus
+repairs hold misses into the axi_clk registers that the sign-off does not
+see, and the later the AXI gate sits in the tree, the larger they are. How
+many of the top's hold buffers this accounts for was not counted; the next
+rebuild needs the flow's hold repair to time axi_clk as the sign-off does
+(signoff/pending, hold_buffer_area).
