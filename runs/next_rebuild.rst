@@ -139,7 +139,12 @@ generated clock axi_clk takes the slow corner's latency up to its divider at
 the fast corner too. Every stage of the flow that repairs hold with both
 corners loaded (the tree stage, global routing and each repair round) thus
 repairs hold misses into the axi_clk registers that the sign-off does not
-see, and the later the AXI gate sits in the tree, the larger they are. How
-many of the top's hold buffers this accounts for was not counted; the next
-rebuild needs the flow's hold repair to time axi_clk as the sign-off does
-(signoff/pending, hold_buffer_area).
+see, and the later the AXI gate sits in the tree, the larger they are. On
+the top of record (top-eco-2), whose AXI gate was tapped early, a one-off
+odb script (not kept) traced each hold buffer through further buffers to the
+registers that it feeds, with the 511 registers below the AXI gate counted
+as axi_clk's: 388 of the 18,341 hold buffers (28.3 of 1,337.2 um2) lead to
+axi_clk registers, so there it accounts for little; on the tree of
+top-next-1 it stopped the repair. The next rebuild needs the flow's hold
+repair to time axi_clk as the sign-off does before the AXI gate is tapped
+where it belongs (signoff/pending, clock_spread_top and hold_buffer_area).
