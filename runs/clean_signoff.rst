@@ -140,3 +140,49 @@ At this record's commit the run is in the first repair round. It is taken up wit
 changed the Makefile or the flow would change both levels' digests. Still to
 run: both repair rounds, the top's views, its sign-off and the project's
 own checks.
+
+5. The second run taken up
+--------------------------
+
+The session that ran it ended in the first repair round. `make
+signoff-continue` was started in the same clone, without a pull, at 12:16 of
+the next session. As the rules of commit e06f2de intend:
+
+- The slice's finish merged its GDS again (the technology file's date), and
+  nothing else ran again at the slice: its views were kept, since they go by
+  the final database. Its sign-off ran again::
+
+      SIGNOFF PASS cre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+- The top's build check found the digest of the top's inputs unchanged and
+  kept the routed top. Since the first round had no round.done, it started
+  again from the flow's final database.
+
+The repair rounds (flow/cre_top/eco.tcl, 12 threads)::
+
+    round 1  [INFO FLW-0950] ECO before: setup -45.0 ps (13 endpoints under 0), hold -10.1 ps (1)
+             [INFO FLW-0953] ECO: clkleaf_266 from BUFx8_ASAP7_75t_L to BUFx12f_ASAP7_75t_L, leaf slew 100.1 ps
+             [INFO FLW-0950] ECO repaired: setup 15.3 ps (0 endpoints under 0), hold 6.0 ps (0)
+             [INFO FLW-0951] ECO: 53 cells new, moved or resized; 140 nets to route again.
+             detailed routing 2 h 31 min to 0 violations, 451,888 um
+    round 2  [INFO FLW-0950] ECO before: setup 12.3 ps (0 endpoints under 0), hold 5.5 ps (0)
+             [INFO FLW-0950] ECO repaired: setup 15.9 ps (0 endpoints under 0), hold 6.0 ps (0)
+             [INFO FLW-0951] ECO: 6 cells new, moved or resized; 17 nets to route again.
+             detailed routing 1 h 57 min to 0 violations, 451,921 um
+             [INFO FLW-0961] Grid below M8 unchanged: 126813 shapes.
+
+The first round of top-final-5 (the top of record) had started from setup
+-55.2 ps. Each round's router spends most of its time in the first two
+passes over the whole top, however few nets changed; trials in other clones
+ran beside the first round, which took longer than the second.
+
+Hold buffers on the second round's database (scripts/hold_cells.py): 12,127
+cells of 884.2 um2, 12.84% of the top's 6,883.6 um2 of cells, against 18,341
+cells of 1,337.2 um2 (18.23%) on the top of record; scan paths between leaf
+clock nets 1,702 (1,467 of them through hold buffers), against 5,344 (4,931).
+With four slices of slice-route-5 (232.0 of 2,424.6 um2 each), that comes to
+1,812.2 of 16,582.0 um2, 10.93%, by this count; the project's target check
+(scripts/check_targets.py) runs in the own checks at the end of the run.
+
+The top's views were written from the second round's database, and the
+top's sign-off started at about 17:24.

@@ -57,18 +57,24 @@ same placement and routing as top-final-5. When it was taken up, the slice's GDS
 date, its views were written again with new dates, and the top's build check, which counted the views'
 content, removed the top's routed build. The check now counts the slice by the digest of its inputs,
 the views go by the final database, and each repair round ends in a file of its own (commit e06f2de).
-A second clean run (clean-signoff-2) of that commit has rebuilt the slice byte for byte and signed it off, and routed the top to GDS with 0 violations; its repair rounds, the top's sign-off and the own checks are still to run; it also builds the top's scan chains
-ordered by leaf clock net after the tree (runs/scan_order.rst), so its top is a new database. The
-design is not yet signed off from a clean checkout.
+A second clean run (clean-signoff-2) of that commit has rebuilt the slice byte for byte and signed it
+off (SIGNOFF PASS, again when taken up), routed the top to GDS with 0 violations, and run both repair
+rounds (setup -45.0 to +15.3 ps, then +12.3 to +15.9 ps, 0 violations each); its top is a new database,
+since it orders the top's scan chains by leaf clock net after the tree (runs/scan_order.rst), and has
+12,127 hold buffers of 884.2 um2 against 18,341 of 1,337.2 um2 on the top of record. Its top's sign-off
+and the own checks are still to run (runs/clean_signoff.rst, section 5). The design is not yet signed
+off from a clean checkout.
 
 Most of the hold buffers sat on scan paths between two leaf clock nets, since the chains are stitched
-before the tree (runs/scan_order.rst, scripts/hold_cells.py). Ordering a chain by leaf after the tree
-took the top's hold buffers after the tree from 1,221.9 to 799.4 um2 in a trial (top-scan-order-2), and
-a routed slice trial with the order and the platform's delay cells freed (slice-hb-order-1) passed every
-design check of the slice's sign-off with 137.1 um2 of hold buffers against 232.0 and a utilization of
-56.27%. The flow changes for the next rebuild of both levels (the slice's order and delay cells, the
-AXI gate tapped 80 ps later for the scan clock's spread, the slice's rebalanced budgets in its flow) are
-on branch next-rebuild and have not been built.
+before the tree (runs/scan_order.rst, scripts/hold_cells.py). A routed slice trial with the order and
+the platform's delay cells freed (slice-hb-order-1) passed every design check of the slice's sign-off
+with 137.1 um2 of hold buffers against 232.0 and a utilization of 56.27%. Branch next-rebuild holds the
+flow changes for the next rebuild of both levels (runs/next_rebuild.rst): the slice's order, delay cells
+and rebalanced budgets, a repair round for the slice as well (its trial, slice-next-eco-1, passed every
+design check of the slice's sign-off), and the AXI gate's tap chosen on parasitics estimated again after
+its measurement (the cause of the scan clock's spread). It also found that the flow's hold repair, with
+both corners loaded, gives axi_clk the slow corner's latency up to its divider at the fast corner, so
+the AXI gate cannot be tapped where it belongs until that repair times axi_clk as the sign-off does.
 
 The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
 
