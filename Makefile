@@ -77,8 +77,17 @@ VIEW_CORNERS := slow fast typical
 # goes by the dates of its technology files) writes no new views.
 cre_slice-views: cre_slice-finish
 	$(MAKE) $(VIEWS)/cre_slice/views.done
+	$(call views_gds,cre_slice)
 cre_top-views: cre_top-eco
 	$(MAKE) $(VIEWS)/cre_top/views.done
+	$(call views_gds,cre_top)
+
+# The flow merges a level's GDS again when its technology file is newer, and
+# the merged GDS carries the date of its writing: the views' copy follows it
+# by content, or the top's sign-off finds that no run of the slice's own has
+# judged the GDS that the top places (run clean-signoff-2, 'levels').
+views_gds = cmp -s $(call final,$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds || \
+  cp $(call final,$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds
 
 .SECONDEXPANSION:
 $(VIEWS)/%/views.done: $$(call final,$$*)/6_final.odb

@@ -185,4 +185,47 @@ With four slices of slice-route-5 (232.0 of 2,424.6 um2 each), that comes to
 (scripts/check_targets.py) runs in the own checks at the end of the run.
 
 The top's views were written from the second round's database, and the
-top's sign-off started at about 17:24.
+top's sign-off ran from about 17:24 to 18:02::
+
+    FAIL  equiv        5 of 6 items passed, 728 s
+            fail registers: 8 of 7770 registers' next states differ from the synthesised netlist:
+                 u_config.access_read_data[7], u_egress.count_window, u_egress.credit_count[0],
+                 u_egress.credit_count[1], u_egress.credit_count[2] and 3 more
+    FAIL  rtl          5 of 6 items passed, 1813 s
+            fail registers: 8 of 7795 registers' next states differ from the RTL (the same 8)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail cre_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       15 of 17 items passed, 0 s
+            fail cell_area_um2: 6883.6, recorded as 7335.3 (within 147)
+            fail power_mw: 50.837, recorded as 291.48 (within 5.83)
+    SIGNOFF FAIL cre_top (not signed off): 25 passed; failed: equiv, rtl, levels, record
+
+Slack (setup +15.8 ps, hold +4.1 ps), electrical, clocks, DRC, LVS, routing
+and IR drop pass. The top of this run is not signed off, and the top of
+record stays top-eco-2.
+
+equiv and rtl. The fan-in of u_config.access_read_data[7]'s D pin lost the
+register u_config.window_limit[359] between the placed database and the tree
+stage's (a one-off odb script, not kept, compared the registers and ports
+that each D pin's fan-in reaches). On the placed database that register's
+QN drove a buffer, place8054, whose output fed two gates of functional logic
+and the output buffer of a scan_out port: the register ended a chain, and
+the placement's repair had shared one buffer between the chain's output and
+the logic. scan_order_by_leaf walks a chain back from its port, takes the
+reader nearest the last register (here place8054's input) as the point to
+move to the new last register, and so moved the functional logic's input
+too. The slice sets no ordering and is not affected; its trial with the
+ordering (slice-scan-order-3) passed equiv.
+
+levels. The slice's views were kept from the first session, since they go by
+the final database, while its finish merged the GDS again, and a merged GDS
+carries the date of its writing (the two files differ from byte 18): the
+slice's sign-off judged the new GDS and the top placed the old one. record
+then counts no slice power (50.8 mW, against 291.5 mW with the slices' own
+runs) and the new top's smaller cell area.
+
+Fixes at this record's commit: the top no longer orders its chains (flow/
+cre_top/setup.tcl), until scan_order_by_leaf moves only what serves the scan
+path alone, and the views' GDS follows the level's final GDS by content
+(Makefile). The project's own checks were still running when this record was
+written, on this failed top.

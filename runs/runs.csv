@@ -77,7 +77,7 @@ slice-scan-order-1,cre_slice,5_1_grt,-3.6,,,,,2378.8,57.0,scan_order.rst,"trial 
 slice-scan-order-2,cre_slice,5_1_grt,-2.6,,,,,2382.6,57.0,scan_order.rst,"trial in a scratch clone, not a build of record (NUM_CORES 6): as slice-scan-order-1 with the reach order of 8 um (scan_order_by_leaf); paths between leaves 1,026 to 250; hold buffers 190.6 um2 at global route; scan path length 3,936 um; setup -2.6 ps at global route; the slice keeps its stitched order"
 top-scan-order-1,cre_top,4_1_cts,8.0,,4.3,,,6748.1,,scan_order.rst,"trial in a scratch clone, not a build of record (NUM_CORES 12): top-final-5's placement and the tree stage with each chain grouped by leaf clock net; paths between leaves 5,344 to 1,333 (40 buffers that fed only an old SI removed); hold buffers after the tree 782.0 um2 against 1,221.9, hold repair finished (hold +4.3 ps SS, +11.3 ps FF; top-final-5 left -32.4 and -51.5 ps, RSZ-0064); scan path length 39,716 um against 26,681"
 top-scan-order-2,cre_top,4_1_cts,10.2,,-41.7,,,6764.4,,scan_order.rst,"trial in a scratch clone, not a build of record (NUM_CORES 8), on commit e06f2de: the tree stage with the reach order of 8 um; paths between leaves 5,344 to 1,702; hold buffers after the tree 799.4 um2; repair left hold -41.7 ps SS and -51.5 ps FF (RSZ-0064, as top-final-5); scan path length 33,189 um"
-clean-signoff-2,both,,,,,,,,,clean_signoff.rst,"make signoff from an empty build in a clone of commit e06f2de (slice 6 threads, top 12), started 06:02; the top's chains ordered by leaf clock net (reach 8 um); under way; slice byte for byte as slice-route-5, SIGNOFF PASS cre_slice, 27 passed; top to global route (setup +9.35 ps after repair), detailed routing from 08:51 (first pass 10,640 violations); taken up with make signoff-continue; detailed routing 3 h 07 min to 0 violations, 451,828 um of wire; top at GDS 11:52, first repair round started; taken up again with make signoff-continue in the next session (no pull): slice's GDS merged again, views kept, SIGNOFF PASS cre_slice 27 passed again; top kept, repair round 1 from setup -45.0 ps to +15.3 ps (53 cells, routing 2 h 31 min to 0 violations), round 2 from +12.3 to +15.9 ps (6 cells, 1 h 57 min, 0 violations, 451,921 um); hold buffers 12,127 cells of 884.2 um2 (12.84% of the top's cells; 10.93% with four slices of slice-route-5, by scripts/hold_cells.py); top views written, top sign-off started about 17:24"
+clean-signoff-2,both,,,,,,,,,clean_signoff.rst,"make signoff from an empty build in a clone of commit e06f2de (slice 6 threads, top 12), started 06:02; the top's chains ordered by leaf clock net (reach 8 um); under way; slice byte for byte as slice-route-5, SIGNOFF PASS cre_slice, 27 passed; top to global route (setup +9.35 ps after repair), detailed routing from 08:51 (first pass 10,640 violations); taken up with make signoff-continue; detailed routing 3 h 07 min to 0 violations, 451,828 um of wire; top at GDS 11:52, first repair round started; taken up again with make signoff-continue in the next session (no pull): slice's GDS merged again, views kept, SIGNOFF PASS cre_slice 27 passed again; top kept, repair round 1 from setup -45.0 ps to +15.3 ps (53 cells, routing 2 h 31 min to 0 violations), round 2 from +12.3 to +15.9 ps (6 cells, 1 h 57 min, 0 violations, 451,921 um); hold buffers 12,127 cells of 884.2 um2 (12.84% of the top's cells; 10.93% with four slices of slice-route-5, by scripts/hold_cells.py); top views written, top sign-off started about 17:24; the top's sign-off: SIGNOFF FAIL cre_top, 25 passed, failed equiv and rtl (8 registers' next states differ: scan_order_by_leaf moved the input of a buffer shared by a chain's scan output and functional logic), levels (the slice's views kept a GDS merged before the one that the slice's sign-off judged) and record; setup +15.8 ps, hold +4.1 ps; DRC, LVS, IR pass; not a build of record"
 slice-scan-order-3,cre_slice,6_final,17.4,,3.7,,0,2382.6,57.0,scan_order.rst,"trial in a scratch clone, not a build of record (NUM_CORES 3): slice-scan-order-2 taken on through detailed routing (1 h 04 min, 0 violations), fill and the final report (flow's worst setup +17.41 ps against slice-route-5's +11.68); signoff run signoff/cre_slice.toml of commit ba6f26c on its final database: SIGNOFF PASS cre_slice, 27 passed (lock not applicable outside the project's place), setup +17.4 ps, hold +3.7 ps, 60.0 mW; hold buffers 190.6 um2 (8.00%); utilization 57.04% against 57.64%"
 slice-hb-order-1,cre_slice,6_final,13.8,,3.6,,0,2328.2,56.3,scan_order.rst,"trial in a scratch clone, not a build of record (NUM_CORES 3): slice-route-5's placement through the whole flow with the reach order of 8 um and HB1xp67 to HB4xp67 taken off DONT_USE_CELLS; detailed routing 0 violations; signoff run signoff/cre_slice.toml on its final database: every design check passes (DRC, LVS, gatesim among them), record fails on cell area 2,328.2 and wire length 94,904 against slice-route-5's recorded figures (SIGNOFF FAIL, 26 passed, failed: record); setup +13.8 ps, hold +3.6 ps, 59.8 mW; hold buffers 1,344 cells of 137.1 um2 (5.89%); utilization 56.27%"
 top-hb-order-1,cre_top,4_1_cts,-16.6,,-1.6,,,6448.2,,scan_order.rst,"trial in a scratch clone, not a build of record (NUM_CORES 3): top-final-5's placement and the tree stage with the reach order of 8 um (commit e06f2de) and HB1xp67 to HB4xp67 taken off DONT_USE_CELLS; hold buffers after the tree 4,753 cells of 484.7 um2 (799.4 with the order alone); the repair left setup -16.6 ps at SS (+10.2 with the order alone), hold +17.6 ps SS and -1.6 ps FF (RSZ-0064); not routed"

@@ -46,9 +46,10 @@ repair rounds ran the committed scripts with the same ORFS commands as `make cre
 database of run top-final-5, because the build check would otherwise have rebuilt the top from
 synthesis after the flow's files changed. That database was built before the M9 offset changed in
 pdn.tcl, and its grid takes the new offset in the first round's eco_grid.tcl. The slice's build of record
-is what the current flow builds (clean-signoff-1 and -2 repeat it byte for byte); the top's is not,
-since commit e06f2de orders the top's scan chains after the tree, and its figures above stand for the
-flow before that commit until clean-signoff-2 gives its own.
+is what the current flow builds (clean-signoff-1 and -2 repeat it byte for byte). Commit e06f2de
+ordered the top's scan chains after the tree, which clean-signoff-2 found to change 8 registers' logic;
+the ordering is off again, and the top's flow again runs the commands that built the top of record,
+which no clean run has yet repeated to the end.
 
 A clean `make signoff` takes longer than one working session, and is taken up with `make
 signoff-continue`. The first (run clean-signoff-1, runs/clean_signoff.rst, commit 0b0100b) rebuilt the
@@ -62,8 +63,11 @@ off (SIGNOFF PASS, again when taken up), routed the top to GDS with 0 violations
 rounds (setup -45.0 to +15.3 ps, then +12.3 to +15.9 ps, 0 violations each); its top is a new database,
 since it orders the top's scan chains by leaf clock net after the tree (runs/scan_order.rst), and has
 12,127 hold buffers of 884.2 um2 against 18,341 of 1,337.2 um2 on the top of record. Its top's sign-off
-and the own checks are still to run (runs/clean_signoff.rst, section 5). The design is not yet signed
-off from a clean checkout.
+failed (SIGNOFF FAIL, runs/clean_signoff.rst, section 5): equiv and rtl found 8 registers whose next state
+differs, since the ordering moved the input of a buffer that fed both a chain's scan output and functional
+logic, and levels found that the slice's views kept a GDS merged before the one that the slice's own
+sign-off judged. The top's ordering is now off and the views' GDS follows the final GDS by content; the
+top of record stays top-eco-2. The design is not yet signed off from a clean checkout.
 
 Most of the hold buffers sat on scan paths between two leaf clock nets, since the chains are stitched
 before the tree (runs/scan_order.rst, scripts/hold_cells.py). A routed slice trial with the order and
@@ -75,6 +79,7 @@ design check of the slice's sign-off), and the AXI gate's tap chosen on parasiti
 its measurement (the cause of the scan clock's spread). It also found that the flow's hold repair, with
 both corners loaded, gives axi_clk the slow corner's latency up to its divider at the fast corner, so
 the AXI gate cannot be tapped where it belongs until that repair times axi_clk as the sign-off does.
+The branch's slice orders its chains with the same procedure, and needs the same correction first.
 
 The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
 
