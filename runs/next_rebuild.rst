@@ -148,3 +148,82 @@ axi_clk registers, so there it accounts for little; on the tree of
 top-next-1 it stopped the repair. The next rebuild needs the flow's hold
 repair to time axi_clk as the sign-off does before the AXI gate is tapped
 where it belongs (signoff/pending, clock_spread_top and hold_buffer_area).
+
+5. The scan order's guard, one corner a repair round, SLVT trees
+-----------------------------------------------------------------
+
+Three more changes went onto the branch; each was tried on the databases
+named here, in single sessions or single stages, not in a build.
+
+The scan order's guard (commit 0bde4b8). scan_order_by_leaf now records,
+before it reorders, the first driver that is not a buffer or delay cell of
+every functional input pin (every input of a cell other than a buffer,
+delay cell or filler, except a scan flop's SI) and of every output port
+other than the scan outputs, and compares them after it: any difference
+stops the stage with FLW-0931 and names the pins (FLW-0933). On
+clean-signoff-2's top after the tree (4_cts.odb) it read 79,388 pins and
+ports in 3.3 s. tests/scan_order/run.sh builds a four-flop chain on two
+leaves whose last flop reaches scan_out[0] through a buffer that also feeds
+a NAND2, as in clean-signoff-2, and runs the order twice. With the branch's
+chain walk::
+
+    scan_order: good case reordered to f0 f3 f1 f2, g/A still from f3/QN (FLW-0930)
+
+and with the walk of commit e06f2de, which joined the new last flop at the
+shared buffer::
+
+    scan_order: bad case stopped: [WARNING FLW-0933] Functional source changed by the scan order: g/A: f3/QN -> f2/QN
+
+The test is part of `make ci` on the branch. With the guard in place, the
+top's chains are ordered by leaf again on the branch (commit b960ad1).
+
+One corner a repair round (commit 7ba402c). The top's first repair round
+now loads the slow corner alone and its second the fast corner alone
+(ECO_CORNERS_cre_top in the Makefile), so that neither session mixes
+axi_clk's latency across corners (section 4). The top of record's routed
+database (top-eco-2) was read with the flow's constraints and the sign-off's
+parasitics (a one-off script in the round's set-up, not kept)::
+
+    CORNERS = fast:      setup +246.3 ps, hold +6.2 ps, 0 hold endpoints under 0
+        worst hold clk -> axi_clk  +160.7 ps  u_axi_slave.stage_release_chunk[11]$_SDFFE_PN0P_/SI
+        worst hold axi_clk -> clk   +37.1 ps  u_egress.u_peer_ram.u_macro/wd_in[22]
+    CORNERS = slow fast: setup +14.6 ps, hold +6.2 ps, 0 hold endpoints under 0
+        worst hold clk -> axi_clk   +40.4 ps  u_axi_slave.state[2]$_DFF_P_/D
+        worst hold axi_clk -> clk    +9.7 ps  scan_out[39]
+
+The fast corner alone reads hold +6.2 ps, the worst in clk, as the top's
+sign-off (top-signoff-8) reads it at FF. The tree stage and global routing
+still repair hold with both corners loaded, and so still add hold buffers
+into the axi_clk registers that the sign-off does not need; the second
+round, at the fast corner alone, is the one that repairs what the sign-off
+sees. A hold buffer of that round is judged for setup at the fast corner
+only.
+
+SLVT buffers in the trees (commit e3813c3). The tree builder chose
+BUFx24_ASAP7_75t_L for most of both trees. The SS library gives
+BUFx24_ASAP7_75t_SL 27.6 to 105.9 ps where the LVT cell gives 32.4 to
+121.7 ps over the same row of its table (about 14% less). Both levels'
+tree stages were run again (ORFS do-cts, by hand) on the placements of
+slice-next-1 and top-next-2 with the SLVT buffers as the tree's list, and
+the clock arrivals at the register and memory clock pins read at SS with
+estimated parasitics (one-off scripts, not kept)::
+
+    slice, 1,812 pins        max     min    mean
+      slice-next-1 (LVT)    360.7   319.3   338.7
+      slice-slvt-cts-1      328.7   287.3   304.7
+    top, 7,770 register pins
+      top-next-2 (LVT)      676.8   581.0   599.8
+      top-slvt-cts-1        639.6   563.7   579.8
+    top, the four slice clock pins
+      top-next-2 (LVT)      404.6   386.2   395.4
+      top-slvt-cts-1        375.4   358.5   367.0
+
+The top's trial ran on slice-next-1's views, whose insertion behind the pin
+(323.4 ps) is still that of an LVT tree. The clock insertion measured flat
+on the top of record is 656.4 ps against 595 ps (signoff/pending,
+clock_insertion_top); the two trials suggest about 30 ps from each level,
+which only a routed rebuild of both can show. SLVT cells stay far under
+their 28% share (8.7% on the top of record). The top's repair after the
+tree inserted 556 hold buffers against top-next-2's 845 and ended at
+setup +9.1 ps against -17.5 ps at the slow corner, still with the mixed
+axi_clk latency (hold -116.0 ps at the fast corner with both loaded).

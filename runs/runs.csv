@@ -86,3 +86,5 @@ slice-next-eco-1,cre_slice,eco_1,12.4,,7.1,,0,2346.7,,next_rebuild.rst,"trial in
 top-next-1,cre_top,4_1_cts,10.3,,-118.9,,,6879.2,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 12, niced): branch next-rebuild at 5da4b6f on slice-next-1's views, synthesis to the tree stage; AXI gate tapped 80 ps later (tap arrival 482.5 ps, own insertion 128.2 ps with the 80 ps, target 595.4 ps); repair left hold -118.9 ps at an AXI register's SI with 845 hold buffers (RSZ-0064); global routing's repair went on with hold misses of 30 to 52 ps at AXI registers and was stopped"
 top-axi-1,cre_top,4_1_cts,,,,,,,,next_rebuild.rst,"diagnosis in single sessions on the databases of record (top-final-5's tree stage, top-eco-2 routed): the AXI gate's tap driver reads 320.4 ps afresh against the flow's 413.7 ps; 417.1 ps with the gate connected to clk for its measurement and after the disconnect until the parasitics are estimated again; the AXI registers were 67 ps before the core's at the tree stage and 87 ps routed; fixed on branch next-rebuild (commit 9da566a)"
 top-next-2,cre_top,4_1_cts,10.3,,-118.9,,,6879.2,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 12, niced): top-next-1's tree stage run again by hand with commit 9da566a (parasitics estimated again after the AXI measurement, no 80 ps): the same tap (385.7 ps read, 208.2 ps own insertion) and a database with the same SHA-1; its hold miss read with both corners loaded -122.9 ps (76 endpoints, worst in axi_clk) and with the fast corner alone -35.0 ps (41, axi_clk's worst +13.9 ps): axi_clk takes the slow corner's latency up to its divider at the fast corner when both are loaded"
+slice-slvt-cts-1,cre_slice,4_1_cts,6.3,,-3.2,,,,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 4): slice-next-1's placement through the tree stage again (ORFS do-cts by hand) with SLVT tree buffers (CTS_BUF_LIST BUFx24, BUFx16f, BUFx12f, BUFx8, BUFx4f _SL); estimated SS insertion at 1,812 clock pins 328.7 ps at most and 304.7 mean against 360.7 and 338.7 with the LVT tree; slacks are the stage's report at global placement parasitics"
+top-slvt-cts-1,cre_top,4_1_cts,9.1,,-116.0,,,,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 4): top-next-2's placement through the tree stage again (ORFS do-cts by hand) with SLVT tree, split and tap buffers, on slice-next-1's views; estimated SS insertion at 7,770 register clock pins 639.6 ps at most and 579.8 mean against 676.8 and 599.8 (top-next-2), slice clock pins 367.0 mean against 395.4; 556 hold buffers against 845; hold read with both corners loaded (axi_clk's latency mixed)"
