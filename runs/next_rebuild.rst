@@ -191,8 +191,8 @@ parasitics (a one-off script in the round's set-up, not kept)::
         worst hold clk -> axi_clk   +40.4 ps  u_axi_slave.state[2]$_DFF_P_/D
         worst hold axi_clk -> clk    +9.7 ps  scan_out[39]
 
-The fast corner alone reads hold +6.2 ps, the worst in clk, as the top's
-sign-off (top-signoff-8) reads it at FF. The tree stage and global routing
+The fast corner alone reads hold +6.2 ps, the figure that the top's
+sign-off of that database (top-signoff-8) recorded. The tree stage and global routing
 still repair hold with both corners loaded, and so still add hold buffers
 into the axi_clk registers that the sign-off does not need; the second
 round, at the fast corner alone, is the one that repairs what the sign-off
