@@ -227,3 +227,82 @@ their 28% share (8.7% on the top of record). The top's repair after the
 tree inserted 556 hold buffers against top-next-2's 845 and ended at
 setup +9.1 ps against -17.5 ps at the slow corner, still with the mixed
 axi_clk latency (hold -116.0 ps at the fast corner with both loaded).
+
+6. The top's clock insertion at the tree stage
+-----------------------------------------------
+
+The flat insertion of the top of record is 656.4 ps against 595 ps
+(signoff/pending, clock_insertion_top). The tree stage was run again by hand
+(ORFS do-cts at NUM_CORES 4, each in a folder of its own, on top-next-2's
+placement and slice-next-1's views) with each change below on the branch.
+Each database was then read at SS alone with the flow's constraints and
+clock wires estimated on M5, by one-off scripts (not kept): the latest
+rising arrival at the 7,770 register and four memory clock pins of the top,
+and at the four slice clock pins. These are estimates before routing; the
+same reading of the top of record's tree stage (top-final-5) gives a
+maximum of 671.7 ps and a register mean of 630.3 ps, where the routed
+flat figures are 656.4 ps and 611.2 ps.
+
+Where the time goes. On the SLVT tree (top-slvt-cts-1) the clock port
+reaches the tree's root through three wire buffers at 150 ps; the register
+clock gates' pins then arrive between 293 and 499 ps. Four gates of 525 to
+583 registers, in columns 24 to 65 um wide and 295 to 326 um tall, took 180
+to 210 ps below the gate, and the tree builder delayed every other branch
+to meet them (104 delay buffers, CTS-0036: a median register's path holds
+six of them, 120 ps). The latest registers were ungated ones on the builder's
+separate register tree, which the builder had delayed by 160 ps as a whole,
+behind a 78 ps wire from a repair buffer to their leaf buffer.
+
+Changes, each a commit on the branch:
+
+- split_clock_gates (a085df2): before the tree, a gate of more than 160
+  registers or spread over more than 85 um is cloned, its registers halved
+  by location until each group is within both; eight gates got 29 clones.
+- advance_late_leaves (1509110, 427ea49, aa7e1bc, cf8c0eb): after the
+  leaf balance, a leaf buffer on ungated nets whose registers' mean lies
+  more than 15 ps after the balance's target goes onto the net whose
+  arrival plus the leaf's own delay comes nearest the target (distance at
+  1 ps a micron); a leaf that the balance delayed too far loses the last
+  buffer of its chain; the leaves are balanced again after.
+- Early taps (6b50e83, 0bdb87a, b888bf1): a slice or AXI gate pin whose
+  nearest nets arrive early gets a chain of BUFx2 ahead of its tap buffer;
+  the pin's own arrival, measured with the tap in place, is aimed at,
+  where the tap net's arrival stood for it before (the pins followed it by
+  112 to 131 ps in top-next-2); the slice advance is recalibrated from 70
+  to -30 ps for that.
+
+Readings (ps; registers and memories, then the four slice pins)::
+
+    run                 commit   target   max    mean   95th   slice pins    hold bufs
+    top-final-5 (rec.)  -        627.6    671.7  630.3  649.8  410.3-428.8  -
+    top-next-2 (LVT)    9da566a  593.0    676.8  599.8  -      386.2-404.6  845
+    top-slvt-cts-1      e3813c3  576.1    639.6  579.8  604.4  358.5-375.4  556
+    top-split-cts-1     a085df2  543.9    650.4  561.1  589.2  172.2-326.4  945
+    top-advance-cts-1   427ea49  543.9    618.1  560.0  586.1  -            -
+    top-advance-cts-2   aa7e1bc  543.9    613.6  558.7  584.4  276.0-452.7  261
+    top-advance-cts-3   0bdb87a  543.9    627.8  554.1  571.6  259.9-437.3  758
+    top-advance-cts-4   cf8c0eb  543.9    609.6  554.0  571.3  259.9-378.6  30
+    top-advance-cts-5   b888bf1  543.9    615.2  546.2  567.5  318.8-352.2  1086
+
+(target: the 95th percentile of the leaf means that the leaf balance aims
+at; hold buffers: the tree stage's repair, with axi_clk's latency still
+mixed across corners, so that its count swings with the AXI gate's tap.)
+In top-advance-cts-1 a run of commit 1509110 was still writing into the
+same folder when 427ea49's started; the figures are those of 427ea49's
+database, written last. In top-advance-cts-3 the late leaves were kept off
+other leaves' nets, and the latest leaf, which top-advance-cts-1 had moved
+onto a leaf net, stayed 83 ps after the target; that rule was taken back.
+In top-advance-cts-2 and -3 the taps went by the tap net's arrival, and
+the slice pins spread over 177 ps; aimed at the pin (top-advance-cts-5)
+they lie within 34 ps, 5 to 28 ps from the aim of 323.0 ps.
+
+On top-advance-cts-3's database, `signoff run signoff/cre_top.toml --only
+equiv,rtl,structure,crossings` (in the scratch clone, with [files] odb set
+to the tree stage's database) passed all four: the cloned gates keep every
+register's clock, edge and enable.
+
+What is left: in top-advance-cts-5 the latest registers (609 to 615 ps)
+hang on a leaf of the ungated tree that also drives a buffer, which
+advance_late_leaves does not move, and the earliest (498 ps) on leaves
+that it moved too far. Only a routed build of both levels with these
+changes shows the flat insertion and spread.

@@ -88,3 +88,9 @@ top-axi-1,cre_top,4_1_cts,,,,,,,,next_rebuild.rst,"diagnosis in single sessions 
 top-next-2,cre_top,4_1_cts,10.3,,-118.9,,,6879.2,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 12, niced): top-next-1's tree stage run again by hand with commit 9da566a (parasitics estimated again after the AXI measurement, no 80 ps): the same tap (385.7 ps read, 208.2 ps own insertion) and a database with the same SHA-1; its hold miss read with both corners loaded -122.9 ps (76 endpoints, worst in axi_clk) and with the fast corner alone -35.0 ps (41, axi_clk's worst +13.9 ps): axi_clk takes the slow corner's latency up to its divider at the fast corner when both are loaded"
 slice-slvt-cts-1,cre_slice,4_1_cts,6.3,,-3.2,,,,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 4): slice-next-1's placement through the tree stage again (ORFS do-cts by hand) with SLVT tree buffers (CTS_BUF_LIST BUFx24, BUFx16f, BUFx12f, BUFx8, BUFx4f _SL); estimated SS insertion at 1,812 clock pins 328.7 ps at most and 304.7 mean against 360.7 and 338.7 with the LVT tree; slacks are the stage's report at global placement parasitics"
 top-slvt-cts-1,cre_top,4_1_cts,9.1,,-116.0,,,,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 4): top-next-2's placement through the tree stage again (ORFS do-cts by hand) with SLVT tree, split and tap buffers, on slice-next-1's views; estimated SS insertion at 7,770 register clock pins 639.6 ps at most and 579.8 mean against 676.8 and 599.8 (top-next-2), slice clock pins 367.0 mean against 395.4; 556 hold buffers against 845; hold read with both corners loaded (axi_clk's latency mixed)"
+top-split-cts-1,cre_top,4_1_cts,3.4,,-19.2,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): top-next-2's placement through the tree stage by hand with commit a085df2 (SLVT tree, eight clock gates split into 29 clones); leaf target 543.9 ps against 576.1; SS reading: registers and memories 650.4 ps at most, mean 561.1, 95th percentile 589.2; slice pins 172.2 to 326.4 ps; 945 hold buffers"
+top-advance-cts-1,cre_top,4_1_cts,4.3,,-20.7,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): as top-split-cts-1 with commit 427ea49 (late leaves moved, a delay buffer taken off overshot chains, leaves balanced again); a run of commit 1509110 wrote into the same folder at the same time, and the figures are those of 427ea49's database, written last; leaf means 536.7 to 576.2 ps; SS reading 618.1 ps at most, mean 560.0"
+top-advance-cts-2,cre_top,4_1_cts,,,,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): commit aa7e1bc (delay chains ahead of early taps by tap arrival, late leaves kept off leaf nets); SS reading 613.6 ps at most, mean 558.7; slice pins 276.0 to 452.7 ps (one slice on a net 152 ps late); 261 hold buffers"
+top-advance-cts-3,cre_top,4_1_cts,10.5,,-84.4,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): commit 0bdb87a (late taps cost three times their error); leaves 535.9 to 627.1 ps, the latest not moved; SS reading 627.8 ps at most, mean 554.1, 95th 571.6; slice pins 259.9 to 437.3 ps; 758 hold buffers; signoff --only equiv,rtl,structure,crossings on its database in the scratch clone: all four pass"
+top-advance-cts-4,cre_top,4_1_cts,8.9,,-84.4,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): commit cf8c0eb (late leaves may go onto leaf nets, taps never on delay chains); SS reading 609.6 ps at most, mean 554.0, 95th 571.3; slice pins 259.9 to 378.6 ps; 30 hold buffers"
+top-advance-cts-5,cre_top,4_1_cts,7.9,,-37.7,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): commit b888bf1 (early taps aimed at the pin's measured arrival, slice advance -30 ps); SS reading 615.2 ps at most, 497.9 at least, mean 546.2, 95th 567.5, 99th 571.0; slice pins 318.8 to 352.2 ps against an aim of 323.0; AXI gate pin 344.9 ps; 1,086 hold buffers"
