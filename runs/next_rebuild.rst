@@ -249,9 +249,11 @@ clock gates' pins then arrive between 293 and 499 ps. Four gates of 525 to
 583 registers, in columns 24 to 65 um wide and 295 to 326 um tall, took 180
 to 210 ps below the gate, and the tree builder delayed every other branch
 to meet them (104 delay buffers, CTS-0036: a median register's path holds
-six of them, 120 ps). The latest registers were ungated ones on the builder's
-separate register tree, which the builder had delayed by 160 ps as a whole,
-behind a 78 ps wire from a repair buffer to their leaf buffer.
+six of them, 120 ps). With the gates split (top-split-cts-1), the latest
+registers were ungated ones on the builder's separate register tree, which
+the builder had delayed by 160 ps as a whole (eight delay buffers at its
+root), behind a leaf buffer that a repair buffer reached through a long
+wire (86.5 ps for the wire and the leaf buffer together).
 
 Changes, each a commit on the branch:
 
