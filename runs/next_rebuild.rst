@@ -308,3 +308,25 @@ hang on a leaf of the ungated tree that also drives a buffer, which
 advance_late_leaves does not move, and the earliest (498 ps) on leaves
 that it moved too far. Only a routed build of both levels with these
 changes shows the flat insertion and spread.
+
+7. The slice with SLVT trees (slice-next-2)
+--------------------------------------------
+
+A scratch clone of the branch at commit e3813c3 ran `make cre_slice-views`
+from an empty folder (NUM_CORES 6, at nice 10 beside clean-signoff-3): to
+GDS, its repair round (0 violations after routing) and views. The tree
+changes after e3813c3 are the top's alone, so these views stand for the
+branch's slice. Its sign-off in the same clone::
+
+    SIGNOFF FAIL cre_slice (not signed off): 26 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+record fails against slice-route-5's recorded figures (cell area 2,328.6
+against 2,424.6 um2, among others); every design check passes. From its
+report.json: setup +17.9 ps at SS, hold +6.3 ps at FF, clock latency
+269.3 ps, skew 37.2 ps, utilization 56.28%, 60.6 mW. scripts/hold_cells.py
+on its final database::
+
+    hold buffers 1354, 138.1 um2 of 2328.6 um2 of cells (5.93%)
+
+against 232.0 um2 on slice-route-5. The utilization is still 0.28 points
+over the specification's 56% (partition_utilization).
