@@ -330,3 +330,10 @@ on its final database::
 
 against 232.0 um2 on slice-route-5. The utilization is still 0.28 points
 over the specification's 56% (partition_utilization).
+
+The slice's 0.28 points over its utilization target were tried against
+repair_timing -recover_power 100 in a second repair round on slice-next-2's
+database (slice-recover-1, commit baa2579, stopped in its routing): it
+resized 1,393 cells with no change of area (the tool's area column read
+-0.0%, the changes being Vt swaps) and took setup from +17.9 to +9.0 ps.
+The option went out again (commit reverted on the branch).
