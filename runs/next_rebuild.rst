@@ -303,11 +303,30 @@ equiv,rtl,structure,crossings` (in the scratch clone, with [files] odb set
 to the tree stage's database) passed all four: the cloned gates keep every
 register's clock, edge and enable.
 
-What is left: in top-advance-cts-5 the latest registers (609 to 615 ps)
-hang on a leaf of the ungated tree that also drives a buffer, which
-advance_late_leaves does not move, and the earliest (498 ps) on leaves
-that it moved too far. Only a routed build of both levels with these
-changes shows the flat insertion and spread.
+In top-advance-cts-5 the latest registers (609 to 615 ps) hung on nets of
+the ungated tree that drive buffers as well, which advance_late_leaves did
+not see (the leaf means leave such nets out). Commit 7f88048 gives the
+registers of a late net of that kind a leaf buffer of their own, which the
+next round can move (top-advance-cts-6): five such nets of 589 to 615 ps
+were found. Commit ebd85fe then measured the AXI gate's registers on its
+tap and put delay buffers ahead of the tap for what they lacked of the
+target (top-advance-cts-7)::
+
+    run                 commit   max    mean   95th   earliest registers
+    top-advance-cts-6   7f88048  574.2  545.7  567.0  AXI registers, 497.9 to about 508
+    top-advance-cts-7   ebd85fe  599.3  551.6  584.7  AXI registers 581.6 to 599.3 (mean 588.0)
+
+In top-advance-cts-7 the flow's own measurement read the AXI registers at
+509.7 ps and, after two delay buffers, at 553.8 ps against the target of
+546.4 ps; the constraints' reading at SS put them at 581.6 to 599.3 ps, the
+latest of the top. The two readings differ for the generated clock axi_clk
+by about 35 ps after the change and agreed before it; the cause was not
+found in this session, so the change was taken out again (commit e1d73d0).
+top-advance-cts-6 is the best tree of these trials: 574.2 ps at the latest
+register, 97.5 ps below the same reading of the top of record's tree
+stage, with the AXI registers about 45 ps before the core's mean (497.9
+to 508 against 545.7 ps), within the 100 ps of spread. Only a routed build
+of both levels with these changes shows the flat insertion and spread.
 
 7. The slice with SLVT trees (slice-next-2)
 --------------------------------------------

@@ -96,3 +96,5 @@ top-advance-cts-4,cre_top,4_1_cts,8.9,,-84.4,,,,,next_rebuild.rst,"trial, not a 
 top-advance-cts-5,cre_top,4_1_cts,7.9,,-37.7,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): commit b888bf1 (early taps aimed at the pin's measured arrival, slice advance -30 ps); SS reading 615.2 ps at most, 497.9 at least, mean 546.2, 95th 567.5, 99th 571.0; slice pins 318.8 to 352.2 ps against an aim of 323.0; AXI gate pin 344.9 ps; 1,086 hold buffers"
 slice-next-2,cre_slice,eco_1,17.9,,6.3,,0,2328.6,56.3,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 6, nice 10): branch next-rebuild at e3813c3 (scan order, delay cells, budgets, repair round, SLVT tree buffers) from an empty folder through make cre_slice-views; signoff run signoff/cre_slice.toml: SIGNOFF FAIL, 26 passed, only record fails; clock latency 269.3 ps, skew 37.2 ps, 60.6 mW; hold buffers 1,354 cells of 138.1 um2 (5.93%)"
 slice-recover-1,cre_slice,eco_2,9.0,,11.4,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): a second repair round on slice-next-2's database with repair_timing -recover_power 100 (commit baa2579, run by hand); 1,393 cells resized with no change of area (Vt swaps), setup 17.9 to 9.0 ps in the round's session; stopped before its routing ended; the option was reverted"
+top-advance-cts-6,cre_top,4_1_cts,7.9,,-25.4,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): commit 7f88048 (late nets that drive registers and buffers get a leaf buffer of their own); SS reading: registers and memories 574.2 ps at most, mean 545.7, 95th 567.0; AXI registers about 498 to 508 ps; slice pins 318.8 to 352.2 ps; 1,118 hold buffers"
+top-advance-cts-7,cre_top,4_1_cts,-26.8,,-112.3,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): commit ebd85fe (delay buffers ahead of the AXI tap for what its registers lacked); flow measurement 509.7 to 553.8 ps, constraints' reading 581.6 to 599.3 ps (mean 588.0) at the AXI registers; maximum 599.3 ps; 1,162 hold buffers; change taken out again (e1d73d0)"
