@@ -67,7 +67,9 @@ failed (SIGNOFF FAIL, runs/clean_signoff.rst, section 5): equiv and rtl found 8 
 differs, since the ordering moved the input of a buffer that fed both a chain's scan output and functional
 logic, and levels found that the slice's views kept a GDS merged before the one that the slice's own
 sign-off judged. The top's ordering is now off and the views' GDS follows the final GDS by content; the
-top of record stays top-eco-2. The design is not yet signed off from a clean checkout.
+top of record stays top-eco-2. The design is not yet signed off from a clean checkout. A third clean
+run (clean-signoff-3, commit 8da1a2c, the top's ordering off) has signed off the slice again (SIGNOFF
+PASS, 27 passed) and is building the top.
 
 Most of the hold buffers sat on scan paths between two leaf clock nets, since the chains are stitched
 before the tree (runs/scan_order.rst, scripts/hold_cells.py). A routed slice trial with the order and
@@ -76,10 +78,18 @@ with 137.1 um2 of hold buffers against 232.0 and a utilization of 56.27%. Branch
 flow changes for the next rebuild of both levels (runs/next_rebuild.rst): the slice's order, delay cells
 and rebalanced budgets, a repair round for the slice as well (its trial, slice-next-eco-1, passed every
 design check of the slice's sign-off), and the AXI gate's tap chosen on parasitics estimated again after
-its measurement (the cause of the scan clock's spread). It also found that the flow's hold repair, with
-both corners loaded, gives axi_clk the slow corner's latency up to its divider at the fast corner, so
-the AXI gate cannot be tapped where it belongs until that repair times axi_clk as the sign-off does.
-The branch's slice orders its chains with the same procedure, and needs the same correction first.
+its measurement (the cause of the scan clock's spread). With both corners loaded, the flow gives axi_clk
+the slow corner's latency up to its divider at the fast corner; the branch's top repair rounds therefore
+load one corner each (the slow corner in the first, the fast in the second). The branch's scan order
+stops (FLW-0931) if any functional pin would get another source, which tests/scan_order shows on a small
+chain, and the top's chains are ordered by leaf again behind that guard. Against the clock insertion
+miss, the branch builds both trees of SLVT buffers, splits clock gates of many or far-spread registers
+before the tree, moves leaves that the balance left late onto earlier nets, and aims the early taps at
+the slice pins' own arrival (runs/next_rebuild.rst, sections 5 to 7). Tree-stage trials on one
+placement took the latest top register clock arrival, read at SS with estimated wires, from 676.8 ps
+(LVT tree) to 574.2 ps (top-advance-cts-6; the top of record's tree stage reads 671.7 ps the same way),
+and the branch's slice with SLVT trees (slice-next-2) passed every design check of its sign-off with
+138.1 um2 of hold buffers (5.93%). None of these is a routed top; the branch is not yet built in full.
 
 The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
 
@@ -133,7 +143,7 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
 
 CI leaves out the top's early check, because the top needs the slice's abstract views, which only a
-full slice run writes. CI passed in 22.9 minutes in a clean clone of commit 3eeacf8, run with an empty HOME and an environment of PATH and FLOW_HOME only (at the lowest priority, beside the clean run).
+full slice run writes. CI passed in 20.6 minutes in a clean clone of commit 8da1a2c, run with an empty HOME beside the clean run clean-signoff-3; the later commits change records only.
 
 Each level's flow runs at a pinned thread count (NUM_CORES_cre_slice = 6, NUM_CORES_cre_top = 12 in the
 Makefile), since the placer and the router repeat their results exactly only at the same count.
