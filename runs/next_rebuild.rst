@@ -356,3 +356,25 @@ database (slice-recover-1, commit baa2579, stopped in its routing): it
 resized 1,393 cells with no change of area (the tool's area column read
 -0.0%, the changes being Vt swaps) and took setup from +17.9 to +9.0 ps.
 The option went out again (commit reverted on the branch).
+
+8. The branch's top to global routing (top-next-3)
+---------------------------------------------------
+
+A scratch clone of the branch at commit b888bf1 (before the late mixed
+nets of section 6) ran the top through ORFS from synthesis to global
+routing (NUM_CORES 4, beside clean-signoff-3) on slice-next-2's views
+(SLVT slice trees, whose timing view gives 227.3 ps behind the pin). Its
+tree stage::
+
+    [INFO FLW-0909] Scan paths between leaf clock nets: 5523 before ordering by leaf, 1838 after; 32 buffers removed.
+    [INFO FLW-0930] Scan order left the sources of 79669 functional pins and ports unchanged.
+    [INFO FLW-0925] Leaves below clk: 819, 506.4 to 608.2 ps, target 550.1 ps; 56 nets that drive buffers as well
+
+The slice pins came 349.9 to 357.9 ps against their aim of 355.6 ps (one
+slice behind 12 delay buffers, whose nearest nets arrive early). The tree
+stage's repair inserted 3,026 hold buffers and global routing's 511
+(setup +10.4 ps, hold +15.0 ps with both corners loaded, no overflow);
+the top of record's tree stage inserted 9,923 and its global routing 45,
+and so did clean-signoff-3's, which repeats it. The stage counts are the
+flow's, before routing and the repair rounds; hold_buffer_area is judged
+on the routed result.
