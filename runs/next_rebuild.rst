@@ -378,3 +378,21 @@ the top of record's tree stage inserted 9,923 and its global routing 45,
 and so did clean-signoff-3's, which repeats it. The stage counts are the
 flow's, before routing and the repair rounds; hold_buffer_area is judged
 on the routed result.
+
+The tree stage was then run again on top-next-3's placement with the
+branch's head (commit e1d73d0, with the late mixed nets) and
+slice-next-2's views (top-next-4, ORFS do-cts by hand, NUM_CORES 4), and
+read at SS as in section 6::
+
+    registers and memories: 629.1 ps at most, mean 551.3, 95th 565.3, 99th 568.8
+    the latest: u_ingress_queue.contrib_valid[3], u_reset.west_reset_n[3] and
+      u_reset.slice_reset_n[3], one leaf, 629.1 ps
+    slice pins 353.5 to 369.8 ps; AXI registers 505.8 to 520.8 ps (mean 512.6)
+    2,976 hold buffers; setup +4.6 ps, hold +9.4 ps (slow) and +13.2 ps (fast)
+
+All but one leaf of three registers lie at or under 572 ps; that leaf
+found no net that met the move's cost (the target of 550.1 ps with
+distance at 1 ps a micron) in three rounds, so the maximum depends on the
+placement: 574.2 ps on top-next-2's placement (top-advance-cts-6) and
+629.1 ps here. A leaf that the move cannot place is the next item for the
+tree.
