@@ -396,3 +396,18 @@ distance at 1 ps a micron) in three rounds, so the maximum depends on the
 placement: 574.2 ps on top-next-2's placement (top-advance-cts-6) and
 629.1 ps here. A leaf that the move cannot place is the next item for the
 tree.
+
+Commit b7b066c lets a late leaf go onto an earlier net with a chain of
+delay buffers that makes up the difference, as an early tap does. The
+same tree stage again (top-next-5)::
+
+    registers and memories: 574.0 ps at most, mean 551.5, 95th 565.4, 99th 568.2
+    slice pins 353.5 to 369.8 ps; AXI registers 505.8 to 520.8 ps (mean 512.6)
+    902 delay buffers of the balance and the moves (623 in top-next-4)
+    3,088 hold buffers; setup +6.8 ps, hold +9.4 ps (slow) and +13.2 ps (fast)
+
+The leaf of top-next-4 went onto a net of 435.3 ps with its chain, and
+the leaves ended at 537.1 to 573.4 ps against the target of 550.1 ps.
+On this reading the latest register lies 97.7 ps under the top of
+record's tree stage (671.7 ps). The AXI registers stay about 39 ps before
+the core's mean. This is the tree of the branch's head.
