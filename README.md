@@ -88,8 +88,8 @@ before the tree, moves leaves that the balance left late onto earlier nets, and 
 the slice pins' own arrival (runs/next_rebuild.rst, sections 5 to 7). Tree-stage trials on one
 placement took the latest top register clock arrival, read at SS with estimated wires, from 676.8 ps
 (LVT tree) to 574.2 ps (top-advance-cts-6; the top of record's tree stage reads 671.7 ps the same way),
-and the branch's head reads 574.0 ps on its own slice views and placement (top-next-5, after global
-routing of the same placement without overflow in top-next-3),
+and the branch's head reads 574.0 ps on its own slice views and placement (top-next-5; the same
+placement reached global routing without overflow at commit b888bf1, top-next-3),
 and the branch's slice with SLVT trees (slice-next-2) passed every design check of its sign-off with
 138.1 um2 of hold buffers (5.93%). None of these is a routed top; the branch is not yet built in full.
 CI passed on the branch (commit e1d73d0) in 27.1 minutes in a clean clone with an empty HOME.
