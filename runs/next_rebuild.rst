@@ -411,3 +411,9 @@ the leaves ended at 537.1 to 573.4 ps against the target of 550.1 ps.
 On this reading the latest register lies 97.7 ps under the top of
 record's tree stage (671.7 ps). The AXI registers stay about 39 ps before
 the core's mean. This is the tree of the branch's head.
+
+Commit e643bb0 then gave the early taps and the late-leaf moves one
+procedure for their candidate nets and one for their cost (clock_taps,
+clock_tap_cost). The same tree stage run again with it wrote a database
+with the same SHA-1 as top-next-5's (146e81a28da7), so the branch's head
+builds the tree read above.
