@@ -229,3 +229,20 @@ cre_top/setup.tcl), until scan_order_by_leaf moves only what serves the scan
 path alone, and the views' GDS follows the level's final GDS by content
 (Makefile). The project's own checks were still running when this record was
 written, on this failed top.
+
+6. The third run (clean-signoff-3)
+----------------------------------
+
+A clone of commit 8da1a2c, with build/ an empty folder, ran `make signoff`
+from 18:30 (slice 6 threads, top 12), beside the branch trials of
+runs/next_rebuild.rst. The slice's sign-off::
+
+    SIGNOFF PASS cre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+The top, with its ordering off, repeats top-final-5's stages: the tree
+stage inserted 9,923 hold buffers and global routing 45, as top-final-5's
+logs give, and detailed routing's first passes left 15,099 and then 2,473
+violations, as in top-final-5. It was in detailed routing when this record
+was written; the repair rounds, the top's views, its sign-off and the
+project's own checks remain, to be taken up with `make signoff-continue` in
+the same clone, without a pull.
