@@ -243,6 +243,14 @@ The top, with its ordering off, repeats top-final-5's stages: the tree
 stage inserted 9,923 hold buffers and global routing 45, as top-final-5's
 logs give, and detailed routing's first passes left 15,099 and then 2,473
 violations, as in top-final-5. It was in detailed routing when this record
-was written; the repair rounds, the top's views, its sign-off and the
-project's own checks remain, to be taken up with `make signoff-continue` in
-the same clone, without a pull.
+was written, and was stopped there at the session's end. The machine was
+then replaced, and the clone and its build folder were lost with it; the
+run was not taken up.
+
+7. The fourth run (clean-signoff-4)
+-----------------------------------
+
+A clone of commit 5987e35 (the flow of clean-signoff-3; the commits between
+change only records), with build/ an empty folder on a new machine, ran
+`make signoff` from 2026-12-26 23:51 (slice 6 threads, top 12).
+

@@ -1,9 +1,12 @@
 Trials for the next rebuild of both levels
 ==========================================
 
-The flow changes for the next rebuild stand on branch next-rebuild, apart
-from main, so that the clean run clean-signoff-2 (commit e06f2de) stays the
-flow of record until it is recorded. These trials ran the branch in a
+The flow changes for the next rebuild stood on branch next-rebuild, apart
+from main, so that the clean run clean-signoff-2 (commit e06f2de) stayed the
+flow of record until it was recorded. The branch was never merged, and its
+commits were lost with the machine that held them (its last commit was
+e643bb0): the commits named below are not in this repository, and their
+changes are made again on main (section 9). These trials ran the branch in a
 scratch clone with its own build folder; none is a build of record, and no
 figure here is a sign-off of the project's design.
 
@@ -417,3 +420,12 @@ procedure for their candidate nets and one for their cost (clock_taps,
 clock_tap_cost). The same tree stage run again with it wrote a database
 with the same SHA-1 as top-next-5's (146e81a28da7), so the branch's head
 builds the tree read above.
+
+9. The branch made again on main
+--------------------------------
+
+The branch's commits were lost before they were merged. Its changes are
+made again on main from the records above, one commit each, and each is
+tried again before it is taken as the branch's: a change that is made
+again is a new change until a run of its own shows it. This section lists
+them as they land.

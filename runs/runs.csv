@@ -101,4 +101,5 @@ top-advance-cts-7,cre_top,4_1_cts,-26.8,,-112.3,,,,,next_rebuild.rst,"trial, not
 top-next-3,cre_top,5_1_grt,10.4,,15.0,0,,,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 4): branch next-rebuild at b888bf1 from synthesis through global routing (ORFS grt) on slice-next-2's views; scan order guard passed on 79,669 functional pins and ports; leaves 506.4 to 608.2 ps, target 550.1 ps; slice pins 349.9 to 357.9 ps against an aim of 355.6; hold buffers 3,026 at the tree stage and 511 at global routing against 9,923 and 45 on the top of record"
 top-next-4,cre_top,4_1_cts,4.6,,9.4,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): top-next-3's placement through the tree stage again with the branch head e1d73d0 on slice-next-2's views; SS reading: 629.1 ps at most (one leaf of three registers that the late-leaf move could not place), 99th percentile 568.8, mean 551.3; slice pins 353.5 to 369.8 ps; AXI registers 505.8 to 520.8 ps; 2,976 hold buffers"
 top-next-5,cre_top,4_1_cts,6.8,,9.4,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): as top-next-4 with commit b7b066c (late leaves may take an earlier net with a delay chain); SS reading: 574.0 ps at most, mean 551.5, 99th 568.2; slice pins 353.5 to 369.8 ps; AXI registers 505.8 to 520.8 ps; 902 delay buffers; 3,088 hold buffers"
-clean-signoff-3,both,,,,,,,,,clean_signoff.rst,"make signoff from an empty build in a clone of commit 8da1a2c (slice 6 threads, top 12; the top's scan ordering off), started 18:30; slice SIGNOFF PASS (27 passed); the top repeats top-final-5's tree stage (9,923 hold buffers), global routing (45) and detailed routing's first passes (15,099, 2,473 violations); in detailed routing at this row's commit"
+clean-signoff-3,both,,,,,,,,,clean_signoff.rst,"make signoff from an empty build in a clone of commit 8da1a2c (slice 6 threads, top 12; the top's scan ordering off), started 18:30; slice SIGNOFF PASS (27 passed); the top repeats top-final-5's tree stage (9,923 hold buffers), global routing (45) and detailed routing's first passes (15,099, 2,473 violations); stopped at the session's end in the top's detailed routing, and its clone and build folder lost when the machine was replaced; not taken up"
+clean-signoff-4,both,,,,,,,,,clean_signoff.rst,"make signoff from an empty build in a clone of commit 5987e35 (slice 6 threads, top 12) on a new machine, started 2026-12-26 23:51; under way"

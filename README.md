@@ -68,31 +68,27 @@ differs, since the ordering moved the input of a buffer that fed both a chain's 
 logic, and levels found that the slice's views kept a GDS merged before the one that the slice's own
 sign-off judged. The top's ordering is now off and the views' GDS follows the final GDS by content; the
 top of record stays top-eco-2. The design is not yet signed off from a clean checkout. A third clean
-run (clean-signoff-3, commit 8da1a2c, the top's ordering off) has signed off the slice again (SIGNOFF
-PASS, 27 passed) and is building the top.
+run (clean-signoff-3, commit 8da1a2c, the top's ordering off) signed off the slice again (SIGNOFF
+PASS, 27 passed) and was stopped at a session's end in the top's detailed routing; its build folder was
+lost with the machine. A fourth (clean-signoff-4, commit 5987e35, the same flow) started from an empty
+folder on 2026-12-26 at 23:51.
 
 Most of the hold buffers sat on scan paths between two leaf clock nets, since the chains are stitched
 before the tree (runs/scan_order.rst, scripts/hold_cells.py). A routed slice trial with the order and
 the platform's delay cells freed (slice-hb-order-1) passed every design check of the slice's sign-off
-with 137.1 um2 of hold buffers against 232.0 and a utilization of 56.27%. Branch next-rebuild holds the
-flow changes for the next rebuild of both levels (runs/next_rebuild.rst): the slice's order, delay cells
-and rebalanced budgets, a repair round for the slice as well (its trial, slice-next-eco-1, passed every
-design check of the slice's sign-off), and the AXI gate's tap chosen on parasitics estimated again after
-its measurement (the cause of the scan clock's spread). With both corners loaded, the flow gives axi_clk
-the slow corner's latency up to its divider at the fast corner; the branch's top repair rounds therefore
-load one corner each (the slow corner in the first, the fast in the second). The branch's scan order
-stops (FLW-0931) if any functional pin would get another source, which tests/scan_order shows on a small
-chain, and the top's chains are ordered by leaf again behind that guard. Against the clock insertion
-miss, the branch builds both trees of SLVT buffers, splits clock gates of many or far-spread registers
-before the tree, moves leaves that the balance left late onto earlier nets, and aims the early taps at
-the slice pins' own arrival (runs/next_rebuild.rst, sections 5 to 7). Tree-stage trials on one
-placement took the latest top register clock arrival, read at SS with estimated wires, from 676.8 ps
-(LVT tree) to 574.2 ps (top-advance-cts-6; the top of record's tree stage reads 671.7 ps the same way),
-and the branch's head reads 574.0 ps on its own slice views and placement (top-next-5; the same
-placement reached global routing without overflow at commit b888bf1, top-next-3),
-and the branch's slice with SLVT trees (slice-next-2) passed every design check of its sign-off with
-138.1 um2 of hold buffers (5.93%). None of these is a routed top; the branch is not yet built in full.
-CI passed on the branch (commit e1d73d0) in 27.1 minutes in a clean clone with an empty HOME.
+with 137.1 um2 of hold buffers against 232.0 and a utilization of 56.27%. The flow changes tried for the next rebuild of both levels (runs/next_rebuild.rst) stood on a branch
+that was never merged into main, and its commits were lost with the machine that held them: the
+records of their trials stand, but the commits that they name are not in this repository, and main's
+flow is still the flow of record. Those trials were: the slice's order, delay cells and rebalanced
+budgets, a repair round for the slice, the AXI gate's tap chosen on parasitics estimated again after its
+measurement (the cause of the scan clock's spread), one corner to each top repair round, a guard that
+stops the scan order if a functional pin would get another source, SLVT clock buffers in both trees,
+clock gates split by location, late leaves moved onto earlier nets and early taps aimed at the slice
+pins' own arrival. Tree-stage trials on one placement took the latest top register clock arrival, read
+at SS with estimated wires, from 676.8 ps (LVT tree) to 574.2 ps (top-advance-cts-6; the top of
+record's tree stage reads 671.7 ps the same way), and the branch's slice with SLVT trees (slice-next-2)
+passed every design check of its sign-off with 138.1 um2 of hold buffers (5.93%). None of these was a
+routed top. The changes are being made again on main (runs/next_rebuild.rst, section 9).
 
 The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
 
