@@ -336,6 +336,10 @@ proc attach_early_pins { early master } {
       }
       set insertion [expr { [mean [register_clock_arrivals $below]] - $own }]
       $iterm disconnect
+
+      # The root net keeps the gate's wire until the next estimate, which
+      # slows the whole tree below it and misreads the taps (run top-axi-1).
+      estimate_parasitics -placement
     }
     attach_on_early_tap $iterm $net $insertion [dict get $targets [$net getName]] $master
   }
@@ -375,7 +379,7 @@ proc balance_clock_leaves { root percentile tolerance master rounds } {
     foreach entry $::clock_mixed_nets {
       lassign $entry net mean
       if { $target - $mean > $tolerance } {
-        isolate_clock_registers $net BUFx8_ASAP7_75t_L
+        isolate_clock_registers $net BUFx8_ASAP7_75t_SL
       }
     }
     dict for {driver mean} $means {

@@ -16,7 +16,7 @@ if { [info exists ::clock_leaf_balance] } {
   balance_clock_leaves [[ord::get_db_block] findNet $root] $percentile $tolerance $master $rounds
 }
 if { [info exists ::early_clock_pins] } {
-  attach_early_pins $::early_clock_pins BUFx16f_ASAP7_75t_L
+  attach_early_pins $::early_clock_pins BUFx16f_ASAP7_75t_SL
 }
 
 # The early taps load the tree, so the leaves are balanced again.

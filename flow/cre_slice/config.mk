@@ -92,6 +92,10 @@ export POST_GLOBAL_PLACE_TCL         = $(SLICE_DIR)/place.tcl
 # Clock tree
 #-------------------------------------------------------------------------------
 
+# SLVT buffers give about 14% less delay than LVT, and the top's insertion
+# limit counts the slice's tree behind its pin.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                                BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLICE_DIR)/clock.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/post_clock.tcl

@@ -144,8 +144,13 @@ export POST_CTS_TCL           = $(COMMON_DIR)/post_clock.tcl
 # tree is built (clock.tcl). Without a buffer distance, branches of the
 # register tree ran up to 150 um unbuffered and gave leaves 150 to 180 ps
 # late (runs top-cts-2 and top-cts-4).
+# SLVT buffers give about 14% less delay than LVT over the same row of the
+# SS table (BUFx24: 27.6 to 105.9 ps against 32.4 to 121.7), and the top's
+# insertion misses its limit.
+export CLOCK_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                                BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ARGS               = -sink_clustering_enable -distance_between_buffers 40 \
-                                -repair_clock_nets
+                                -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)}
 # Hold repair after the tree stopped at its default limit of buffers
 # (RSZ-0060 at 8,618 hold buffers, run top-final-1): most of them delay the
 # scan paths from QN to the next SI, 7,770 of them.

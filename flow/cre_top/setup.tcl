@@ -42,7 +42,7 @@ set ::clock_gate_master ICGx4_ASAP7_75t_L
 # After the tree (post_clock.tcl), leaf nets longer than 50 um are split,
 # and leaves more than 10 ps before the 95th percentile of the leaf means
 # are delayed by chains of buffers.
-set ::clock_net_split    {50 BUFx12f_ASAP7_75t_L}
+set ::clock_net_split    {50 BUFx12f_ASAP7_75t_SL}
 set ::clock_leaf_balance {clk 95 10 BUFx2_ASAP7_75t_L 3}
 
 # The slices' pins are tapped this much earlier than their timing view asks.
