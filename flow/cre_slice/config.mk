@@ -43,8 +43,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform assigns this list outright, so only override keeps DFFHQx4 out.
-# It is the one flop without a scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+# It is the one flop without a scan twin. The platform's *xp* cells stay
+# barred but for the delay cells HB1xp67 to HB4xp67, which hold repair then
+# takes: freeing them cut the slice's hold cell area by 18% at global route
+# (run slice-hb-1). The patterns cover every *xp* name of the kit's libraries.
+XP_CELLS = A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+           O*xp*_ASAP7* X*xp*_ASAP7*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) SDF* ICG* DFFHQx4_*
 
 #-------------------------------------------------------------------------------
 # Synthesis

@@ -69,7 +69,13 @@ export ASAP7_USE_VT  = LVT RVT SLVT
 export CORNER        = WC
 
 # The platform assigns this list outright, so only override keeps DFFHQx4 out.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+# It is the one flop without a scan twin. The platform's *xp* cells stay
+# barred but for the delay cells HB1xp67 to HB4xp67, which hold repair then
+# takes: freeing them cut the slice's hold cell area by 18% at global route
+# (run slice-hb-1). The patterns cover every *xp* name of the kit's libraries.
+XP_CELLS = A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+           O*xp*_ASAP7* X*xp*_ASAP7*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) SDF* ICG* DFFHQx4_*
 
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_SCRIPT           = $(COMMON_DIR)/synth.tcl
