@@ -219,68 +219,85 @@ proc mean { values } {
 
 # attach_on_early_tap ITERM ROOT INSERTION TARGET MASTER
 #   Connects a clock pin whose own insertion delay is INSERTION (ps) through
-#   a new buffer of MASTER beside it, to the net of ROOT's buffer tree whose
-#   arrival plus INSERTION comes nearest to TARGET (ps), nearer nets first
-#   at equal error. Returns the chosen net.
+#   a new buffer of MASTER beside it, and a chain of delay buffers
+#   (::clock_tap_delay) ahead of that where the nearest nets come early, to
+#   the net of ROOT's buffer tree that brings the pin's arrival plus
+#   INSERTION nearest TARGET (ps). The pin trails its tap net by the tap
+#   buffer and its wire (112 to 131 ps in run top-next-2), so the tap is
+#   chosen again, up to twice, with the lag that the last choice measured.
 proc attach_on_early_tap { iterm root insertion target master_name } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set box [$iterm getBBox]
-  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-
-  set best ""
-  set best_cost 0
-  foreach net [clock_tree_nets $root] {
-    set driver [net_driver_iterm $net]
-    if { $driver == "" || [string match clktap_* [[$driver getInst] getName]] } {
-      continue
+  lassign $::clock_tap_delay delay_master step
+  set aim [expr { $target - $insertion }]
+  lassign [iterm_center $iterm] x y
+  set lag 0.0
+  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
+    set arrivals [clock_net_arrivals $root]
+    set best [clock_tap_choice $arrivals $x $y [expr { $aim - $lag }] $step {}]
+    if { $best == "" } {
+      error "no net below [$root getName] to attach [[$iterm getInst] getName]"
     }
-    set arrival [iterm_arrival $driver]
+    lassign $best net count cost
+    set buffer [clock_tap_buffer $iterm $net $master_name]
+    if { $count > 0 } {
+      insert_clock_delay [clock_driver_input $buffer] $count $delay_master
+    }
+    estimate_parasitics -placement
+    set arrival [iterm_arrival $iterm]
     if { $arrival == "" } {
-      continue
+      error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] after its tap"
     }
-    set dbox [[$driver getInst] getBBox]
-    set distance [expr { (abs(([$dbox xMin] + [$dbox xMax]) / 2 - $pin_x) \
-      + abs(([$dbox yMin] + [$dbox yMax]) / 2 - $pin_y)) / double($dbu) }]
-    # A clock net is not buffered after the tree, and 200 um of it cost the
-    # slice pin 80 to 260 ps (run top-cts-2), so distance weighs 1 ps a micron.
-    set cost [expr { abs($arrival + $insertion - $target) + 1.0 * $distance }]
-    if { $best == "" || $cost < $best_cost } {
-      set best $net
-      set best_cost $cost
-      set best_arrival $arrival
+    utl::info FLW 922 [format "%s/%s on %s through %s and %d delay buffers (tap net %.1f ps, pin %.1f ps, own insertion %.1f ps, target %.1f ps)"       [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$buffer getName] $count \
+      [dict get $arrivals $net] $arrival $insertion $target]
+    if { abs($arrival - $aim) <= $step / 2.0 || $attempt == 3 } {
+      break
     }
+    set lag [expr { $arrival - [dict get $arrivals $net] - $count * $step }]
+    remove_clock_tap $iterm
   }
-  if { $best == "" } {
-    error "no net below [$root getName] to attach [[$iterm getInst] getName]"
-  }
+  utl::info FLW 967 [format "%s/%s arrives at %.1f ps against its aim of %.1f ps"     [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival $aim]
+  return $net
+}
 
+# clock_tap_buffer ITERM NET MASTER
+#   A new buffer of MASTER beside a clock pin, from NET to the pin
+proc clock_tap_buffer { iterm net master_name } {
+  set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set name "clktap_[regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]"
   set buffer [odb::dbInst_create $block $master $name]
-  set core [$block getCoreArea]
-  set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], $pin_x)) }]
-  set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], $pin_y)) }]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  lassign [iterm_center $iterm] x y
+  place_beside $buffer $x $y
   set out [odb::dbNet_create $block "${name}_net"]
   $out setSigType CLOCK
   foreach mterm [$master getMTerms] {
-    set sig [$mterm getSigType]
-    if { $sig == "POWER" || $sig == "GROUND" } {
+    if { [$mterm getSigType] != "SIGNAL" } {
       continue
     }
     if { [$mterm getIoType] == "INPUT" } {
-      [$buffer findITerm [$mterm getName]] connect $best
+      [$buffer findITerm [$mterm getName]] connect $net
     } elseif { [$mterm getIoType] == "OUTPUT" } {
       [$buffer findITerm [$mterm getName]] connect $out
     }
   }
   $iterm connect $out
-  utl::info FLW 922 [format "%s/%s on %s through %s (tap arrival %.1f ps, own insertion %.1f ps, target %.1f ps)" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $name $best_arrival $insertion $target]
-  return $best
+  return $buffer
+}
+
+# Takes a clock pin off its tap, with the tap buffer and its delay chain
+proc remove_clock_tap { iterm } {
+  set net [$iterm getNet]
+  $iterm disconnect
+  while { 1 } {
+    set driver [net_driver_iterm $net]
+    if { $driver == "" || ![regexp {^clk(tap|delay)_} [[$driver getInst] getName]] } {
+      break
+    }
+    set inst [$driver getInst]
+    set above [[clock_driver_input $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
 }
 
 # liberty_clock_tree_path FILE PIN
@@ -648,4 +665,242 @@ proc split_long_clock_nets { span master } {
     lappend queue $net [$buffer getNet]
   }
   utl::info FLW 927 "Clock nets split over $span um: $split buffers."
+}
+
+#-------------------------------------------------------------------------------
+# Clock gates split by location
+#-------------------------------------------------------------------------------
+
+# split_clock_gates LIMIT SPAN EXCLUDE
+#   Before the tree: a clock gate that drives more than LIMIT pins, or whose
+#   pins spread over more than SPAN (um, half perimeter), is cloned, and its
+#   pins are halved by location until every group is within both. Each
+#   clone takes the gate's clock, enable and test inputs. Gates whose name
+#   matches EXCLUDE are left alone. Four gates of 525 to 583 registers in
+#   columns up to 326 um tall took 180 to 210 ps below the gate, and the
+#   builder delayed every other branch to meet them (run top-slvt-cts-1).
+proc split_clock_gates { limit span exclude } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gates 0
+  set clones 0
+  foreach inst [instances_of ICG*] {
+    if { [string match $exclude [$inst getName]] } {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [iterm_center $iterm] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set groups [clock_sink_groups $sinks $limit [expr { $span * $dbu }]]
+    if { [llength $groups] < 2 } {
+      continue
+    }
+    incr gates
+    foreach group [lrange $groups 1 end] {
+      set name "[$inst getName]_split[incr clones]"
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach iterm [$inst getITerms] {
+        set pin_net [$iterm getNet]
+        if { $pin_net != "NULL" && [$iterm isInputSignal] } {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect $pin_net
+        }
+      }
+      set clone_net [odb::dbNet_create $block "${name}_net"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $clone_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      place_beside $clone [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    }
+    utl::info FLW 962 "Clock gate [$inst getName]: [llength $sinks] pins in [llength $groups] groups"
+  }
+  utl::info FLW 963 "Clock gates split: $gates gates, $clones clones."
+}
+
+# clock_sink_groups SINKS LIMIT SPAN
+#   SINKS ({iterm x y}, DBU) halved at the median of the longer side until
+#   each group has at most LIMIT pins within SPAN (DBU, half perimeter).
+proc clock_sink_groups { sinks limit span } {
+  set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+  set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+  set width [expr { [lindex $xs end] - [lindex $xs 0] }]
+  set height [expr { [lindex $ys end] - [lindex $ys 0] }]
+  if { [llength $sinks] < 2 || ([llength $sinks] <= $limit && $width + $height <= $span) } {
+    return [list $sinks]
+  }
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat \
+    [clock_sink_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit $span] \
+    [clock_sink_groups [lrange $sorted $half end] $limit $span]]
+}
+
+# Places an instance at a point, kept inside the core
+proc place_beside { inst x y } {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set core [$block getCoreArea]
+  set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], $x)) }]
+  set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], $y)) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+#-------------------------------------------------------------------------------
+# Late leaves moved onto earlier nets
+#-------------------------------------------------------------------------------
+
+# advance_late_leaves ROOT TOLERANCE ROUNDS MASTER STEP
+#   After the leaf balance: every leaf buffer of ROOT's ungated tree whose
+#   registers' mean lies more than TOLERANCE (ps) after the balance's target
+#   goes onto the net whose arrival, plus the leaf's own delay and a chain of
+#   MASTER buffers of about STEP ps each ahead of it, comes nearest the
+#   target, distance counting 1 ps a micron. A leaf behind a delay chain of
+#   the balance first loses the chain's last buffer. Registers of a late net
+#   that drives buffers as well get a leaf buffer of their own, which the
+#   next round can move. The balance aims at the 95th percentile, so the
+#   leaves above it set the insertion (run top-split-cts-1: 86.5 ps on one
+#   leaf behind a long wire).
+proc advance_late_leaves { root tolerance rounds master step } {
+  set target $::clock_leaf_target
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set means [clock_leaf_means $root]
+    set isolated 0
+    foreach entry $::clock_mixed_nets {
+      lassign $entry net mean
+      if { $mean - $target > $tolerance } {
+        isolate_clock_registers $net BUFx8_ASAP7_75t_SL
+        incr isolated
+      }
+    }
+    set arrivals [clock_net_arrivals $root]
+    set moved 0
+    set trimmed 0
+
+    # One leaf a net and round, to keep the nets' slew
+    set taken {}
+    dict for {driver mean} $means {
+      if { $mean - $target <= $tolerance || ![clock_buffer $driver] } {
+        continue
+      }
+      set input [clock_driver_input $driver]
+      set net [$input getNet]
+      if { [clock_root $net] != $root } {
+        continue
+      }
+      set above [net_driver_iterm $net]
+      if { $above != "" && [string match clkdelay_* [[$above getInst] getName]] } {
+        remove_clock_buffer [$above getInst]
+        incr trimmed
+        continue
+      }
+      set own [expr { $mean - [iterm_arrival $input] }]
+      lassign [iterm_center $input] x y
+      set best [clock_tap_choice $arrivals $x $y [expr { $target - $own }] $step \
+        [concat $taken [list $net [inst_output_net $driver]]]]
+      if { $best == "" } {
+        continue
+      }
+      lassign $best best_net count cost
+      if { $cost >= $mean - $target } {
+        continue
+      }
+      $input disconnect
+      $input connect $best_net
+      if { $count > 0 } {
+        insert_clock_delay $input $count $master
+      }
+      lappend taken $best_net
+      utl::info FLW 965 [format "Late leaf %s (%.1f ps) onto %s with %d delay buffers (net %.1f ps)" \
+        [$driver getName] $mean [$best_net getName] $count [dict get $arrivals $best_net]]
+      incr moved
+    }
+    estimate_parasitics -placement
+    set sorted [lsort -real [dict values [clock_leaf_means $root]]]
+    utl::info FLW 964 [format "Late leaves round %d: %d moved, %d chains trimmed, %d nets isolated; leaves %.1f to %.1f ps" \
+      $round $moved $trimmed $isolated [lindex $sorted 0] [lindex $sorted end]]
+    if { $moved + $trimmed + $isolated == 0 } {
+      break
+    }
+  }
+}
+
+# clock_net_arrivals ROOT
+#   A dict from every net of ROOT's buffer tree that may take a tap (not the
+#   output of a tap or a delay buffer) to its driver's arrival (ps).
+proc clock_net_arrivals { root } {
+  set arrivals [dict create]
+  foreach net [clock_tree_nets $root] {
+    set driver [net_driver_iterm $net]
+    if { $driver == "" || [regexp {^clk(tap|delay)_} [[$driver getInst] getName]] } {
+      continue
+    }
+    set arrival [iterm_arrival $driver]
+    if { $arrival != "" } {
+      dict set arrivals $net $arrival
+    }
+  }
+  return $arrivals
+}
+
+# clock_tap_choice ARRIVALS X Y AIM STEP EXCLUDE
+#   The net of ARRIVALS whose arrival, delayed by a chain of buffers of STEP
+#   ps, comes nearest AIM (ps) at a pin at X Y (DBU), as {net count cost}.
+#   A chain can only delay, so arriving after AIM costs twice as much as
+#   before it. Distance to the net's driver costs 1 ps a micron, since a
+#   clock net is not buffered after the tree (run top-cts-2: 200 um cost a
+#   slice pin 80 to 260 ps).
+proc clock_tap_choice { arrivals x y aim step exclude } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  dict for {net arrival} $arrivals {
+    if { $net in $exclude } {
+      continue
+    }
+    set need [expr { $aim - $arrival }]
+    set count [expr { $need > 0 ? int(round($need / $step)) : 0 }]
+    set residual [expr { $need - $count * $step }]
+    set error [expr { $residual < 0 ? -2.0 * $residual : $residual }]
+    lassign [iterm_center [net_driver_iterm $net]] u v
+    set cost [expr { $error + (abs($u - $x) + abs($v - $y)) / double($dbu) }]
+    if { $best == "" || $cost < [lindex $best 2] } {
+      set best [list $net $count $cost]
+    }
+  }
+  return $best
+}
+
+# Takes a buffer out of a clock path, its loads onto its input net
+proc remove_clock_buffer { inst } {
+  set input [[clock_driver_input $inst] getNet]
+  set output [inst_output_net $inst]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
 }

@@ -5,6 +5,20 @@
 
 source $::env(FLOW_BLOCK_DIR)/setup.tcl
 
+# Leaves left late by the balance move onto earlier nets, and the balance
+# then delays what came early.
+proc advance_leaves { } {
+  if { ![info exists ::clock_leaf_advance] } {
+    return
+  }
+  lassign $::clock_leaf_balance root percentile tolerance master
+  lassign $::clock_leaf_advance late rounds
+  lassign $::clock_tap_delay delay_master step
+  set net [[ord::get_db_block] findNet $root]
+  advance_late_leaves $net $late $rounds $delay_master $step
+  balance_clock_leaves $net $percentile $tolerance $master 2
+}
+
 if { [info exists ::detached_clock_pins] } {
   attach_to_register_tree $::detached_clock_pins
 }
@@ -14,6 +28,7 @@ if { [info exists ::clock_net_split] } {
 if { [info exists ::clock_leaf_balance] } {
   lassign $::clock_leaf_balance root percentile tolerance master rounds
   balance_clock_leaves [[ord::get_db_block] findNet $root] $percentile $tolerance $master $rounds
+  advance_leaves
 }
 if { [info exists ::early_clock_pins] } {
   attach_early_pins $::early_clock_pins BUFx16f_ASAP7_75t_SL
@@ -22,6 +37,7 @@ if { [info exists ::early_clock_pins] } {
 # The early taps load the tree, so the leaves are balanced again.
 if { [info exists ::clock_leaf_balance] } {
   balance_clock_leaves [[ord::get_db_block] findNet $root] $percentile $tolerance $master 2
+  advance_leaves
 }
 
 # Each chain's flops on one leaf follow each other where they sit close

@@ -36,6 +36,12 @@ foreach inst [instances_of fake*] {
 }
 utl::info FLW 945 "Detached [llength $::detached_clock_pins] memory clock pins."
 
+# Gates of many or far-spread registers are cloned by location, so that no
+# gate's subtree sets the whole tree's latency. The AXI gate roots axi_clk
+# and stays one.
+lassign $::clock_gate_split limit span
+split_clock_gates $limit $span $::axi_clock_gate
+
 # The slices carry their own tree behind the clk pin, and the divider's clock
 # gate roots the whole AXI tree. The builder would balance the registers
 # against the slices by delaying every register branch (run top-cts-3: 188

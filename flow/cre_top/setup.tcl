@@ -39,11 +39,21 @@ set ::axi_clock_gate    {u_clock_divider.u_gate.*}
 # Clock gates are resized to this cell before the tree (clock.tcl).
 set ::clock_gate_master ICGx4_ASAP7_75t_L
 
+# Clock gates of more than 160 pins or spread over more than 85 um are split
+# before the tree (clock.tcl).
+set ::clock_gate_split  {160 85.0}
+
 # After the tree (post_clock.tcl), leaf nets longer than 50 um are split,
 # and leaves more than 10 ps before the 95th percentile of the leaf means
 # are delayed by chains of buffers.
 set ::clock_net_split    {50 BUFx12f_ASAP7_75t_SL}
 set ::clock_leaf_balance {clk 95 10 BUFx2_ASAP7_75t_L 3}
+
+# Leaf buffers more than 15 ps after the balance's target move onto earlier
+# nets, in up to three rounds. Early taps and moved leaves make up an early
+# net with a chain of these buffers, of about 20 ps each at SS.
+set ::clock_leaf_advance {15 3}
+set ::clock_tap_delay    {BUFx2_ASAP7_75t_L 20.0}
 
 # The slices' pins are tapped this much earlier than their timing view asks.
 # In run top-final-3 the routed tap net came 40 ps later than its estimate,
