@@ -297,10 +297,12 @@ proc scan_report { file } {
 #   the same leaf not yet taken, if one lies within REACH_UM (Manhattan), and
 #   otherwise the next one not yet taken in stitched order. A chain keeps its
 #   flops, its ports and its clock. A buffer that fed only the old scan input
-#   of a flop is removed.
+#   of a flop is removed. The stage stops (FLW-0931) if the order changed
+#   the driver of any functional pin or port.
 proc scan_order_by_leaf { out_patterns reach } {
   set block [ord::get_db_block]
   set reach [expr { round($reach * [$block getDbUnitsPerMicron]) }]
+  set sources [scan_functional_sources $out_patterns]
   set before 0
   set after 0
   set removed 0
@@ -418,6 +420,188 @@ proc scan_order_by_leaf { out_patterns reach } {
     }
   }
   utl::info FLW 909 "Scan paths between leaf clock nets: $before before ordering by leaf, $after after; $removed buffers removed."
+  scan_check_functional $sources $out_patterns
+}
+
+# scan_functional_sources OUT_PATTERNS
+#   The first driver that is not a buffer or delay cell of every functional
+#   input pin and of every output port that matches none of OUT_PATTERNS, as
+#   a dict from pin (inst/pin or port) to driver (inst/pin, port, or "" when
+#   undriven). A scan flop's SI pin is not functional.
+proc scan_functional_sources { out_patterns } {
+  set block [ord::get_db_block]
+
+  # Pin roles by master, in the order of each instance's iterms
+  set roles [dict create]
+  set drivers [dict create]
+  set readers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![dict exists $roles $master] } {
+      dict set roles $master [scan_pin_roles $inst]
+    }
+    lassign [dict get $roles $master] kind pins
+    if { $kind eq "skip" } {
+      continue
+    }
+    set iterms [$inst getITerms]
+    if { $kind eq "buffer" } {
+      lassign $pins input output
+      set net [[lindex $iterms $output] getNet]
+      if { $net != "NULL" } {
+        dict set drivers $net [list "" [[lindex $iterms $input] getNet]]
+      }
+      continue
+    }
+    set name [$inst getName]
+    foreach { index pin role } $pins {
+      set net [[lindex $iterms $index] getNet]
+      if { $role eq "input" } {
+        lappend readers $name/$pin $net
+      } elseif { $net != "NULL" } {
+        dict set drivers $net [list $name/$pin ""]
+      }
+    }
+  }
+
+  # Ports
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if { [$bterm getIoType] eq "INPUT" } {
+      if { $net != "NULL" } {
+        dict set drivers $net [list $name ""]
+      }
+      continue
+    }
+    set scan 0
+    foreach pattern $out_patterns {
+      if { [string match $pattern $name] } {
+        set scan 1
+        break
+      }
+    }
+    if { !$scan } {
+      lappend readers $name $net
+    }
+  }
+
+  set known [dict create]
+  set sources [dict create]
+  foreach { pin net } $readers {
+    dict set sources $pin [scan_net_source $net drivers known]
+  }
+  return $sources
+}
+
+# Kind of a master (skip, buffer or cell) and the iterm index of its pins:
+# input and output for a buffer, index, name and role for a cell
+proc scan_pin_roles { inst } {
+  set master [[$inst getMaster] getName]
+  if { [string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master] } {
+    return {skip {}}
+  }
+  set buffer [expr { [string match BUF* $master] || [string match HB* $master] }]
+  set scan [string match SDFH* $master]
+  set pins {}
+  set input ""
+  set output ""
+  set index 0
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if { [$iterm isOutputSignal] } {
+      lappend pins $index $name output
+      if { $output eq "" } {
+        set output $index
+      }
+    } elseif { [$iterm isInputSignal] && !($scan && $name eq "SI") } {
+      lappend pins $index $name input
+      if { $input eq "" } {
+        set input $index
+      }
+    }
+    incr index
+  }
+  if { $buffer && $input ne "" && $output ne "" } {
+    return [list buffer [list $input $output]]
+  }
+  return [list cell $pins]
+}
+
+# scan_net_source NET DRIVERS KNOWN
+#   The first driver of NET that is not a buffer or delay cell, walking back
+#   through them in the dict DRIVERS (net to driver and, for a buffer, its
+#   input net). KNOWN keeps each net's answer for the next call.
+proc scan_net_source { net drivers_name known_name } {
+  upvar 1 $drivers_name drivers $known_name known
+  set path [dict create]
+  set source ""
+  while { $net != "NULL" } {
+    if { [dict exists $known $net] } {
+      set source [dict get $known $net]
+      break
+    }
+    if { ![dict exists $drivers $net] || [dict exists $path $net] } {
+      break
+    }
+    dict set path $net 1
+    lassign [dict get $drivers $net] driver input
+    if { $input eq "" } {
+      set source $driver
+      break
+    }
+    set net $input
+  }
+  foreach step [dict keys $path] {
+    dict set known $step $source
+  }
+  return $source
+}
+
+# scan_check_functional SOURCES OUT_PATTERNS
+#   Compares the functional sources now with SOURCES, recorded before the
+#   scan order, and stops the stage if any differs.
+proc scan_check_functional { before out_patterns } {
+  set after [scan_functional_sources $out_patterns]
+  set changes {}
+  dict for { pin old } $before {
+    if { ![dict exists $after $pin] } {
+      lappend changes $pin $old absent
+    } elseif { [dict get $after $pin] ne $old } {
+      lappend changes $pin $old [dict get $after $pin]
+    }
+  }
+  dict for { pin new } $after {
+    if { ![dict exists $before $pin] } {
+      lappend changes $pin absent $new
+    }
+  }
+  set count [expr { [llength $changes] / 3 }]
+  if { $count == 0 } {
+    utl::info FLW 930 "Scan order left the sources of [dict size $before] functional pins and ports unchanged."
+    return
+  }
+
+  # A few lines, then the count
+  set shown 0
+  foreach { pin old new } $changes {
+    if { $shown == 20 } {
+      utl::warn FLW 932 "[expr { $count - $shown }] more functional sources changed."
+      break
+    }
+    if { $old eq "" } {
+      set old none
+    }
+    if { $new eq "" } {
+      set new none
+    }
+    utl::warn FLW 933 "Functional source changed by the scan order: $pin: $old -> $new"
+    incr shown
+  }
+  utl::error FLW 931 "Scan order changed the sources of $count functional pins and ports."
 }
 
 # Scan paths in a chain whose two flops sit on different leaf clock nets
