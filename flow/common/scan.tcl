@@ -307,9 +307,14 @@ proc scan_order_by_leaf { out_patterns reach } {
   set after 0
   set removed 0
   foreach bterm [scan_ports $out_patterns] {
-    # The chain, walked back from its output port through any buffers
+    # The chain, walked back from its output port through any buffers.
+    # The new last flop joins the tail below the first buffer whose output
+    # also feeds other loads, since moving that buffer's input would move
+    # those loads too. Between flops only SI pins are moved, and a shared
+    # buffer there keeps its loads.
     set flops {}
     set reader $bterm
+    set tail_reader ""
     set net [$bterm getNet]
     while { $net != "NULL" } {
       set driver [net_driver_inst $net]
@@ -318,13 +323,16 @@ proc scan_order_by_leaf { out_patterns reach } {
       }
       set master [[$driver getMaster] getName]
       if { [string match SDFH* $master] } {
-        if { [llength $flops] == 0 } {
+        if { $tail_reader eq "" } {
           set tail_reader $reader
         }
         set flops [linsert $flops 0 $driver]
         set reader [$driver findITerm SI]
         set net [$reader getNet]
       } elseif { [string match BUF* $master] || [string match HB* $master] } {
+        if { $tail_reader eq "" && ![scan_net_serves_only $net $reader] } {
+          set tail_reader $reader
+        }
         set reader [$driver findITerm A]
         set net [$reader getNet]
       } else {
@@ -602,6 +610,24 @@ proc scan_check_functional { before out_patterns } {
     incr shown
   }
   utl::error FLW 931 "Scan order changed the sources of $count functional pins and ports."
+}
+
+# Whether a net's one load is READER (an iterm or a port), its driver aside
+proc scan_net_serves_only { net reader } {
+  if { [llength [$net getBTerms]] + [llength [$net getITerms]] != 2 } {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if { $bterm ne $reader } {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { $iterm ne $reader && ![$iterm isOutputSignal] } {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Scan paths in a chain whose two flops sit on different leaf clock nets
