@@ -68,8 +68,8 @@ signoff-clean:
 # reach no rail.
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan
-ci: ci-signoff ci-flow ci-early ci-floorplan
+.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-scan-order
+ci: ci-signoff ci-flow ci-early ci-floorplan ci-scan-order
 
 ci-signoff:
 	$(SIGNOFF) run signoff/cre_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/slice
@@ -88,3 +88,6 @@ ci-early: ci-flow
 ci-floorplan: ci-flow
 	$(PYTHON) scripts/check_floorplan.py --levels cre_slice \
 	  --slice-odb $(call results,cre_slice)/3_5_place_dp.odb
+
+ci-scan-order:
+	BUILD_DIR=$(CI_BUILD)/scan_order bash tests/scan_order/run.sh

@@ -131,7 +131,7 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check and the floorplan check |
+| `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check, the floorplan check and the scan order test |
 | `make cre_slice-route`, `make cre_top-place` | one level to a stage (ORFS, build under `build/`); a level whose inputs' content changed since its build is built again from synthesis (scripts/level_inputs.sh) |
 | `make cre_top-eco` | the top's repair on its routed database in two rounds (variants eco_1 and eco_2: timing, slew and clock slew repair with incremental routing, then the supply grid drawn again), whose last results are the top's final ones; each round ends in its own round.done, so a stopped make takes up the round where it stopped |
 | `make cre_slice-views` | the slice to GDS and its hand-off views (LEF, GDS, netlist, and Liberty written one corner to a session) in `build/views/cre_slice`, which the top reads |
@@ -140,6 +140,7 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 | `make own-checks` | the project's own checks on the built levels: flat timing (one session a mode and corner), the slice port budgets against it, scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, and the four-state simulation |
 | `make model` | the Murphi models of the slot protocol and the match pipeline (outside CI, about six minutes) |
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
+| `bash tests/scan_order/run.sh` | the scan order by leaf on a four-flop chain in one OpenROAD session, whose last flop reaches scan_out[0] through a buffer that also feeds a NAND2. The gate must keep its driver after the order, and the guard must stop an order that moves the shared buffer (FLW-0931). The test is seen to fail with the guard taken out and with the old tail join |
 
 CI leaves out the top's early check, because the top needs the slice's abstract views, which only a
 full slice run writes. CI passed in 20.6 minutes in a clean clone of commit 8da1a2c, run with an empty HOME beside the clean run clean-signoff-3; the later commits change records only.
