@@ -25,13 +25,16 @@ set ::control_height_um     30.0
 
 set ::top_scan_in       [list {scan_in\[2[4-9]\]} {scan_in\[3[0-9]\]}]
 set ::top_scan_out      [list {scan_out\[2[4-9]\]} {scan_out\[3[0-9]\]}]
-# The top's chains are not ordered by leaf after the tree (scan_order_by_leaf,
-# ::scan_leaf_reach_um): in run clean-signoff-2 the ordering moved the input
-# of a buffer that fed both a chain's scan output and functional logic, and
-# the sign-off's equiv and rtl checks found 8 registers whose next state
-# differs (runs/clean_signoff.rst, section 5). The order stays out until
-# scan_order_by_leaf reconnects only what serves the scan path alone.
-set ::scan_out_ports    $::top_scan_out
+
+# After the tree, each chain's flops on one leaf follow each other within
+# 8 um (post_clock.tcl). A trial on the top (top-scan-order-1) took the hold
+# buffers after the tree from 1,222 to 782 um2. In run clean-signoff-2 an
+# earlier walk moved the input of a buffer that fed both a chain's scan
+# output and functional logic, and equiv found 8 registers changed; the order
+# now joins a chain below such a buffer and stops if any functional pin
+# would get another source (FLW-0931).
+set ::scan_out_ports     $::top_scan_out
+set ::scan_leaf_reach_um 8.0
 
 # The clock gate that makes axi_clk
 set ::axi_clock_gate    {u_clock_divider.u_gate.*}
