@@ -58,8 +58,11 @@ set ::clock_leaf_balance {clk 95 10 BUFx2_ASAP7_75t_L 3}
 set ::clock_leaf_advance {15 3}
 set ::clock_tap_delay    {BUFx2_ASAP7_75t_L 20.0}
 
-# The slices' pins are tapped this much earlier than their timing view asks.
-# In run top-final-3 the routed tap net came 40 ps later than its estimate,
-# and flat timing put the slice registers 26 ps further behind the pin than
-# the view's clock tree path, while the top registers came 37 ps earlier.
-set ::slice_tap_advance_ps 70
+# The slices' pins are aimed this much earlier than their timing view's mean
+# clock tree path asks, so that the latest slice register lands with the
+# latest top register. The view's latest path lies 27 ps after its mean
+# (230.7 and 285.1 ps for slice-route-5 at SS), flat timing put the latest
+# slice register 18 ps after the view's latest (303 ps behind the pin, run
+# top-eco-2-checks), and the latest top register lies about 24 ps after the
+# mean once late leaves are moved (run top-next-5).
+set ::slice_tap_advance_ps 20
