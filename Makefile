@@ -106,46 +106,57 @@ $(VIEWS)/%/views.done: $$(call final,$$*)/6_final.odb
 	touch $@
 
 #-------------------------------------------------------------------------------
-# Repair on the routed top
+# Repair on the routed levels
 #-------------------------------------------------------------------------------
 
-# The top's last stage repairs its routed database in rounds, each a variant
-# eco_N that starts from the one before (flow/cre_top/eco.tcl) and then draws
-# the supply grid again (eco_grid.tcl). The last round's results are the top's
-# final ones. Each round ends in a file of its own, round.done, so that a make
-# that was stopped takes up the round where it stopped; a round starts from
-# the database of the one before, and the first from the flow's final one.
-ECO_ROUNDS := 1 2
+# A level's last stage repairs its routed database in rounds, each a variant
+# eco_N that starts from the one before (flow/common/eco.tcl). The last
+# round's results are the level's final ones. Each round ends in a file of its
+# own, round.done, so that a make that was stopped takes up the round where it
+# stopped; a round starts from the database of the one before, and the first
+# from the flow's final one.
+ECO_ROUNDS_cre_top      := 1 2
 FINAL_VARIANT_cre_slice := base
-FINAL_VARIANT_cre_top   := eco_$(lastword $(ECO_ROUNDS))
+FINAL_VARIANT_cre_top   := eco_$(lastword $(ECO_ROUNDS_cre_top))
 final = $(BUILD)/$(1)/results/asap7/$(1)/$(FINAL_VARIANT_$(1))
-eco   = $(BUILD)/cre_top/results/asap7/cre_top/eco_$(1)
+eco   = $(BUILD)/$(1)/results/asap7/$(1)/eco_$(2)
+ECO_LEVELS := $(foreach level,$(LEVELS),$(if $(ECO_ROUNDS_$(level)),$(level)))
 
-.PHONY: cre_top-eco
-cre_top-eco: cre_top-finish
-	$(MAKE) $(call eco,$(lastword $(ECO_ROUNDS)))/round.done
+# The top draws its supply grid again after each round.
+ECO_GRID_cre_top := $(CURDIR)/flow/cre_top/eco_grid.tcl
 
-# $(call eco_round,ROUND,SOURCE_FOLDER,PREREQUISITE)
+define level_eco
+.PHONY: $(1)-eco
+$(1)-eco: $(1)-finish
+	$$(MAKE) $(call eco,$(1),$(lastword $(ECO_ROUNDS_$(1))))/round.done
+endef
+
+# The first round starts from the flow's final database, each later one from
+# the round before.
+round_source       = $(if $(filter 1,$(2)),$(call results,$(1)),$(call eco,$(1),$(shell expr $(2) - 1)))
+round_prerequisite = $(if $(filter 1,$(2)),$(call results,$(1))/6_final.odb,$(call round_source,$(1),$(2))/round.done)
+
+# $(call eco_round,LEVEL,ROUND)
 # A round writes its constraints as 6_1_fill.sdc, and the flow's own
 # 6_final.sdc is a copy of 5_route.sdc, which a round does not have; the
 # round's file is its final one.
 define eco_round
-$(call eco,$(1))/round.done: $(3)
+$(call eco,$(1),$(2))/round.done: $(call round_prerequisite,$(1),$(2))
 	for kind in results logs reports objects; do \
-	  rm -rf $(BUILD)/cre_top/$$$$kind/asap7/cre_top/eco_$(1); \
-	  mkdir -p $(BUILD)/cre_top/$$$$kind/asap7/cre_top/eco_$(1); \
+	  rm -rf $(BUILD)/$(1)/$$$$kind/asap7/$(1)/eco_$(2); \
+	  mkdir -p $(BUILD)/$(1)/$$$$kind/asap7/$(1)/eco_$(2); \
 	done
-	$$(call orfs,cre_top,run RUN_SCRIPT=$(CURDIR)/flow/cre_top/eco.tcl FLOW_VARIANT=eco_$(1) \
-	  ECO_ROUND=$(1) ECO_SOURCE=$(2) RUN_LOG_NAME_STEM=6_0_eco)
-	$$(call orfs,cre_top,run RUN_SCRIPT=$(CURDIR)/flow/cre_top/eco_grid.tcl \
-	  FLOW_VARIANT=eco_$(1) RUN_LOG_NAME_STEM=6_0_eco_grid)
-	$$(call orfs,cre_top,do-6_report do-gds FLOW_VARIANT=eco_$(1))
-	cp $(call eco,$(1))/6_1_fill.sdc $(call eco,$(1))/6_final.sdc
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl FLOW_VARIANT=eco_$(2) \
+	  ECO_ROUND=$(2) ECO_SOURCE=$(call round_source,$(1),$(2)) RUN_LOG_NAME_STEM=6_0_eco)
+	$(if $(ECO_GRID_$(1)),$$(call orfs,$(1),run RUN_SCRIPT=$(ECO_GRID_$(1)) \
+	  FLOW_VARIANT=eco_$(2) RUN_LOG_NAME_STEM=6_0_eco_grid))
+	$$(call orfs,$(1),do-6_report do-gds FLOW_VARIANT=eco_$(2))
+	cp $(call eco,$(1),$(2))/6_1_fill.sdc $(call eco,$(1),$(2))/6_final.sdc
 	touch $$@
 endef
-$(eval $(call eco_round,1,$(call results,cre_top),$(call results,cre_top)/6_final.odb))
-$(foreach round,$(wordlist 2,$(words $(ECO_ROUNDS)),$(ECO_ROUNDS)),$(eval \
-  $(call eco_round,$(round),$(call eco,$(shell expr $(round) - 1)),$(call eco,$(shell expr $(round) - 1))/round.done)))
+
+$(foreach level,$(ECO_LEVELS),$(eval $(call level_eco,$(level))))
+$(foreach level,$(ECO_LEVELS),$(foreach round,$(ECO_ROUNDS_$(level)),$(eval $(call eco_round,$(level),$(round)))))
 
 # Sign-off, models and CI. They are kept apart because the build check
 # (scripts/level_inputs.sh) reads this file as an input of every level.

@@ -1,6 +1,6 @@
 #-------------------------------------------------------------------------------
 # eco.tcl
-# Timing, slew and clock-slew repair on the routed top
+# Timing, slew and clock-slew repair on a routed level
 #-------------------------------------------------------------------------------
 
 # Round ECO_ROUND reads 6_final.odb and 6_final.spef of ECO_SOURCE and writes
@@ -23,12 +23,14 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
 
-# Sign-off times scan_in from the register at the mean arrival of one corner,
-# while this session picks it with both corners loaded, and shift mode's mean
-# spans the axi_clk registers too. Hold is therefore repaired against an input
-# that many ps earlier, by round.
-set advance [lindex $::env(ECO_SCAN_IN_ADVANCE_PS) [expr { $::env(ECO_ROUND) - 1 }]]
-set_input_delay {*}$core_edge -min [expr { -$advance }] [get_ports {scan_in[*]}]
+# Sign-off times the top's scan_in from the register at the mean arrival of
+# one corner, while this session picks it with both corners loaded, and shift
+# mode's mean spans the axi_clk registers too. Hold is therefore repaired
+# against an input that many ps earlier, by round.
+if { [info exists ::env(ECO_SCAN_IN_ADVANCE_PS)] } {
+  set advance [lindex $::env(ECO_SCAN_IN_ADVANCE_PS) [expr { $::env(ECO_ROUND) - 1 }]]
+  set_input_delay {*}$core_edge -min [expr { -$advance }] [get_ports {scan_in[*]}]
+}
 
 proc eco_report { stage } {
   report_check_types -max_slew -max_capacitance -violators -digits 1 \
