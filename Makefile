@@ -75,7 +75,7 @@ VIEW_CORNERS := slow fast typical
 # database, so that a make that is run again keeps them, and with them their
 # dates, which the top's flow goes by. A GDS that the flow merges again (it
 # goes by the dates of its technology files) writes no new views.
-cre_slice-views: cre_slice-finish
+cre_slice-views: cre_slice-eco
 	$(MAKE) $(VIEWS)/cre_slice/views.done
 	$(call views_gds,cre_slice)
 cre_top-views: cre_top-eco
@@ -115,8 +115,9 @@ $(VIEWS)/%/views.done: $$(call final,$$*)/6_final.odb
 # own, round.done, so that a make that was stopped takes up the round where it
 # stopped; a round starts from the database of the one before, and the first
 # from the flow's final one.
+ECO_ROUNDS_cre_slice    := 1
 ECO_ROUNDS_cre_top      := 1 2
-FINAL_VARIANT_cre_slice := base
+FINAL_VARIANT_cre_slice := eco_$(lastword $(ECO_ROUNDS_cre_slice))
 FINAL_VARIANT_cre_top   := eco_$(lastword $(ECO_ROUNDS_cre_top))
 final = $(BUILD)/$(1)/results/asap7/$(1)/$(FINAL_VARIANT_$(1))
 eco   = $(BUILD)/$(1)/results/asap7/$(1)/eco_$(2)

@@ -37,12 +37,19 @@ for file in "${files[@]}"; do
   fi
 done
 
-# The flow's own folders of this variant (FLOW_VARIANT, base by default)
+# The flow's own folders of this variant (FLOW_VARIANT, base by default). A
+# level's final results are those of its last repair round (eco_N), and the
+# rounds start from the base variant, so they are removed with it.
 variant=${FLOW_VARIANT:-base}
 folders=()
+shopt -s nullglob
 for kind in results logs reports objects; do
   folders+=("$build/$level/$kind/asap7/$level/$variant")
+  if [ "$variant" = base ]; then
+    folders+=("$build/$level/$kind/asap7/$level"/eco_*)
+  fi
 done
+shopt -u nullglob
 
 digest=$(sha256sum "${files[@]}" | sed "s#$build/##" | sha256sum | cut -d' ' -f1)
 stamp=$build/$level/inputs_$variant.sha

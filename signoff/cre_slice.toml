@@ -22,8 +22,8 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 # ------------------------------------------------------------------------------
 [files]
 synth = "build/cre_slice/results/asap7/cre_slice/base/1_2_yosys.v"
-odb   = "build/cre_slice/results/asap7/cre_slice/base/6_final.odb"
-gds   = "build/cre_slice/results/asap7/cre_slice/base/6_final.gds"
+odb   = "build/cre_slice/results/asap7/cre_slice/eco_1/6_final.odb"
+gds   = "build/cre_slice/results/asap7/cre_slice/eco_1/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -109,3 +109,22 @@ export SETUP_SLACK_MARGIN     = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+#-------------------------------------------------------------------------------
+# Repair on the routed database (eco.tcl, variant eco_1)
+#-------------------------------------------------------------------------------
+
+# Global routing's repair left one partial-sum memory's write-data pin 11.2 ps
+# short of hold (RSZ-0064), and a hold repair on the routed database mended
+# it with one buffer. The round reads the routed parasitics, so its hold
+# margin covers only the 4 to 6 ps by which flat timing reads hold inside a
+# block worse than alone.
+export ECO_HOLD_MARGIN   = 6
+# Setup is repaired to the 10 ps that the earlier stages aim at, which
+# touches only the paths that routing took under it.
+export ECO_SETUP_MARGIN  = 10
+# New and split nets are judged on estimated wires until they are routed,
+# and repair aims 10% under the slew and capacitance limits to allow for them.
+export ECO_SLEW_MARGIN   = 10
+# Leaf slews are read at the slow corner, about 1.45 times the typical slew
+# that sign-off holds to 60 ps at a clock pin.
+export ECO_CLOCK_SLEW_PS = 85
