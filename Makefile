@@ -137,6 +137,28 @@ endef
 round_source       = $(if $(filter 1,$(2)),$(call results,$(1)),$(call eco,$(1),$(shell expr $(2) - 1)))
 round_prerequisite = $(if $(filter 1,$(2)),$(call results,$(1))/6_final.odb,$(call round_source,$(1),$(2))/round.done)
 
+# The router can stop on a pin that has no access point (DRT-1231) on a net
+# that the round did not touch. Routing that net again in the same session
+# left 47 violations on untouched clock nets against the supply rails, so the
+# round starts again from the beginning with the pins that its log names
+# (ECO_REROUTE_PINS), whose nets then lose their wires as well. The log of
+# each failed attempt is kept.
+# $(call eco_attempts,LEVEL,ROUND)
+define eco_attempts
+pins=; \
+log=$(BUILD)/$(1)/logs/asap7/$(1)/eco_$(2)/6_0_eco.log; \
+for attempt in 1 2 3; do \
+  ECO_REROUTE_PINS="$$pins" $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+    FLOW_VARIANT=eco_$(2) ECO_ROUND=$(2) ECO_SOURCE=$(call round_source,$(1),$(2)) \
+    RUN_LOG_NAME_STEM=6_0_eco) && break; \
+  found=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
+  if [ -z "$$found" ] || [ $$attempt = 3 ]; then exit 1; fi; \
+  mv $$log $${log%.log}_attempt_$$attempt.log; \
+  echo "$(1) round $(2): no access point at" $$found", starting the round again"; \
+  pins="$$pins $$found"; \
+done
+endef
+
 # $(call eco_round,LEVEL,ROUND)
 # A round writes its constraints as 6_1_fill.sdc, and the flow's own
 # 6_final.sdc is a copy of 5_route.sdc, which a round does not have; the
@@ -147,8 +169,7 @@ $(call eco,$(1),$(2))/round.done: $(call round_prerequisite,$(1),$(2))
 	  rm -rf $(BUILD)/$(1)/$$$$kind/asap7/$(1)/eco_$(2); \
 	  mkdir -p $(BUILD)/$(1)/$$$$kind/asap7/$(1)/eco_$(2); \
 	done
-	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl FLOW_VARIANT=eco_$(2) \
-	  ECO_ROUND=$(2) ECO_SOURCE=$(call round_source,$(1),$(2)) RUN_LOG_NAME_STEM=6_0_eco)
+	$$(call eco_attempts,$(1),$(2))
 	$(if $(ECO_GRID_$(1)),$$(call orfs,$(1),run RUN_SCRIPT=$(ECO_GRID_$(1)) \
 	  FLOW_VARIANT=eco_$(2) RUN_LOG_NAME_STEM=6_0_eco_grid))
 	$$(call orfs,$(1),do-6_report do-gds FLOW_VARIANT=eco_$(2))

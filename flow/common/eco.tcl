@@ -169,6 +169,20 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# Pins the router found no access to in an earlier attempt (Makefile)
+foreach name [regexp -all -inline {\S+} [env_var_or_empty ECO_REROUTE_PINS]] {
+  set iterm [$block findITerm $name]
+  if { $iterm == "NULL" } {
+    utl::error FLW 954 "ECO: no pin $name, which ECO_REROUTE_PINS names."
+  }
+  set net [$iterm getNet]
+  if { $net != "NULL" && ![$net isSpecial] } {
+    dict set touched [$net getName] $net
+    utl::info FLW 955 "ECO: net [$net getName] of $name routed again."
+  }
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
