@@ -132,6 +132,14 @@ $(1)-eco: $(1)-finish
 	$$(MAKE) $(call eco,$(1),$(lastword $(ECO_ROUNDS_$(1))))/round.done
 endef
 
+# The top's rounds load one corner each, the slow corner first and then the
+# fast. With both loaded, the generated clock axi_clk takes the slow corner's
+# latency up to its divider at the fast corner too, and a round repairs hold
+# misses that the sign-off, one corner at a time, does not see. The slice has
+# no generated clock, and its round loads both corners.
+ECO_CORNERS_cre_top := slow fast
+round_corners = $(if $(ECO_CORNERS_$(1)),CORNERS=$(word $(2),$(ECO_CORNERS_$(1))))
+
 # The first round starts from the flow's final database, each later one from
 # the round before.
 round_source       = $(if $(filter 1,$(2)),$(call results,$(1)),$(call eco,$(1),$(shell expr $(2) - 1)))
@@ -150,7 +158,7 @@ log=$(BUILD)/$(1)/logs/asap7/$(1)/eco_$(2)/6_0_eco.log; \
 for attempt in 1 2 3; do \
   ECO_REROUTE_PINS="$$pins" $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
     FLOW_VARIANT=eco_$(2) ECO_ROUND=$(2) ECO_SOURCE=$(call round_source,$(1),$(2)) \
-    RUN_LOG_NAME_STEM=6_0_eco) && break; \
+    RUN_LOG_NAME_STEM=6_0_eco $(call round_corners,$(1),$(2))) && break; \
   found=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
   if [ -z "$$found" ] || [ $$attempt = 3 ]; then exit 1; fi; \
   mv $$log $${log%.log}_attempt_$$attempt.log; \

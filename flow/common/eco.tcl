@@ -24,9 +24,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # Sign-off times the top's scan_in from the register at the mean arrival of
-# one corner, while this session picks it with both corners loaded, and shift
-# mode's mean spans the axi_clk registers too. Hold is therefore repaired
-# against an input that many ps earlier, by round.
+# one corner, and shift mode's mean spans the axi_clk registers too. Hold is
+# therefore repaired against an input that many ps earlier, by round.
 if { [info exists ::env(ECO_SCAN_IN_ADVANCE_PS)] } {
   set advance [lindex $::env(ECO_SCAN_IN_ADVANCE_PS) [expr { $::env(ECO_ROUND) - 1 }]]
   set_input_delay {*}$core_edge -min [expr { -$advance }] [get_ports {scan_in[*]}]
@@ -89,6 +88,8 @@ set_placement_padding -global \
 # Clock leaves whose slew the tree left over the limit get a stronger driver
 # ahead of the repairs, which then see their new arrival. Slews are read at
 # the slow corner, about 1.45 times the typical one that the limit applies to.
+# A round that loads the fast corner alone reads lower slews and strengthens
+# fewer leaves.
 set leaf_nets {}
 foreach pin [all_registers -clock_pins] {
   lappend leaf_nets [get_full_name [get_nets -of_objects $pin]]
