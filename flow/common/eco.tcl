@@ -1,6 +1,6 @@
 #-------------------------------------------------------------------------------
 # eco.tcl
-# Timing, slew and clock-slew repair on the routed top
+# Timing, slew and clock-slew repair on a routed level
 #-------------------------------------------------------------------------------
 
 # Round ECO_ROUND reads 6_final.odb and 6_final.spef of ECO_SOURCE and writes
@@ -23,12 +23,13 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
 
-# Sign-off times scan_in from the register at the mean arrival of one corner,
-# while this session picks it with both corners loaded, and shift mode's mean
-# spans the axi_clk registers too. Hold is therefore repaired against an input
-# that many ps earlier, by round.
-set advance [lindex $::env(ECO_SCAN_IN_ADVANCE_PS) [expr { $::env(ECO_ROUND) - 1 }]]
-set_input_delay {*}$core_edge -min [expr { -$advance }] [get_ports {scan_in[*]}]
+# Sign-off times the top's scan_in from the register at the mean arrival of
+# one corner, and shift mode's mean spans the axi_clk registers too. Hold is
+# therefore repaired against an input that many ps earlier, by round.
+if { [info exists ::env(ECO_SCAN_IN_ADVANCE_PS)] } {
+  set advance [lindex $::env(ECO_SCAN_IN_ADVANCE_PS) [expr { $::env(ECO_ROUND) - 1 }]]
+  set_input_delay {*}$core_edge -min [expr { -$advance }] [get_ports {scan_in[*]}]
+}
 
 proc eco_report { stage } {
   report_check_types -max_slew -max_capacitance -violators -digits 1 \
@@ -87,6 +88,8 @@ set_placement_padding -global \
 # Clock leaves whose slew the tree left over the limit get a stronger driver
 # ahead of the repairs, which then see their new arrival. Slews are read at
 # the slow corner, about 1.45 times the typical one that the limit applies to.
+# A round that loads the fast corner alone reads lower slews and strengthens
+# fewer leaves.
 set leaf_nets {}
 foreach pin [all_registers -clock_pins] {
   lappend leaf_nets [get_full_name [get_nets -of_objects $pin]]
@@ -167,6 +170,20 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# Pins the router found no access to in an earlier attempt (Makefile)
+foreach name [regexp -all -inline {\S+} [env_var_or_empty ECO_REROUTE_PINS]] {
+  set iterm [$block findITerm $name]
+  if { $iterm == "NULL" } {
+    utl::error FLW 954 "ECO: no pin $name, which ECO_REROUTE_PINS names."
+  }
+  set net [$iterm getNet]
+  if { $net != "NULL" && ![$net isSpecial] } {
+    dict set touched [$net getName] $net
+    utl::info FLW 955 "ECO: net [$net getName] of $name routed again."
+  }
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
