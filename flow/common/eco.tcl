@@ -95,9 +95,15 @@ foreach pin [all_registers -clock_pins] {
   lappend leaf_nets [get_full_name [get_nets -of_objects $pin]]
 }
 set stronger {
-  BUFx4_ASAP7_75t_L   BUFx8_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L   BUFx12f_ASAP7_75t_L
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L    BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L    BUFx12f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L  BUFx24_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L   BUFx24_ASAP7_75t_SL
+  BUFx4_ASAP7_75t_SL   BUFx8_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL   BUFx12f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 }
 foreach name [lsort -unique $leaf_nets] {
   set worst 0.0
