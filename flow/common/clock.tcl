@@ -259,13 +259,16 @@ proc attach_on_early_tap { iterm root insertion target master_name } {
 }
 
 # clock_tap_buffer ITERM NET MASTER
-#   A new buffer of MASTER beside a clock pin, from NET to the pin
+#   A new buffer of MASTER from NET to a clock pin, beside NET's driver. The
+#   tap buffer drives the long wire, so that the tree's net sees a short stub
+#   (run top-next-6: taps on trunk nets with their wires to the pins made
+#   every leaf 60 ps later).
 proc clock_tap_buffer { iterm net master_name } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set name "clktap_[regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]"
   set buffer [odb::dbInst_create $block $master $name]
-  lassign [iterm_center $iterm] x y
+  lassign [iterm_center [net_driver_iterm $net]] x y
   place_beside $buffer $x $y
   set out [odb::dbNet_create $block "${name}_net"]
   $out setSigType CLOCK
@@ -542,13 +545,16 @@ proc isolate_clock_registers { net master_name } {
   }
 }
 
-# insert_clock_delay ITERM COUNT MASTER
-#   Puts a chain of COUNT buffers of MASTER ahead of a clock pin, beside it.
-proc insert_clock_delay { iterm count master_name } {
+# insert_clock_delay ITERM COUNT MASTER ?X Y?
+#   Puts a chain of COUNT buffers of MASTER ahead of a clock pin, beside it
+#   or at X Y (DBU).
+proc insert_clock_delay { iterm count master_name { x "" } { y "" } } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set core [$block getCoreArea]
-  lassign [iterm_center $iterm] x y
+  if { $x eq "" } {
+    lassign [iterm_center $iterm] x y
+  }
   set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], $x)) }]
   set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], $y)) }]
   for { set k 0 } { $k < $count } { incr k } {
@@ -825,7 +831,7 @@ proc advance_late_leaves { root tolerance rounds master step } {
       $input disconnect
       $input connect $best_net
       if { $count > 0 } {
-        insert_clock_delay $input $count $master
+        insert_clock_delay $input $count $master {*}[iterm_center [net_driver_iterm $best_net]]
       }
       lappend taken $best_net
       utl::info FLW 965 [format "Late leaf %s (%.1f ps) onto %s with %d delay buffers (net %.1f ps)" \
