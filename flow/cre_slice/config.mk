@@ -105,9 +105,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLICE_DIR)/clock.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/post_clock.tcl
 # Routing took 6.4 ps of hold at FF from the repair at global route (run
-# slice-route-3: -1.4 ps at sign-off from a 5 ps margin), and hold inside a
-# block reads 4 to 6 ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN      = 15
+# slice-route-3: -1.4 ps at sign-off from a 5 ps margin). The repair round
+# on the routed database now mends what routing takes, so the earlier stages
+# keep only 8 ps, and the slice's utilization, over its limit by 0.29 points
+# with 139.5 um2 of hold buffers at 15 ps (run slice-next-3), comes down.
+export HOLD_SLACK_MARGIN      = 8
 export SETUP_SLACK_MARGIN     = 10
 
 #-------------------------------------------------------------------------------
@@ -126,8 +128,8 @@ export MAX_ROUTING_LAYER = M6
 # short of hold (RSZ-0064), and a hold repair on the routed database mended
 # it with one buffer. The round reads the routed parasitics, so its hold
 # margin covers only the 4 to 6 ps by which flat timing reads hold inside a
-# block worse than alone.
-export ECO_HOLD_MARGIN   = 6
+# block worse than alone, with 2 ps to spare.
+export ECO_HOLD_MARGIN   = 8
 # Setup is repaired to the 10 ps that the earlier stages aim at, which
 # touches only the paths that routing took under it.
 export ECO_SETUP_MARGIN  = 10
