@@ -774,8 +774,9 @@ proc place_beside { inst x y } {
 #-------------------------------------------------------------------------------
 
 # advance_late_leaves ROOT TOLERANCE ROUNDS MASTER STEP
-#   After the leaf balance: every leaf buffer of ROOT's ungated tree whose
-#   registers' mean lies more than TOLERANCE (ps) after the balance's target
+#   After the leaf balance: every leaf buffer or clock gate on ROOT's
+#   ungated tree whose registers' mean lies more than TOLERANCE (ps) after
+#   the balance's target
 #   goes onto the net whose arrival, plus the leaf's own delay and a chain of
 #   MASTER buffers of about STEP ps each ahead of it, comes nearest the
 #   target, distance counting 1 ps a micron. A leaf behind a delay chain of
@@ -803,16 +804,23 @@ proc advance_late_leaves { root tolerance rounds master step } {
     # One leaf a net and round, to keep the nets' slew
     set taken {}
     dict for {driver mean} $means {
-      if { $mean - $target <= $tolerance || ![clock_buffer $driver] } {
+      if { $mean - $target <= $tolerance } {
+        continue
+      }
+      if { ![clock_buffer $driver] && ![string match ICG* [[$driver getMaster] getName]] } {
         continue
       }
       set input [clock_driver_input $driver]
       set net [$input getNet]
       if { [clock_root $net] != $root } {
+        utl::info FLW 966 [format "Late leaf %s (%.1f ps) stays: it is behind a clock gate" [$driver getName] $mean]
         continue
       }
+
+      # A chain of the balance that feeds this leaf alone loses a buffer
       set above [net_driver_iterm $net]
-      if { $above != "" && [string match clkdelay_* [[$above getInst] getName]] } {
+      if { $above != "" && [string match clkdelay_* [[$above getInst] getName]]
+           && [llength [$net getITerms]] == 2 } {
         remove_clock_buffer [$above getInst]
         incr trimmed
         continue
@@ -826,6 +834,8 @@ proc advance_late_leaves { root tolerance rounds master step } {
       }
       lassign $best best_net count cost
       if { $cost >= $mean - $target } {
+        utl::info FLW 966 [format "Late leaf %s (%.1f ps) stays: the best net, %s, costs %.1f ps" \
+          [$driver getName] $mean [$best_net getName] $cost]
         continue
       }
       $input disconnect
