@@ -145,5 +145,13 @@ foreach pattern {s_axi_aresetn s_axi_aw* s_axi_w* s_axi_b* s_axi_arvalid s_axi_a
   set axi_pins [concat $axi_pins [ports_in_order $pattern]]
 }
 place_pins_along north M5 [expr { $column_x1 + $::channel_um / 2 }] [expr { $die_x1 - 1.0 }] $axi_pins
-place_pins_along north M5 [expr { $die_x0 + 1.0 }] $column_x1 \
-  [concat clk rst_n axi_phase scan_en [ports_in_order scan_in*] [ports_in_order scan_out*]]
+
+# The clock pin sits over the die's middle, where the tree's root lands. At
+# the west end of the edge the port reached the root through 285 um and
+# three wire buffers, 212.5 ps at SS, a third of the insertion limit (run
+# top-next-7).
+set north_pins [concat rst_n axi_phase scan_en [ports_in_order scan_in*] [ports_in_order scan_out*]]
+set north_from [expr { $die_x0 + 1.0 }]
+set north_step [expr { ($column_x1 - $north_from) / ([llength $north_pins] + 1) }]
+set clock_index [expr { round((($die_x0 + $die_x1) / 2.0 - $north_from) / $north_step - 0.5) }]
+place_pins_along north M5 $north_from $column_x1 [linsert $north_pins $clock_index clk]
