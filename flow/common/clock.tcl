@@ -803,6 +803,7 @@ proc advance_late_leaves { root tolerance rounds master step } {
 
     # One leaf a net and round, to keep the nets' slew
     set taken {}
+    set late_gates [dict create]
     dict for {driver mean} $means {
       if { $mean - $target <= $tolerance } {
         continue
@@ -812,8 +813,12 @@ proc advance_late_leaves { root tolerance rounds master step } {
       }
       set input [clock_driver_input $driver]
       set net [$input getNet]
-      if { [clock_root $net] != $root } {
-        utl::info FLW 966 [format "Late leaf %s (%.1f ps) stays: it is behind a clock gate" [$driver getName] $mean]
+      set above_root [clock_root $net]
+      if { $above_root != $root } {
+        set gate [net_driver_iterm $above_root]
+        if { $gate != "" && [string match ICG* [[[$gate getInst] getMaster] getName]] } {
+          dict set late_gates [$gate getInst] 1
+        }
         continue
       }
 
@@ -846,6 +851,43 @@ proc advance_late_leaves { root tolerance rounds master step } {
       lappend taken $best_net
       utl::info FLW 965 [format "Late leaf %s (%.1f ps) onto %s with %d delay buffers (net %.1f ps)" \
         [$driver getName] $mean [$best_net getName] $count [dict get $arrivals $best_net]]
+      incr moved
+    }
+
+    # Leaves behind a gate stay behind it, so the gate itself moves when its
+    # registers' mean is late. The builder's subtrees below some gates held
+    # the latest leaves (run top-next-8: 607.2 ps below one gate).
+    foreach gate [dict keys $late_gates] {
+      set input [clock_driver_input $gate]
+      set net [$input getNet]
+      if { [clock_root $net] != $root } {
+        continue
+      }
+      set mean [mean [register_clock_arrivals [inst_output_net $gate]]]
+      if { $mean - $target <= $tolerance } {
+        continue
+      }
+      set own [expr { $mean - [iterm_arrival $input] }]
+      lassign [iterm_center $input] x y
+      set best [clock_tap_choice $arrivals $x $y [expr { $target - $own }] $step \
+        [concat $taken [list $net]]]
+      if { $best == "" } {
+        continue
+      }
+      lassign $best best_net count cost
+      if { $cost >= $mean - $target } {
+        utl::info FLW 966 [format "Late gate %s (%.1f ps) stays: the best net, %s, costs %.1f ps" \
+          [$gate getName] $mean [$best_net getName] $cost]
+        continue
+      }
+      $input disconnect
+      $input connect $best_net
+      if { $count > 0 } {
+        insert_clock_delay $input $count $master {*}[iterm_center [net_driver_iterm $best_net]]
+      }
+      lappend taken $best_net
+      utl::info FLW 965 [format "Late gate %s (%.1f ps) onto %s with %d delay buffers (net %.1f ps)" \
+        [$gate getName] $mean [$best_net getName] $count [dict get $arrivals $best_net]]
       incr moved
     }
     estimate_parasitics -placement
