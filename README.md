@@ -133,7 +133,7 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 |---|---|
 | `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check, the floorplan check and the scan order test |
 | `make cre_slice-route`, `make cre_top-place` | one level to a stage (ORFS, build under `build/`); a level whose inputs' content changed since its build is built again from synthesis (scripts/level_inputs.sh) |
-| `make cre_top-eco` | the top's repair on its routed database in two rounds (variants eco_1 and eco_2: timing, slew and clock slew repair with incremental routing, then the supply grid drawn again), whose last results are the top's final ones; each round ends in its own round.done, so a stopped make takes up the round where it stopped |
+| `make cre_slice-eco`, `make cre_top-eco` | a level's repair on its routed database (flow/common/eco.tcl): one round for the slice (variant eco_1, both corners), two for the top (eco_1 at the slow corner alone, eco_2 at the fast corner alone, each then drawing the supply grid again); timing, slew and clock slew repair with incremental routing; the last round's results are the level's final ones; each round ends in its own round.done, so a stopped make takes up the round where it stopped, and a round whose router finds no access point on an untouched pin (DRT-1231) starts again with that pin's net routed again, at most three times |
 | `make cre_slice-views` | the slice to GDS and its hand-off views (LEF, GDS, netlist, and Liberty written one corner to a session) in `build/views/cre_slice`, which the top reads |
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level, and the project's own checks; it runs every step and fails at the end if any failed |
 | `make signoff-continue` | takes up a `make signoff` that was stopped, without the clean: a level whose inputs' content is unchanged keeps its finished stages (the top counts the slice by the digest of the slice's inputs), the views are written again only from a new final database, and every later step runs again |
