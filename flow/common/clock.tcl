@@ -962,3 +962,38 @@ proc remove_clock_buffer { inst } {
   }
   odb::dbNet_destroy $output
 }
+
+#-------------------------------------------------------------------------------
+# Clock port buffer
+#-------------------------------------------------------------------------------
+
+# buffer_clock_port PORT MASTER
+#   Puts a buffer of MASTER beside a clock port, ahead of everything that
+#   the port's net drives. The port's driving cell then sees one short load,
+#   and the buffer drives the wire to the tree's root.
+proc buffer_clock_port { port master_name } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master clkport_$port]
+  lassign [iterm_center $bterm] x y
+  place_beside $buffer $x $y
+  set out [odb::dbNet_create $block ${port}_buffered]
+  $out setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$mterm getIoType] == "INPUT" } {
+      [$buffer findITerm [$mterm getName]] connect $net
+    } else {
+      [$buffer findITerm [$mterm getName]] connect $out
+    }
+  }
+  utl::info FLW 969 "Clock port $port buffered by $master_name."
+}

@@ -19,6 +19,9 @@ proc advance_leaves { } {
   balance_clock_leaves $net $percentile $tolerance $master 2
 }
 
+if { [info exists ::clock_port_buffer] } {
+  buffer_clock_port {*}$::clock_port_buffer
+}
 if { [info exists ::detached_clock_pins] } {
   attach_to_register_tree $::detached_clock_pins
 }

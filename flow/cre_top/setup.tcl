@@ -46,6 +46,11 @@ set ::clock_gate_master ICGx4_ASAP7_75t_L
 # before the tree (clock.tcl).
 set ::clock_gate_split  {160 85.0}
 
+# After the tree, the clock port gets a strong buffer beside it. The port's
+# driving cell (BUFx2) took 200.9 ps through the 170 um wire to the tree's
+# root buffer, a third of the insertion limit (run top-next-9).
+set ::clock_port_buffer {clk BUFx16f_ASAP7_75t_SL}
+
 # After the tree (post_clock.tcl), leaf nets longer than 50 um are split,
 # and leaves more than 10 ps before the 95th percentile of the leaf means
 # are delayed by chains of buffers.
