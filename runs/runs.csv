@@ -108,3 +108,4 @@ slice-next-3,cre_slice,6_final,13.2,,7.4,,0,2329.5,56.3,next_rebuild.rst,"trial 
 top-next-6,cre_top,4_1_cts,-66.3,,-49.3,,,,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 12): commit 2daedad from synthesis to the tree stage on slice-next-3's views; split gates 28 into 77 clones; the early taps took trunk nets near the root with chains of up to 11 delay buffers and wires to the pins, and every leaf came 60 ps later (546 to 603 before, 611 to 664 after); SS reading 667.6 ps at most, mean 622.2; fixed in commit 0cac1c4"
 top-next-7,cre_top,4_1_cts,-28.0,,11.5,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): top-next-6's placement through the tree stage again with commit 0cac1c4 (tap buffer and chain beside the source net's driver); SS reading 607.9 ps at most, mean 566.2, 99th 582.8; slice pins 319.5 to 330.3 ps (aim 314.3); AXI registers 544.6 to 565.2 ps; 3,541 hold buffers; the latest leaves below one clock gate's subtree"
 top-next-8,cre_top,4_1_cts,-28.1,,11.5,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): as top-next-7 with commit b445870 (gates move as leaves, chains trimmed only where they feed the leaf alone, FLW-0966); the same reading (607.9 ps at most); FLW-0966 put every leaf still late behind a clock gate; the port reached the tree's root through 285 um and three wire buffers, 212.5 ps"
+slice-next-4,cre_slice,eco_1,17.4,,3.5,,0,2296.1,55.8,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 6): commit 685ed67 (slice-next-3's changes, the shared repair round, hold margin 8 ps before routing and 8 ps in the round); make cre_slice-views; round FLW-0950 hold 0.9 to 8.0 ps, 42 cells, 84 nets routed again; signoff run: 26 passed, failed record only; utilization 55.82% (limit 56%), clock latency 272.2 ps, skew 37.3 ps; hold buffers 1,039 of 106.0 um2 (4.62%); the worst hold at FF, +3.5 ps, is a scan path that the round read at 8 ps or more"
