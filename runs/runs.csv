@@ -109,3 +109,5 @@ top-next-6,cre_top,4_1_cts,-66.3,,-49.3,,,,,next_rebuild.rst,"trial in a scratch
 top-next-7,cre_top,4_1_cts,-28.0,,11.5,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): top-next-6's placement through the tree stage again with commit 0cac1c4 (tap buffer and chain beside the source net's driver); SS reading 607.9 ps at most, mean 566.2, 99th 582.8; slice pins 319.5 to 330.3 ps (aim 314.3); AXI registers 544.6 to 565.2 ps; 3,541 hold buffers; the latest leaves below one clock gate's subtree"
 top-next-8,cre_top,4_1_cts,-28.1,,11.5,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): as top-next-7 with commit b445870 (gates move as leaves, chains trimmed only where they feed the leaf alone, FLW-0966); the same reading (607.9 ps at most); FLW-0966 put every leaf still late behind a clock gate; the port reached the tree's root through 285 um and three wire buffers, 212.5 ps"
 slice-next-4,cre_slice,eco_1,17.4,,3.5,,0,2296.1,55.8,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 6): commit 685ed67 (slice-next-3's changes, the shared repair round, hold margin 8 ps before routing and 8 ps in the round); make cre_slice-views; round FLW-0950 hold 0.9 to 8.0 ps, 42 cells, 84 nets routed again; signoff run: 26 passed, failed record only; utilization 55.82% (limit 56%), clock latency 272.2 ps, skew 37.3 ps; hold buffers 1,039 of 106.0 um2 (4.62%); the worst hold at FF, +3.5 ps, is a scan path that the round read at 8 ps or more"
+top-next-9,cre_top,4_1_cts,-10.0,,11.4,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 8): commit 907cc58 (clock pin over the die's middle, late gates moved) from floorplan to the tree stage on slice-next-3's views; 35 gates split into 75 clones; leaves 502.7 to 622.1 ps before the balance, target 588.0; SS reading 618.9 ps at most, mean 590.4; slice pins 344.8 to 364.3 ps; the port's BUFx2 driving cell reached the root buffer through 170 um of wire at 200.9 ps"
+top-next-10,cre_top,4_1_cts,-10.5,,-8.2,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): top-next-9's placement through the tree stage again with commit 45dce68 (BUFx16f beside the clock port, FLW-0969); leaves 496.9 to 531.6 ps, target 505.3; SS reading 536.4 ps at most, mean 509.3, 99th 522.7 (the top of record's tree stage reads 671.7 the same way); slice pins 260.5 to 282.4 ps (aim 259.6); AXI registers 493.6 to 507.6 ps; 3,292 hold buffers"
