@@ -424,8 +424,85 @@ builds the tree read above.
 9. The branch made again on main
 --------------------------------
 
-The branch's commits were lost before they were merged. Its changes are
-made again on main from the records above, one commit each, and each is
-tried again before it is taken as the branch's: a change that is made
-again is a new change until a run of its own shows it. This section lists
-them as they land.
+The branch's commits were lost before they were merged. Its changes were
+made again on main from the records above and tried again in scratch
+clones, each run named in runs/runs.csv. None of these is a build of
+record.
+
+The slice. Commit 05a942e (SLVT tree buffers, chains ordered by leaf
+within 8 um behind the guard of section 5, the delay cells freed, the
+rebalanced budgets in the flow's constraints) built from synthesis to
+views as slice-next-3. The order read::
+
+    [INFO FLW-0909] Scan paths between leaf clock nets: 945 before ordering by leaf, 243 after; 0 buffers removed.
+    [INFO FLW-0930] Scan order left the sources of 41917 functional pins and ports unchanged.
+
+Its sign-off failed on record alone, at 56.29% utilization against the
+limit of 56%. The repair round now shared by both levels
+(flow/common/eco.tcl, with a restart on DRT-1231 that no run has yet
+met) mends what routing takes of hold on routed parasitics, so the
+slice's hold margin before routing went from 15 to 8 ps, with 8 ps in the
+round (slice-next-4)::
+
+    [INFO FLW-0950] ECO before: setup 16.9 ps (0 endpoints under 0), hold 0.9 ps (0)
+    [INFO FLW-0950] ECO repaired: setup 16.9 ps (0 endpoints under 0), hold 8.0 ps (0)
+
+The following table gives the slices from `signoff run
+signoff/cre_slice.toml` in each clone and scripts/hold_cells.py on the
+final database.
+
+=====================  ===========  ===========  ============
+figure                 slice-route  slice-next   slice-next
+                       -5 (record)  -3           -4
+=====================  ===========  ===========  ============
+setup at SS (ps)       +11.7        +13.2        +17.4
+hold at FF (ps)        +7.9         +7.4         +3.5
+utilization (%)        57.6         56.29        55.82
+clock latency (ps)     -            274.1        272.2
+hold buffers (um2)     232.0        139.5        106.0
+hold buffers (%)       9.57         5.99         4.62
+sign-off               PASS         record only  record only
+=====================  ===========  ===========  ============
+
+The worst hold of slice-next-4 at FF is a scan path inside a lane that the
+round read at 8 ps or more; the sign-off's own extraction reads it at
+3.5 ps. How flat timing reads it is not yet known.
+
+The top's tree. The tree stage was run on one placement after each change
+(ORFS do-4_1_cts by hand) and read at SS with estimated wires, as in
+section 6. The first run of the early taps with delay chains
+(top-next-6) took trunk nets near the root and hung the wire to the slice
+pin on them, and every leaf came 60 ps later; the tap buffer and its
+chain now sit beside the source net's driver. On the later placements the
+latest leaves sat below clock gates, which now move as a whole. Two
+causes outside the tree then showed in the path to the latest register:
+the clock pin sat at the west end of the north edge, 285 um from the
+tree's root, and the port's driving cell (BUFx2 in the constraints)
+drove the whole wire to the root buffer::
+
+    READING path    200.9 BUFx24_ASAP7_75t_SL          clkbuf_0_clk (5 loads)
+    READING path  port clk
+
+The clock pin now sits over the die's middle on the north edge, and a
+BUFx16f beside the port drives the wire to the root. The following table
+gives the readings, in ps, at the top's register and memory clock pins
+and at the slice pins.
+
+=============  ========  ======  =====  =====  ============  =========
+run            commit    max     mean   99th   slice pins    hold bufs
+=============  ========  ======  =====  =====  ============  =========
+top-final-5    record    671.7   630.3  -      410.3-428.8   9,923
+top-next-6     2daedad   667.6   622.2  650.3  350.9-396.3   3,651
+top-next-7     0cac1c4   607.9   566.2  582.8  319.5-330.3   3,541
+top-next-9     907cc58   618.9   590.4  606.4  344.8-364.3   3,742
+top-next-10    45dce68   536.4   509.3  522.7  260.5-282.4   3,292
+=============  ========  ======  =====  =====  ============  =========
+
+top-next-6 and -7 share a placement, as do -9 and -10. In top-next-10 the
+AXI registers arrive at 493.6 to 507.6 ps against the core's mean of
+509.3 ps. The slices' timing view (slice-next-3) gives clock tree paths of
+197.4 to 258.6 ps behind the pin at SS, and flat timing put the top of
+record's latest slice register 18 ps after its view's latest, so the
+slices' registers would come at about 458 to 559 ps. These are estimates
+before routing; only flat timing of a routed build shows the insertion
+and spread.
