@@ -219,43 +219,65 @@ proc mean { values } {
 
 # attach_on_early_tap ITERM ROOT INSERTION TARGET MASTER
 #   Connects a clock pin whose own insertion delay is INSERTION (ps) through
-#   a new buffer of MASTER beside it, and a chain of delay buffers
+#   a new buffer of MASTER, and a chain of delay buffers
 #   (::clock_tap_delay) ahead of that where the nearest nets come early, to
 #   the net of ROOT's buffer tree that brings the pin's arrival plus
 #   INSERTION nearest TARGET (ps). The pin trails its tap net by the tap
 #   buffer and its wire (112 to 131 ps in run top-next-2), so the tap is
-#   chosen again, up to twice, with the lag that the last choice measured.
+#   chosen again, up to three times, with the lag that the last choice
+#   measured, and the nearest try is kept.
 proc attach_on_early_tap { iterm root insertion target master_name } {
   lassign $::clock_tap_delay delay_master step
   set aim [expr { $target - $insertion }]
   lassign [iterm_center $iterm] x y
   set lag 0.0
-  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
+  set best_try ""
+  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
     set arrivals [clock_net_arrivals $root]
-    set best [clock_tap_choice $arrivals $x $y [expr { $aim - $lag }] $step {}]
-    if { $best == "" } {
+    set choice [clock_tap_choice $arrivals $x $y [expr { $aim - $lag }] $step {}]
+    if { $choice == "" } {
       error "no net below [$root getName] to attach [[$iterm getInst] getName]"
     }
-    lassign $best net count cost
-    set buffer [clock_tap_buffer $iterm $net $master_name]
-    if { $count > 0 } {
-      insert_clock_delay [clock_driver_input $buffer] $count $delay_master
+    lassign $choice net count
+    set arrival [clock_tap_try $iterm $net $count $master_name $delay_master $arrivals $insertion $target]
+    if { $best_try == "" || abs($arrival - $aim) < abs([lindex $best_try 2] - $aim) } {
+      set best_try [list $net $count $arrival]
     }
-    estimate_parasitics -placement
-    set arrival [iterm_arrival $iterm]
-    if { $arrival == "" } {
-      error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] after its tap"
-    }
-    utl::info FLW 922 [format "%s/%s on %s through %s and %d delay buffers (tap net %.1f ps, pin %.1f ps, own insertion %.1f ps, target %.1f ps)"       [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$buffer getName] $count \
-      [dict get $arrivals $net] $arrival $insertion $target]
-    if { abs($arrival - $aim) <= $step / 2.0 || $attempt == 3 } {
+    if { abs($arrival - $aim) <= $step / 2.0 } {
       break
     }
     set lag [expr { $arrival - [dict get $arrivals $net] - $count * $step }]
     remove_clock_tap $iterm
   }
-  utl::info FLW 967 [format "%s/%s arrives at %.1f ps against its aim of %.1f ps"     [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival $aim]
+
+  # The last try missed, so the nearest one goes back in.
+  if { abs($arrival - $aim) > $step / 2.0 } {
+    lassign $best_try net count
+    set arrival [clock_tap_try $iterm $net $count $master_name $delay_master \
+      [clock_net_arrivals $root] $insertion $target]
+  }
+  utl::info FLW 967 [format "%s/%s arrives at %.1f ps against its aim of %.1f ps" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival $aim]
   return $net
+}
+
+# clock_tap_try ITERM NET COUNT MASTER DELAY_MASTER ARRIVALS INSERTION TARGET
+#   Taps a clock pin on NET through COUNT delay buffers and returns the
+#   pin's arrival (ps).
+proc clock_tap_try { iterm net count master_name delay_master arrivals insertion target } {
+  set buffer [clock_tap_buffer $iterm $net $master_name]
+  if { $count > 0 } {
+    insert_clock_delay [clock_driver_input $buffer] $count $delay_master
+  }
+  estimate_parasitics -placement
+  set arrival [iterm_arrival $iterm]
+  if { $arrival == "" } {
+    error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] after its tap"
+  }
+  utl::info FLW 922 [format "%s/%s on %s through %s and %d delay buffers (tap net %.1f ps, pin %.1f ps, own insertion %.1f ps, target %.1f ps)" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$buffer getName] $count \
+    [dict get $arrivals $net] $arrival $insertion $target]
+  return $arrival
 }
 
 # clock_tap_buffer ITERM NET MASTER
