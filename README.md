@@ -77,18 +77,21 @@ Most of the hold buffers sat on scan paths between two leaf clock nets, since th
 before the tree (runs/scan_order.rst, scripts/hold_cells.py). A routed slice trial with the order and
 the platform's delay cells freed (slice-hb-order-1) passed every design check of the slice's sign-off
 with 137.1 um2 of hold buffers against 232.0 and a utilization of 56.27%. The flow changes tried for the next rebuild of both levels (runs/next_rebuild.rst) stood on a branch
-that was never merged into main, and its commits were lost with the machine that held them: the
-records of their trials stand, but the commits that they name are not in this repository, and main's
-flow is still the flow of record. Those trials were: the slice's order, delay cells and rebalanced
-budgets, a repair round for the slice, the AXI gate's tap chosen on parasitics estimated again after its
-measurement (the cause of the scan clock's spread), one corner to each top repair round, a guard that
-stops the scan order if a functional pin would get another source, SLVT clock buffers in both trees,
-clock gates split by location, late leaves moved onto earlier nets and early taps aimed at the slice
-pins' own arrival. Tree-stage trials on one placement took the latest top register clock arrival, read
-at SS with estimated wires, from 676.8 ps (LVT tree) to 574.2 ps (top-advance-cts-6; the top of
-record's tree stage reads 671.7 ps the same way), and the branch's slice with SLVT trees (slice-next-2)
-passed every design check of its sign-off with 138.1 um2 of hold buffers (5.93%). None of these was a
-routed top. The changes are being made again on main (runs/next_rebuild.rst, section 9).
+that was never merged, and its commits were lost with the machine that held them; the records of its
+trials stand. Its changes have been made again on main (runs/next_rebuild.rst, section 9), so main's
+flow is now ahead of the builds of record, which commit 5987e35 builds (clean-signoff-4). On main: the
+slice's chains ordered by leaf behind a guard that stops the order if a functional pin would get
+another source (tests/scan_order), the delay cells HB1xp67 to HB4xp67 freed, the rebalanced budgets
+in the slice's flow constraints, SLVT buffers in both trees, a repair round for the slice as well
+(flow/common/eco.tcl) with one corner to each top round, clock gates split by location, late leaves
+and gates moved onto earlier nets, early taps with delay chains aimed at the pins' own arrival, and
+two causes of the top's insertion that the trials found: the clock pin sat at the west end of the
+north edge, 285 um from the tree's root, and the port's driving cell drove the whole wire to the root
+(200.9 ps); the pin now sits over the die's middle with a BUFx16f beside it. A routed slice of main's
+flow (slice-next-4, a scratch clone) passed every design check of its sign-off at 55.82% utilization
+with 106.0 um2 of hold buffers (4.62%), and the top's tree stage on main read 536.4 ps at its latest
+register at SS with estimated wires (top-next-10), where the top of record's tree stage reads 671.7
+ps the same way. No top of main's flow has been routed yet.
 
 The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
 
