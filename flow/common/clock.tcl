@@ -305,7 +305,51 @@ proc clock_tap_buffer { iterm net master_name } {
     }
   }
   $iterm connect $out
+  repeat_clock_wire $iterm $name $master_name $::clock_tap_repeat_um
   return $buffer
+}
+
+# repeat_clock_wire ITERM NAME MASTER SPACING
+#   Puts buffers of MASTER every SPACING um or less along the Manhattan path
+#   from the driver of a clock pin's net to the pin, so that no stretch of
+#   wire is longer. A BUFx16f drove 198 um to the southmost slice pin in
+#   167 ps (run top-next-11).
+proc repeat_clock_wire { iterm name master_name spacing } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  lassign [iterm_center [net_driver_iterm [$iterm getNet]]] x0 y0
+  lassign [iterm_center $iterm] x1 y1
+  set across [expr { abs($x1 - $x0) }]
+  set length [expr { $across + abs($y1 - $y0) }]
+  set count [expr { int(double($length) / $dbu / $spacing) }]
+  for { set k 1 } { $k <= $count } { incr k } {
+    set distance [expr { $length * $k / ($count + 1) }]
+    if { $distance <= $across } {
+      set x [expr { $x0 + ($x1 > $x0 ? $distance : -$distance) }]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr { $y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across) }]
+    }
+    set repeater [odb::dbInst_create $block $master "${name}_repeat$k"]
+    place_beside $repeater $x $y
+    set out [odb::dbNet_create $block "${name}_repeat${k}_net"]
+    $out setSigType CLOCK
+    set net [$iterm getNet]
+    $iterm disconnect
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] != "SIGNAL" } {
+        continue
+      }
+      if { [$mterm getIoType] == "INPUT" } {
+        [$repeater findITerm [$mterm getName]] connect $net
+      } else {
+        [$repeater findITerm [$mterm getName]] connect $out
+      }
+    }
+    $iterm connect $out
+  }
 }
 
 # Takes a clock pin off its tap, with the tap buffer and its delay chain

@@ -63,6 +63,9 @@ set ::clock_leaf_balance {clk 95 10 BUFx2_ASAP7_75t_L 3}
 set ::clock_leaf_advance {15 3}
 set ::clock_tap_delay    {BUFx2_ASAP7_75t_L 20.0}
 
+# A tap's wire from its net to a far pin is repeated every 60 um or less.
+set ::clock_tap_repeat_um 60.0
+
 # The slices' pins are aimed this much earlier than their timing view's mean
 # clock tree path asks, so that the latest slice register lands with the
 # latest top register. The view's latest path lies 27 ps after its mean
