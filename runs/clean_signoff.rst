@@ -252,5 +252,19 @@ run was not taken up.
 
 A clone of commit 5987e35 (the flow of clean-signoff-3; the commits between
 change only records), with build/ an empty folder on a new machine, ran
-`make signoff` from 2026-12-26 23:51 (slice 6 threads, top 12).
+`make signoff` from 2026-12-26 23:51 (slice 6 threads, top 12). This
+machine runs the flow about twice as fast as the one before: the slice
+reached its sign-off in 30 minutes, and the top's detailed routing took
+1 h 03 min (2 h 42 min in clean-signoff-1). The slice's sign-off::
+
+    SIGNOFF PASS cre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+The top repeats top-final-5 again: 9,923 hold buffers at the tree stage,
+45 at global routing, and detailed routing to 0 violations with 448,484 um
+of wire, the figure of top-final-5 and clean-signoff-1. The first repair
+round read::
+
+    [INFO FLW-0950] ECO before: setup -55.0 ps (17 endpoints under 0), hold -1.6 ps (2)
+    [INFO FLW-0950] ECO repaired: setup 15.6 ps (0 endpoints under 0), hold 6.2 ps (0)
+    [INFO FLW-0951] ECO: 108 cells new, moved or resized; 327 nets to route again.
 
