@@ -268,3 +268,50 @@ round read::
     [INFO FLW-0950] ECO repaired: setup 15.6 ps (0 endpoints under 0), hold 6.2 ps (0)
     [INFO FLW-0951] ECO: 108 cells new, moved or resized; 327 nets to route again.
 
+Routing took the round to 0 violations in about 50 minutes. The second
+round read setup -0.8 ps and hold -3.9 ps (one endpoint each), repaired
+14 cells to setup +15.0 ps and hold +6.2 ps, and routed 32 nets to 0
+violations. The top's views were written and its sign-off ran in the same
+make::
+
+    SIGNOFF PASS cre_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The following table gives the figures of both sign-offs (report.json of
+each level).
+
+==================  ==========  ==========
+figure              cre_slice   cre_top
+==================  ==========  ==========
+setup at SS (ps)    +11.7       +15.0
+hold at FF (ps)     +4.4        +6.2
+cell area (um2)     2,424.6     7,335.3
+utilization (%)     57.64       55.88
+wire (um)           98,371      448,590
+IR drop (%)         1.91        0.947
+power at TT (mW)    60.1        291.5
+==================  ==========  ==========
+
+The project's own checks then ran (`make own-checks`): flat timing passed
+in both modes at SS and FF (setup +11.9 ps at SS, hold +6.2 ps in func and
++0.8 ps in scan_shift at FF), the port budgets, the scan shift of all 6
+slice chains and 40 top chains (14,994 flops), the floorplan check and the
+four-state simulation passed. scripts/check_targets.py missed five of its
+19 targets, with the figures of the top of record::
+
+    FAIL  hold buffer share of cell area, assembled                   13.30         < 10.0 %
+    FAIL  cre_slice utilization                                        57.6       48 to 56 %
+    FAIL  insertion clk func SS                                       656.4         <= 595 ps
+    FAIL  arrival spread scan_clk scan_shift SS (15076 pins)          147.2         <= 100 ps
+    FAIL  arrival spread scan_clk scan_shift FF (15076 pins)          108.0         <= 100 ps
+    FAIL  19 targets, 5 missed
+
+The make therefore ended in an error, as it must while a target misses.
+Both levels reached GDS from an empty build folder, and both sign-offs
+passed, so the flow of record is reproducible from a clean checkout; the
+design is not signed off, since the project's own checks miss the five
+targets above (signoff/pending). The flat session's electrical report
+lists input slews of up to 542.5 ps at hold buffers inside the slices
+(u_slice3/hold5068/A), which the slice's own sign-off, whose electrical
+check passes, does not show; flat timing does not judge slew, and the
+cause was not looked into.
+

@@ -102,7 +102,7 @@ top-next-3,cre_top,5_1_grt,10.4,,15.0,0,,,,next_rebuild.rst,"trial in a scratch 
 top-next-4,cre_top,4_1_cts,4.6,,9.4,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): top-next-3's placement through the tree stage again with the branch head e1d73d0 on slice-next-2's views; SS reading: 629.1 ps at most (one leaf of three registers that the late-leaf move could not place), 99th percentile 568.8, mean 551.3; slice pins 353.5 to 369.8 ps; AXI registers 505.8 to 520.8 ps; 2,976 hold buffers"
 top-next-5,cre_top,4_1_cts,6.8,,9.4,,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): as top-next-4 with commit b7b066c (late leaves may take an earlier net with a delay chain); SS reading: 574.0 ps at most, mean 551.5, 99th 568.2; slice pins 353.5 to 369.8 ps; AXI registers 505.8 to 520.8 ps; 902 delay buffers; 3,088 hold buffers"
 clean-signoff-3,both,,,,,,,,,clean_signoff.rst,"make signoff from an empty build in a clone of commit 8da1a2c (slice 6 threads, top 12; the top's scan ordering off), started 18:30; slice SIGNOFF PASS (27 passed); the top repeats top-final-5's tree stage (9,923 hold buffers), global routing (45) and detailed routing's first passes (15,099, 2,473 violations); stopped at the session's end in the top's detailed routing, and its clone and build folder lost when the machine was replaced; not taken up"
-clean-signoff-4,both,,,,,,,,,clean_signoff.rst,"make signoff from an empty build in a clone of commit 5987e35 (slice 6 threads, top 12) on a new machine, started 2026-12-26 23:51; under way"
+clean-signoff-4,both,6_final,15.0,,6.2,0,0,7335.3,55.9,clean_signoff.rst,"make signoff from an empty build in a clone of commit 5987e35 (slice 6 threads, top 12) on a new machine, 2026-12-26 23:51 to 2026-12-27 04:23 in one make; SIGNOFF PASS cre_slice, 27 passed (setup +11.7 ps, hold +4.4 ps, utilization 57.64%); the top repeats top-final-5 (9,923 and 45 hold buffers, 448,484 um routed), repair rounds -55.0 to +15.6 ps (108 cells) and -0.8 to +15.0 ps (14 cells), 0 violations each; SIGNOFF PASS cre_top, 29 passed (setup +15.0 ps, hold +6.2 ps, IR 0.947%); own checks: flat timing, port budgets, scan shift of 46 chains, floorplan and four-state pass; targets miss 5 of 19 (hold buffers 13.30%, slice utilization 57.6%, clk insertion 656.4 ps, scan_clk spread 147.2 and 108.0 ps); figures in this row are the top's"
 slice-eco-round-1,cre_slice,eco_1,11.4,,3.0,,0,2425.0,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 6): the shared repair round (commits 50761bf to 07412d8) on clean-signoff-4's routed slice; FLW-0950 setup 11.7 to 11.7 ps, hold 0.1 to 6.2 ps; 5 cells, 10 nets routed again, router 91 to 0 violations in 8 min 42 s; signoff run: SIGNOFF PASS cre_slice, 28 passed; DRT-1231 restart not met, tried only with a stub"
 slice-next-3,cre_slice,6_final,13.2,,7.4,,0,2329.5,56.3,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 6): commit 05a942e (SLVT tree buffers, order by leaf 8 um behind the guard, delay cells freed, budgets in the flow SDC), no repair round; FLW-0909 945 to 243 scan paths between leaves, FLW-0930 41,917 pins unchanged; signoff run: 26 passed, failed record only; utilization 56.29%, clock latency 274.1 ps, skew 37.8 ps; hold buffers 1,367 of 139.5 um2 (5.99%)"
 top-next-6,cre_top,4_1_cts,-66.3,,-49.3,,,,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 12): commit 2daedad from synthesis to the tree stage on slice-next-3's views; split gates 28 into 77 clones; the early taps took trunk nets near the root with chains of up to 11 delay buffers and wires to the pins, and every leaf came 60 ps later (546 to 603 before, 611 to 664 after); SS reading 667.6 ps at most, mean 622.2; fixed in commit 0cac1c4"
