@@ -16,62 +16,32 @@ routing image of the second repair round, run top-eco-2, with its four slices, r
 
 ## Status
 
-The design is **not signed off**, since no clean `make signoff` has been run and the project's own
-checks still miss. Each level's last sign-off run passes. The slice `cre_slice` is signed off: `signoff run
-signoff/cre_slice.toml` gives SIGNOFF PASS with 28 checks passed (run slice-route-5, setup +11.7 ps at
-SS, hold +7.9 ps at FF, IR drop 1.91%, DRC and LVS clean; run again as slice-signoff-6 at commit
-36c871e with the same result).
+The design is **not signed off**: both levels pass their sign-off from a clean checkout, and the
+project's own checks miss five targets. A clean `make signoff` of commit 5987e35 (run clean-signoff-4,
+runs/clean_signoff.rst, section 7) rebuilt both levels from an empty build folder to GDS in one make
+of 4 h 32 min, and gave **SIGNOFF PASS** at both levels:
 
-The top `cre_top` is built in two parts: the flow to a routed database (run top-final-5, detailed
-routing clean) and repair rounds on that database (`make cre_top-eco`, flow/cre_top/eco.tcl and
-eco_grid.tcl, runs/cre_top_eco.rst). Each round reads the routed parasitics, repairs clock slew, slew,
-setup and hold with every unchanged cell held in place, reroutes only the nets that changed, and
-draws the supply grid again with the M9 straps centred over the slices' middle. The whole sign-off
-run of the second round's database with --record (run top-signoff-8, figures in runs/signoff.csv)
-gives **SIGNOFF PASS** with 29 checks passed, DRC, LVS, routing, IR drop (0.947% against 1.0%),
-clock slew (48.7 ps against 60) and port skew among them, with setup +14.6 ps at SS and hold
-+6.2 ps at FF in both modes. Before the repair (run top-signoff-5) setup had missed by 28.7 ps on
-11 endpoints, hold by 4.4 ps on 7, slew on 43 pins, clock slew by 7.9 ps and IR drop by 0.03%.
+| level | checks passed | setup at SS | hold at FF | IR drop | DRC, LVS |
+|---|---|---|---|---|---|
+| cre_slice | 27 | +11.7 ps | +4.4 ps | 1.91% | clean |
+| cre_top | 29 | +15.0 ps | +6.2 ps (func and scan_shift) | 0.947% | clean |
 
-The project's own checks on the same database (run top-eco-2-checks) pass flat timing across both
-levels in both modes (setup +11.9 ps at SS, hold +1.1 ps at FF), the scan shift of all 40 chains,
-the floorplan check and the four-state simulation. signoff/pending lists what still misses, with
-figures and causes: clock insertion (656.4 ps against 595), the scan clock's spread in scan shift
-(146.9 ps against 100), hold buffer area (13.30% against 10%), slice utilization (57.6% against
-56%). The slice's port budgets are rebalanced against flat timing for its sign-off
-(runs/slice_port_budgets.rst); the flow still builds the slice against the first budgets.
+The project's own checks in the same make pass flat timing across both levels in both modes (setup
++11.9 ps at SS, hold +6.2 ps in func and +0.8 ps in scan_shift at FF), the scan shift of all 46 chains,
+the floorplan check and the four-state simulation. scripts/check_targets.py misses five targets, which
+signoff/pending lists with their causes: clock insertion (656.4 ps against 595), the scan clock's spread
+in scan shift (147.2 ps against 100 at SS, 108.0 at FF), hold buffer area (13.30% against 10%) and slice
+utilization (57.6% against 56%).
 
-The builds of record were made stage by stage (`make cre_slice-finish`, `make cre_top-finish`). The
-repair rounds ran the committed scripts with the same ORFS commands as `make cre_top-eco`, on the
-database of run top-final-5, because the build check would otherwise have rebuilt the top from
-synthesis after the flow's files changed. That database was built before the M9 offset changed in
-pdn.tcl, and its grid takes the new offset in the first round's eco_grid.tcl. The slice's build of record
-is what the current flow builds (clean-signoff-1 and -2 repeat it byte for byte). Commit e06f2de
-ordered the top's scan chains after the tree, which clean-signoff-2 found to change 8 registers' logic;
-the ordering is off again, and the top's flow again runs the commands that built the top of record,
-which no clean run has yet repeated to the end.
-
-A clean `make signoff` takes longer than one working session, and is taken up with `make
-signoff-continue`. The first (run clean-signoff-1, runs/clean_signoff.rst, commit 0b0100b) rebuilt the
-slice byte for byte as run slice-route-5 and signed it off (SIGNOFF PASS), and the top to GDS with the
-same placement and routing as top-final-5. When it was taken up, the slice's GDS was merged again by
-date, its views were written again with new dates, and the top's build check, which counted the views'
-content, removed the top's routed build. The check now counts the slice by the digest of its inputs,
-the views go by the final database, and each repair round ends in a file of its own (commit e06f2de).
-A second clean run (clean-signoff-2) of that commit has rebuilt the slice byte for byte and signed it
-off (SIGNOFF PASS, again when taken up), routed the top to GDS with 0 violations, and run both repair
-rounds (setup -45.0 to +15.3 ps, then +12.3 to +15.9 ps, 0 violations each); its top is a new database,
-since it orders the top's scan chains by leaf clock net after the tree (runs/scan_order.rst), and has
-12,127 hold buffers of 884.2 um2 against 18,341 of 1,337.2 um2 on the top of record. Its top's sign-off
-failed (SIGNOFF FAIL, runs/clean_signoff.rst, section 5): equiv and rtl found 8 registers whose next state
-differs, since the ordering moved the input of a buffer that fed both a chain's scan output and functional
-logic, and levels found that the slice's views kept a GDS merged before the one that the slice's own
-sign-off judged. The top's ordering is now off and the views' GDS follows the final GDS by content; the
-top of record stays top-eco-2. The design is not yet signed off from a clean checkout. A third clean
-run (clean-signoff-3, commit 8da1a2c, the top's ordering off) signed off the slice again (SIGNOFF
-PASS, 27 passed) and was stopped at a session's end in the top's detailed routing; its build folder was
-lost with the machine. A fourth (clean-signoff-4, commit 5987e35, the same flow) started from an empty
-folder on 2026-12-26 at 23:51.
+The builds of record are the slice of slice-route-5 and the top of top-final-5 with its two repair rounds
+(top-eco-2, runs/cre_top_eco.rst); clean-signoff-4 repeats them (the slice, the top's tree stage, global
+routing and its 448,484 um of routed wire are the same, and the sign-off's record check passes at both
+levels). Each repair round reads the routed parasitics, repairs clock slew, slew, setup and hold with
+every unchanged cell held in place, reroutes only the nets that changed, and, at the top, draws the
+supply grid again with the M9 straps centred over the slices' middle. The earlier clean runs and what
+each of them fixed are in runs/clean_signoff.rst: the first two found the build check's handling of
+dates and the top's first scan order, which changed 8 registers' logic, and the third was lost with
+its machine.
 
 Most of the hold buffers sat on scan paths between two leaf clock nets, since the chains are stitched
 before the tree (runs/scan_order.rst, scripts/hold_cells.py). A routed slice trial with the order and
@@ -105,21 +75,21 @@ measured figure, with the run (runs/runs.csv) that measured it.
 | contribution throughput | 990 flits per kcycle or more | 1000 | top-signoff-1 (bench on RTL) |
 | result throughput | 990 flits per kcycle or more | 1000 | top-signoff-1 (bench on RTL) |
 | first result latency | 14 cycles or less | 12 | top-signoff-1 (bench on RTL) |
-| setup at SS, slice | 0 ps or more | +11.7 ps (sign-off) | slice-route-5 |
-| hold at FF, slice | 0 ps or more | +7.9 ps (sign-off) | slice-route-5 |
-| setup at SS, top | 0 ps or more | +14.6 ps (sign-off); +11.9 ps flat across both levels | top-signoff-8, top-eco-2-checks |
-| hold at FF, top | 0 ps or more | +6.2 ps in func and scan_shift (sign-off); +6.2 ps func and +1.1 ps scan_shift flat | top-signoff-8, top-eco-2-checks |
-| clock insertion, clk | 595 ps or less | **656.4 ps** at SS, flat (438.2 ps at FF) | top-eco-2-checks |
-| clock insertion, axi_clk | 714 ps or less | 526.6 ps at SS, flat | top-eco-2-checks |
-| clock arrival spread, flat | 100 ps or less | 92.4 ps (clk, SS), 82.0 ps (clk, FF), 17.1 ps (axi_clk, SS); **146.9 ps** (scan_clk in scan_shift, SS) | top-eco-2-checks |
-| channels between partitions | 12 um or less | 9.98 to 10.03 um | top-eco-2-checks |
-| hold buffer area | under 10% of cell area | **13.30%** over the top and four slices | top-eco-2-checks |
-| SLVT share | 28% of cells or less | 8.7% over the top and four slices | top-eco-2-checks |
-| partition utilization | 52% | **57.6%** routed (52.7% placed) | slice-route-5 |
+| setup at SS, slice | 0 ps or more | +11.7 ps (sign-off) | slice-route-5, clean-signoff-4 |
+| hold at FF, slice | 0 ps or more | +4.4 ps (sign-off; +7.9 ps when slice-route-5 was signed off) | clean-signoff-4 |
+| setup at SS, top | 0 ps or more | +15.0 ps (sign-off); +11.9 ps flat across both levels | clean-signoff-4 |
+| hold at FF, top | 0 ps or more | +6.2 ps in func and scan_shift (sign-off); +6.2 ps func and +0.8 ps scan_shift flat | clean-signoff-4 |
+| clock insertion, clk | 595 ps or less | **656.4 ps** at SS, flat (438.2 ps at FF) | top-eco-2-checks, clean-signoff-4 |
+| clock insertion, axi_clk | 714 ps or less | 526.4 ps at SS, flat | clean-signoff-4 |
+| clock arrival spread, flat | 100 ps or less | 92.4 ps (clk, SS), 82.0 ps (clk, FF), 17.2 ps (axi_clk, SS); **147.2 ps** and **108.0 ps** (scan_clk in scan_shift, SS and FF) | clean-signoff-4 |
+| channels between partitions | 12 um or less | 9.98 to 10.03 um | clean-signoff-4 |
+| hold buffer area | under 10% of cell area | **13.30%** over the top and four slices | top-eco-2-checks, clean-signoff-4 |
+| SLVT share | 28% of cells or less | 8.7% over the top and four slices | clean-signoff-4 |
+| partition utilization | 52% | **57.6%** routed (52.7% placed) | slice-route-5, clean-signoff-4 |
 | scan chain length | 600 flops or less | 301 (slice), 511 (top's own: 15 chains of 483 or 484 and the axi_clk chain of 511) | slice-route-5, top-final-3 |
-| scan shift, every chain | flushes | 40 chains, 14,994 flops, pass | top-eco-2-checks |
-| static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91% (VDD); top 0.947% (VDD); both 2.86% | slice-route-5, top-signoff-8, top-eco-2-checks |
-| power at TT | | 291.5 mW (top with slices and memories), 60.1 mW a slice | top-signoff-8, slice-route-5 |
+| scan shift, every chain | flushes | 40 chains, 14,994 flops, pass | clean-signoff-4 |
+| static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91% (VDD); top 0.947% (VDD); both 2.86% | clean-signoff-4 |
+| power at TT | | 291.5 mW (top with slices and memories), 60.1 mW a slice | clean-signoff-4 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.2% | top-signoff-1 |
 
 Figures in bold miss their targets. Flat figures come from scripts/flat_timing.tcl and
