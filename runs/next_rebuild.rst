@@ -506,3 +506,21 @@ record's latest slice register 18 ps after its view's latest, so the
 slices' registers would come at about 458 to 559 ps. These are estimates
 before routing; only flat timing of a routed build shows the insertion
 and spread.
+
+The slice pins then came 251.4 to 264.0 ps against an aim of 254.3 ps
+once a tap's wire to a far pin was repeated every 60 um (top-next-12; the
+southmost slice had come 33 ps late through 198 um of unrepeated wire in
+top-next-11), and `signoff run --only equiv,rtl,structure,crossings` on
+that tree stage passed all four, so the split and moved gates keep every
+register's clock and enable and the scan order keeps every functional
+source. top-next-12 reached global routing without overflow, at setup
++10.2 ps and hold +15.0 ps after repair, with 431.8 um2 of hold buffers at
+the top (6.55% of its cells).
+
+Not yet run on main's flow: detailed routing and the repair rounds of the
+top, with one corner to each round (the scan_in hold advance of 10 and
+25 ps was set for rounds with both corners loaded and has not been set
+again); the restart of a round on DRT-1231, which no run has met (it was
+tried with a stand-in for the flow only); flat timing and the targets on
+a routed top, which alone show whether the insertion, the spread and the
+hold buffer share now meet their limits.
