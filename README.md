@@ -116,7 +116,7 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 | `bash tests/scan_order/run.sh` | the scan order by leaf on a four-flop chain in one OpenROAD session, whose last flop reaches scan_out[0] through a buffer that also feeds a NAND2. The gate must keep its driver after the order, and the guard must stop an order that moves the shared buffer (FLW-0931). The test is seen to fail with the guard taken out and with the old tail join |
 
 CI leaves out the top's early check, because the top needs the slice's abstract views, which only a
-full slice run writes. CI passed in 20.6 minutes in a clean clone of commit 8da1a2c, run with an empty HOME beside the clean run clean-signoff-3; the later commits change records only.
+full slice run writes. CI passed in 13.6 minutes in a clean clone of commit 6bb907e, run with an empty HOME beside a top build of main's flow; the later commits change records only.
 
 Each level's flow runs at a pinned thread count (NUM_CORES_cre_slice = 6, NUM_CORES_cre_top = 12 in the
 Makefile), since the placer and the router repeat their results exactly only at the same count.
