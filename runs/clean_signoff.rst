@@ -315,3 +315,19 @@ lists input slews of up to 542.5 ps at hold buffers inside the slices
 check passes, does not show; flat timing does not judge slew, and the
 cause was not looked into.
 
+
+8. The fifth run (clean-signoff-5)
+----------------------------------
+
+A clone of commit d096f37, main's flow with the branch's changes made
+again (runs/next_rebuild.rst, section 9), with build/ an empty folder, ran
+`make cre_slice-views` and `make cre_top-grt` and then `make
+signoff-continue`, at nice 19 beside clean-signoff-4. Its slice is the
+slice of slice-next-4 byte for byte (the round's final database has the
+same SHA-1), and the slice's sign-off failed on record alone::
+
+    SIGNOFF FAIL cre_slice (not signed off): 26 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+as it must until the new slice's figures are recorded. The top's tree
+stage and global routing came out as in top-next-12. It was in the top's
+detailed routing when this record was written.
