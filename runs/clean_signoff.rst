@@ -329,5 +329,26 @@ same SHA-1), and the slice's sign-off failed on record alone::
     SIGNOFF FAIL cre_slice (not signed off): 26 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
 
 as it must until the new slice's figures are recorded. The top's tree
-stage and global routing came out as in top-next-12. It was in the top's
-detailed routing when this record was written.
+stage and global routing came out as in top-next-12. Detailed routing
+reached 0 violations in 1 h 06 min with 437,828 um of wire. Its routed
+database, before the repair rounds, was read at SS with the flow's
+constraints and the flow's own extraction (a one-off script, not kept),
+beside the same reading of the top of record (eco_2 of clean-signoff-4).
+The following table gives the clock arrivals in ps.
+
+=============================  ===============  ===============
+pins                           top of record    clean-signoff-5
+=============================  ===============  ===============
+top registers and memories     509.2 to 631.7   502.7 to 586.7
+their mean                     586.9            538.2
+slice clock pins               338.8 to 352.0   245.5 to 302.5
+AXI registers                  509.2 to 526.4   517.7 to 532.5
+=============================  ===============  ===============
+
+Three slice pins came out at 302.2 to 302.5 ps against 257.2 to 268.2 ps
+estimated at the tree stage, while u_slice0 kept 245.5 ps, so the slices'
+registers would spread over about 57 ps more than the estimate gave; with
+the slice's view (197.1 to 255.2 ps behind the pin) the flat insertion
+would come near 580 ps and the flat spread over 100 ps. Only flat timing
+of the finished run measures them. The first repair round was under way
+when this record was written.
