@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 3.0, fakeregfile_64x64 = 3.0 }
+
+# Outline at RTL freeze: 98.496 x 75.600 um, sized for 52% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7450

@@ -75,3 +75,8 @@ min = 990
 [[goal]]
 figure = "bench_first_result_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: 213.496 x 342.400 um, four slices with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 73110
