@@ -100,6 +100,7 @@ $(VIEWS)/%/views.done: $$(call final,$$*)/6_final.odb
 	cp $(call final,$*)/6_final.gds $(VIEWS)/$*/$*.gds
 	cp $(call final,$*)/6_final.v $(VIEWS)/$*/$*.v
 	cp $(call final,$*)/6_final.sdc $(VIEWS)/$*/$*.sdc
+	cp constraints/$*_func.sdc constraints/$*_scan.sdc $(VIEWS)/$*/
 	cp $(call final,$*)/6_final.spef $(VIEWS)/$*/$*.spef
 	cp $(call final,$*)/$*.lef $(VIEWS)/$*/$*.lef
 	cp $(foreach corner,$(VIEW_CORNERS),$(call final,$*)/$*_$(corner).lib) $(VIEWS)/$*/
