@@ -68,8 +68,8 @@ signoff-clean:
 # reach no rail.
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-scan-order
-ci: ci-signoff ci-flow ci-early ci-floorplan ci-scan-order
+.PHONY: ci ci-signoff ci-flow ci-early ci-top-synth ci-top-early ci-floorplan ci-scan-order
+ci: ci-signoff ci-flow ci-early ci-top-early ci-floorplan ci-scan-order
 
 ci-signoff:
 	$(SIGNOFF) run signoff/cre_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/slice
@@ -79,11 +79,28 @@ ci-flow:
 	$(call orfs,cre_slice,$(call results,cre_slice)/3_5_place_dp.odb)
 	$(call orfs,cre_slice,run RUN_SCRIPT=$(CURDIR)/flow/common/gate.tcl)
 
-# The top's early check needs the slice's abstract views, which only a full
-# slice run writes, so CI runs it at the slice alone.
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/cre_slice.toml --early $(call results,cre_slice)/3_5_place_dp.odb \
 	  --out $(CI_BUILD)/slice_early
+
+# The top is synthesized in a folder of its own and without the slice's views,
+# which only a full slice run writes. The slice is then a black box with its
+# RTL's ports and no arcs. The front end still resolves the modules inside
+# the box, so the slice's memory needs its Liberty too. The step after the
+# netlist reads the slice's LEF and is not run.
+CI_TOP_NETLIST := $(CI_BUILD)/cre_top/results/asap7/cre_top/base/1_2_yosys.v
+CI_TOP_MACROS  := fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256 fakeram_256x64
+
+ci-top-synth:
+	rm -rf $(CI_BUILD)/cre_top
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/cre_top/config.mk \
+	  WORK_HOME=$(CI_BUILD)/cre_top NUM_CORES=$(NUM_CORES_cre_top) \
+	  ADDITIONAL_LIBS="$(foreach macro,$(CI_TOP_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)" \
+	  SLICE_ONLY_RTL= SYNTH_BLACKBOXES=cre_slice SYNTH_CANONICALIZE_TCL=$(CURDIR)/.ci/black_box.tcl \
+	  $(CI_TOP_NETLIST)
+
+ci-top-early: ci-top-synth
+	$(SIGNOFF) run signoff/cre_top.toml --early $(CI_TOP_NETLIST) --out $(CI_BUILD)/top_early
 
 ci-floorplan: ci-flow
 	$(PYTHON) scripts/check_floorplan.py --levels cre_slice \
