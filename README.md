@@ -104,7 +104,7 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check, the floorplan check and the scan order test |
+| `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check, the top's synthesis and its early check, the floorplan check and the scan order test |
 | `make cre_slice-route`, `make cre_top-place` | one level to a stage (ORFS, build under `build/`); a level whose inputs' content changed since its build is built again from synthesis (scripts/level_inputs.sh) |
 | `make cre_slice-eco`, `make cre_top-eco` | a level's repair on its routed database (flow/common/eco.tcl): one round for the slice (variant eco_1, both corners), two for the top (eco_1 at the slow corner alone, eco_2 at the fast corner alone, each then drawing the supply grid again); timing, slew and clock slew repair with incremental routing; the last round's results are the level's final ones; each round ends in its own round.done, so a stopped make takes up the round where it stopped, and a round whose router finds no access point on an untouched pin (DRT-1231) starts again with that pin's net routed again, at most three times |
 | `make cre_slice-views` | the slice to GDS and its hand-off views (LEF, GDS, netlist, and Liberty written one corner to a session) in `build/views/cre_slice`, which the top reads |
@@ -115,8 +115,16 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
 | `bash tests/scan_order/run.sh` | the scan order by leaf on a four-flop chain in one OpenROAD session, whose last flop reaches scan_out[0] through a buffer that also feeds a NAND2. The gate must keep its driver after the order, and the guard must stop an order that moves the shared buffer (FLW-0931). The test is seen to fail with the guard taken out and with the old tail join |
 
-CI leaves out the top's early check, because the top needs the slice's abstract views, which only a
-full slice run writes. CI passed in 13.6 minutes in a clean clone of commit 6bb907e, run with an empty HOME beside a top build of main's flow; the later commits change records only.
+The top's early check runs on a netlist that CI synthesizes with the top's flow in `build/ci/cre_top`.
+The slice is a black box there, with its RTL's ports and no timing arcs, because only a full slice
+run writes its views, so paths into and out of the slices are not judged (runs/ci_top_early.rst).
+
+As last measured, CI does not fit its aim of 20 minutes. The whole `.ci/run` of commit 68d7cd0
+passed in 36.3 minutes (run ci-full-1), run with an empty HOME, at nice 19 and held to four cores
+beside the slice build of record, at a load average of 4 to 16. The top's synthesis and early check
+took 3.7 minutes of it, the sign-off's checks of both levels about 17 (the top's mutants 14.9), and
+the slice flow with its gate and early check about 15.5. The measurement before it, of commit
+6bb907e without the top's check, passed in 13.6 minutes beside a top build of main's flow.
 
 Each level's flow runs at a pinned thread count (NUM_CORES_cre_slice = 6, NUM_CORES_cre_top = 12 in the
 Makefile), since the placer and the router repeat their results exactly only at the same count.
