@@ -47,9 +47,6 @@ The check found no fault in the top's constraints. Its two notes::
     note: 24 scan pins have no driver yet, which only an early run allows: scan_out[0], scan_out[10], scan_out[11] and 21 more
     note: there is no Liberty yet for cre_slice (build/views/cre_slice/cre_slice_slow.lib), so its paths, unconstrained endpoints and unclocked registers were not judged
 
-The top's chains are stitched after placement, so the scan outputs have no
-driver in the netlist.
-
 3. Seen to fail (run top-early-5)
 ---------------------------------
 
