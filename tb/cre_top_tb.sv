@@ -41,8 +41,15 @@ module cre_top_tb;
   localparam int F_EITHER      = 4;
   localparam int F_AFTER_RESET = 5;
   localparam int F_MAY_ABANDON = 6;
+  localparam int F_BY_RESPONSE = 7;
   localparam int F_LEAD        = 12;
   localparam int F_ADDRESS     = 14;
+  localparam int F_HOLD        = 16;
+
+  // outcome of the last write
+  localparam int OUTCOME_OKAY   = 0;
+  localparam int OUTCOME_SLVERR = 2;
+  localparam int OUTCOME_LOST   = 3;
 
   localparam int CREDIT_FREE     = 0;
   localparam int CREDIT_WITHHOLD = 1;
@@ -229,6 +236,15 @@ module cre_top_tb;
   longint  access_count;
   longint  access_start;
   int      lead_edges;
+  int      hold_edges;
+  logic    response_seen;
+  logic [1:0]  response_held;
+  logic [31:0] data_held;
+  int      write_outcome;
+  longint  write_start;
+  int      free_okay;
+  int      free_slverr;
+  int      free_lost;
 
   // resets
   logic    reset_pending;
@@ -284,6 +300,15 @@ module cre_top_tb;
     access_count = 0;
     access_start = 0;
     lead_edges = 0;
+    hold_edges = 0;
+    response_seen = 1'b0;
+    response_held = '0;
+    data_held = '0;
+    write_outcome = OUTCOME_OKAY;
+    write_start = 0;
+    free_okay = 0;
+    free_slverr = 0;
+    free_lost = 0;
     reset_pending = 1'b0;
     reset_delay = NOW;
     reset_parity = 3;
@@ -586,7 +611,22 @@ module cre_top_tb;
     if (flags[F_EITHER] ? (response != 2'd0 && response != 2'd2) : response != wanted)
       fail($sformatf("%s %h: expected response %0d, got %0d", is_read ? "read" : "write", line[111:96], wanted,
                      response));
-    if (is_read && (response == 2'd0 || !flags[F_EITHER])) begin
+    if (is_read && response == 2'd2 && data != '0)
+      fail($sformatf("read %h: SLVERR with rdata %h, not 0", line[111:96], data));
+
+    // A read after a write whose outcome was open sees the new data after
+    // OKAY, the old data after SLVERR, and either after an abandoned write.
+    if (is_read && response == 2'd0 && flags[F_BY_RESPONSE]) begin
+      case (write_outcome)
+        OUTCOME_OKAY:   data_ok = ((data ^ line[63:32]) & mask) == 0;
+        OUTCOME_SLVERR: data_ok = ((data ^ line[95:64]) & mask) == 0;
+        default:        data_ok = ((data ^ line[95:64]) & mask) == 0 || ((data ^ line[63:32]) & mask) == 0;
+      endcase
+      if (!data_ok)
+        fail($sformatf("read %h after the write of cycle %0d %s: expected %h, got %h", line[111:96], write_start,
+                       write_outcome == OUTCOME_OKAY ? "with OKAY" : "with SLVERR",
+                       write_outcome == OUTCOME_SLVERR ? line[95:64] & mask : line[63:32] & mask, data & mask));
+    end else if (is_read && (response == 2'd0 || !flags[F_EITHER])) begin
       data_ok = ((data ^ line[95:64]) & mask) == 0;
       if (flags[F_ALTERNATIVE])
         data_ok = data_ok || ((data ^ line[63:32]) & mask) == 0;
@@ -594,6 +634,15 @@ module cre_top_tb;
         fail($sformatf("read %h: expected %h%s, got %h", line[111:96], line[95:64] & mask,
                        flags[F_ALTERNATIVE] ? $sformatf(" or %h", line[63:32] & mask) : "", data & mask));
     end
+
+    if (!is_read) begin
+      write_outcome = int'(response);
+      write_start = access_start;
+    end
+    if ((flags[F_EITHER] || flags[F_MAY_ABANDON]) && response == 2'd0)
+      free_okay++;
+    if ((flags[F_EITHER] || flags[F_MAY_ABANDON]) && response == 2'd2)
+      free_slverr++;
     axi_busy = 1'b0;
     axi_done++;
   endtask
@@ -605,9 +654,17 @@ module cre_top_tb;
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
     lead_edges = 0;
+    hold_edges = 0;
     if (axi_busy) begin
       if (!stim[axi_current][128 + F_MAY_ABANDON])
         fail($sformatf("access to %h cut off by an AXI reset", stim[axi_current][111:96]));
+
+      // A response already on the port tells whether the write was performed.
+      if (stim[axi_current][159:152] == OP_WRITE) begin
+        write_outcome = response_seen ? int'(response_held) : OUTCOME_LOST;
+        write_start = access_start;
+      end
+      free_lost++;
       axi_busy = 1'b0;
       axi_done++;
     end
@@ -619,11 +676,13 @@ module cre_top_tb;
     axi_busy = 1'b1;
     access_count++;
     access_start = cycle;
+    hold_edges = int'(line[128 + F_HOLD +: 8]);
+    response_seen = 1'b0;
     if (line[159:152] == OP_WRITE) begin
       s_axi_awaddr = line[111:96];
       s_axi_wdata = line[95:64];
       s_axi_wstrb = line[139:136];
-      s_axi_bready = 1'b1;
+      s_axi_bready = hold_edges == 0;
 
       // one channel may lead the other by a few AXI edges
       lead_edges = int'(line[128 + F_LEAD +: 2]);
@@ -632,7 +691,7 @@ module cre_top_tb;
     end else begin
       s_axi_araddr = line[111:96];
       s_axi_arvalid = 1'b1;
-      s_axi_rready = 1'b1;
+      s_axi_rready = hold_edges == 0;
     end
   endtask
 
@@ -702,6 +761,26 @@ module cre_top_tb;
 
       #(drive_control);
 
+      // a response stays on the port, unchanged, until it is taken
+      if (axi_edge && aresetn_before && axi_busy) begin
+        if (stim[axi_current][159:152] == OP_WRITE) begin
+          if (response_seen && (!bvalid || bresp != response_held))
+            fail($sformatf("write %h: response withdrawn or changed before bready", stim[axi_current][111:96]));
+          if (bvalid) begin
+            response_seen = 1'b1;
+            response_held = bresp;
+          end
+        end else begin
+          if (response_seen && (!rvalid || rresp != response_held || rdata != data_held))
+            fail($sformatf("read %h: response withdrawn or changed before rready", stim[axi_current][111:96]));
+          if (rvalid) begin
+            response_seen = 1'b1;
+            response_held = rresp;
+            data_held = rdata;
+          end
+        end
+      end
+
       // handshakes at this AXI edge
       if (axi_edge && aresetn_before && axi_busy) begin
         if (s_axi_bready && bvalid && (s_axi_awvalid || s_axi_wvalid))
@@ -722,6 +801,17 @@ module cre_top_tb;
         end else if (s_axi_rready && rvalid) begin
           s_axi_rready = 1'b0;
           finish_access(rresp, rdata, 1'b1);
+        end
+      end
+
+      // response ready held off
+      if (axi_edge && aresetn_before && axi_busy && hold_edges > 0) begin
+        hold_edges--;
+        if (hold_edges == 0) begin
+          if (stim[axi_current][159:152] == OP_WRITE)
+            s_axi_bready = 1'b1;
+          else
+            s_axi_rready = 1'b1;
         end
       end
 
@@ -907,6 +997,9 @@ module cre_top_tb;
       $display("bench %s: %0d chunks timed", test_name, latency_count);
       $display("FIGURE first_result_latency_cycles %0d", latency_max);
     end
+    if (free_okay + free_slverr + free_lost > 0)
+      $display("bench %s: accesses whose outcome the specification leaves open: %0d OKAY, %0d SLVERR, %0d abandoned",
+               test_name, free_okay, free_slverr, free_lost);
     $display("bench %s: %0d cycles, %0d flits in, %0d flits out, %0d AXI accesses", test_name, cycle, in_count,
              out_count, axi_done);
     if (errors == 0)

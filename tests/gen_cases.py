@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import cre_model as model  # noqa: E402
 from cre_model import (COUNT_CONFLICT, COUNT_DISCARD, COUNT_DUPLICATE, COUNT_ISOLATION, COUNT_WINDOW,  # noqa: E402
-                       MASK32, MASK64, OKAY, RELEASE, RELEASE_CHUNK, descriptor_address, make_header,
+                       MASK32, MASK64, OKAY, RELEASE, RELEASE_CHUNK, SLVERR, descriptor_address, make_header,
                        pack, peer_address, window_address)
 
 # ------------------------------------------------------------------------------
@@ -44,9 +44,11 @@ RESPONSE_SHIFT = 2
 EITHER = 1 << 4
 AFTER_RESET = 1 << 5
 MAY_ABANDON = 1 << 6
+BY_RESPONSE = 1 << 7
 STROBE_SHIFT = 8
 LEAD_SHIFT = 12
 ADDRESS_LEADS = 1 << 14
+HOLD_SHIFT = 16
 
 # credit modes
 CREDIT_FREE = 0
@@ -171,25 +173,27 @@ class Case:
     # Register access
     # --------------------------------------------------------------------------
     def write(self, address, data, wait=True, strobe=0xF, either=False, after_reset=False, may_abandon=False,
-              apply=True, response=None, lead=0):
-        """lead: AXI edges by which wvalid (positive) or awvalid (negative) comes first, up to 3."""
+              apply=True, response=None, lead=0, hold=0):
+        """lead: AXI edges by which wvalid (positive) or awvalid (negative) comes first, up to 3.
+        hold: AXI edges from the start of the access before bready rises, up to 255."""
         if apply:
             response = self.engine.write(address, data, strobe)
             self.collect()
         flags = (WAIT if wait else 0) | ((response or OKAY) << RESPONSE_SHIFT) | (EITHER if either else 0)
         flags |= (AFTER_RESET if after_reset else 0) | (MAY_ABANDON if may_abandon else 0) | (strobe << STROBE_SHIFT)
-        flags |= (abs(lead) << LEAD_SHIFT) | (ADDRESS_LEADS if lead < 0 else 0)
+        flags |= (abs(lead) << LEAD_SHIFT) | (ADDRESS_LEADS if lead < 0 else 0) | (hold << HOLD_SHIFT)
         self.op(OP_WRITE, flags, address, data)
 
     def read(self, address, wait=True, expected=None, alternative=None, mask=MASK32, either=False, after_reset=False,
-             may_abandon=False):
-        response = OKAY
+             may_abandon=False, by_response=False, hold=0, response=OKAY):
+        """by_response: alternative is the data after the last write took effect, expected the data before it."""
         if expected is None:
             expected, response = self.engine.read(address)
             if expected is None:
                 expected, mask = 0, 0
         flags = (WAIT if wait else 0) | (response << RESPONSE_SHIFT) | (EITHER if either else 0)
-        flags |= (AFTER_RESET if after_reset else 0) | (MAY_ABANDON if may_abandon else 0)
+        flags |= (AFTER_RESET if after_reset else 0) | (MAY_ABANDON if may_abandon else 0) | (hold << HOLD_SHIFT)
+        flags |= BY_RESPONSE if by_response else 0
         if alternative is not None:
             flags |= ALTERNATIVE
         self.op(OP_READ, flags, address, expected, alternative or 0, mask)
@@ -519,6 +523,19 @@ def axi_traffic():
     case.drain()
     case.read_descriptor(1)
     case.read_descriptor(2)
+
+    # bready and rready held low for many AXI cycles, local and core accesses, in traffic
+    interleave(case, lanes, 96)
+    case.write(RELEASE_CHUNK, 0x0600_0D00, wait=False, hold=60)
+    case.read(RELEASE_CHUNK, wait=False, hold=80)
+    case.write(peer_address(251, False), 0x1357_9BDF, wait=False, hold=40)
+    case.write(peer_address(251, True), 0x2468_ACE0, wait=False, hold=100)
+    case.read(peer_address(251, True), wait=False, hold=120)
+    case.read(descriptor_address(2, 1), wait=False, hold=50)
+    case.read(0x0030, wait=False, hold=30)
+    case.write(COUNT_DUPLICATE, 7, wait=False, hold=30)
+    case.read(peer_address(251, False), wait=False)
+    case.drain()
 
     # job 1's own descriptor rewritten in its traffic: addresses switch once to the new last address
     stride_zero_last = 0x4000_0000
@@ -997,6 +1014,55 @@ def reset_core():
     case.wait_reset()
     case.drain()
 
+    # core reset while a performed core write's and core read's responses are held on the port
+    case.write(peer_address(251, False), 0x1111_2222)
+    case.reset(core=4, delay=30)
+    case.write(peer_address(251, True), 0x3333_4444, wait=False, hold=40)
+    case.wait_reset()
+    case.reset(core=4, delay=30)
+    case.read(peer_address(251, True), wait=False, hold=40)
+    case.wait_reset()
+    case.read(peer_address(251, False))
+
+    # core reset in traffic while the slices hold partial sums of a 32-peer chunk, then the chunk again
+    open_windows(case, [0x11, 0x22])
+    case.job(1, 0x11, 2, 0, 0, 15, 0x01, 0x40, 0x180000)
+    case.job(2, 0x22, 32, 32, 16, 17, 0x02, 0x40, 0x180000)
+    case.credit(CREDIT_FREE)
+    peers = list(range(32))
+    partial = [random_vector(case.rng) for _ in range(32)]
+    case.rng.shuffle(peers)
+    interleave(case, [lane(case, 1, 0, 16, 2, pool, 700)], 40)
+    for peer in peers[:20]:
+        case.flit(0x22, 2, peer, 16, 700, partial[peer], gap=1)
+    case.wait_flits()
+    interleave(case, [lane(case, 1, 0, 16, 2, pool, 720)], 40)
+    case.wait(12)
+    case.reset(core=4)
+    case.wait_reset()
+    case.wait_flits()
+    open_windows(case, [0x11, 0x22])
+    case.job(1, 0x11, 2, 0, 0, 15, 0x01, 0x40, 0x1C0000)
+    case.job(2, 0x22, 32, 32, 16, 17, 0x02, 0x40, 0x1C0000)
+    case.chunk_flits(2, 16, 700, 32, gap=1)
+    case.drain()
+
+    # core read waiting for the descriptor port, which egress holds inside a 3-peer chunk for
+    # credits, cut off by a core reset
+    peers_for(case, 0x11, 8, 3)
+    case.job(3, 0x11, 3, 8, 20, 27, 0x01, 0x40, 0x1E0000)
+    case.credit(CREDIT_WITHHOLD)
+    for chunk in range(6):
+        case.chunk_flits(3, 20 + chunk, chunk, 3, gap=4)
+    case.wait_flits()
+    case.wait(60)
+    case.reset(core=4, delay=40)
+    case.read(descriptor_address(3, 1), wait=False, expected=0, response=SLVERR)
+    case.wait_reset()
+    case.credit(CREDIT_FREE)
+    case.read(descriptor_address(3, 1))
+    case.drain()
+
     # core reset with every result entry taken and the link out of credits
     open_windows(case, [0x11, 0x22])
     case.job(1, 0x11, 2, 0, 0, 15, 0x01, 0x40, 0x200000)
@@ -1015,7 +1081,12 @@ def reset_core():
     return case
 
 
-def axi_reset_cycles(case, core, axi, cycles, first_entry):
+# A core access takes 12 core cycles from awvalid or arvalid to the response
+# handshake when egress is idle, so 16 delays cover every cycle of it.
+CROSSING_CYCLES = 16
+
+
+def reset_in_write(case, core, axi, first_entry, cycles=CROSSING_CYCLES):
     """Reset in each cycle of a peer-table write crossing to the core."""
     low = 0x600D_0000
     for delay in range(cycles):
@@ -1025,12 +1096,40 @@ def axi_reset_cycles(case, core, axi, cycles, first_entry):
         case.peer(entry, old)
         case.write(peer_address(entry, False), low)
         case.reset(core=core, axi=axi, delay=delay)
-        case.write(peer_address(entry, True), new >> 32, wait=False, may_abandon=True, either=bool(core), apply=False)
+        case.write(peer_address(entry, True), new >> 32, wait=False, may_abandon=bool(axi), either=bool(core),
+                   apply=False)
         case.read(peer_address(entry, False), after_reset=True, expected=low)
-        case.read(peer_address(entry, True), expected=old >> 32, alternative=new >> 32)
+        case.read(peer_address(entry, True), expected=old >> 32, alternative=new >> 32, by_response=True)
         case.wait_reset()
         case.peer(entry, new + 1)
         case.read(peer_address(entry, False))
+        case.read(peer_address(entry, True))
+
+
+def reset_in_commit(case, core, axi, job, cycles=CROSSING_CYCLES):
+    """Reset in each cycle of a descriptor commit crossing to the core, with word 6 marking the commit."""
+    for delay in range(cycles):
+        old = 0x0100_0000 + delay
+        new = 0x0200_0000 + delay
+        case.job(job, 0x44, 2, 0, 100, 101, 0, 0x40, 0, enable=0, extra=(old, 0))
+        for word in range(6):
+            case.write(descriptor_address(job, word), case.engine.descriptor[job][word], wait=False)
+        case.write(descriptor_address(job, 6), new)
+        case.reset(core=core, axi=axi, delay=delay)
+        case.write(descriptor_address(job, 7), 0, wait=False, may_abandon=bool(axi), either=bool(core), apply=False)
+        case.read(descriptor_address(job, 6), after_reset=True, expected=old, alternative=new, by_response=True)
+        case.wait_reset()
+        case.job(job, 0x44, 2, 0, 100, 101, 0, 0x40, 0, enable=0, extra=(new + 1, 0))
+        case.read(descriptor_address(job, 6))
+
+
+def reset_in_read(case, core, axi, entry, cycles=CROSSING_CYCLES):
+    """Reset in each cycle of a peer-table read crossing to the core."""
+    for delay in range(cycles):
+        case.reset(core=core, axi=axi, delay=delay)
+        case.read(peer_address(entry, True), wait=False, may_abandon=bool(axi), either=bool(core))
+        case.read(peer_address(entry, False), after_reset=True)
+        case.wait_reset()
         case.read(peer_address(entry, True))
 
 
@@ -1045,7 +1144,21 @@ def reset_axi():
 
     # AXI reset alone in traffic, in each cycle of a crossing
     interleave(case, lanes, 400)
-    axi_reset_cycles(case, 0, 2, 16, 200)
+    reset_in_write(case, 0, 2, 200)
+    case.peer(250, 0x0BEE_F00D_0000_C0DE)
+    reset_in_read(case, 0, 2, 250)
+
+    # AXI reset with a performed write's response held on the port
+    low = 0x0A0B_0000
+    case.peer(252, 0x0111_0000 << 32 | low)
+    case.write(peer_address(252, False), low)
+    case.reset(axi=2, delay=30)
+    case.write(peer_address(252, True), 0x0222_0000, wait=False, may_abandon=True, apply=False, hold=40)
+    case.read(peer_address(252, True), after_reset=True, expected=0x0111_0000, alternative=0x0222_0000,
+              by_response=True)
+    case.wait_reset()
+    case.peer(252, 0x0333_0000 << 32 | low)
+    case.read(peer_address(252, True))
 
     # staging cleared, the core's tables and counters kept
     case.write(RELEASE_CHUNK, 0x5555)
@@ -1091,9 +1204,11 @@ def reset_both():
     case.wait_flits()
     case.read_counters()
 
-    # core alone and both together in each cycle of a crossing
-    axi_reset_cycles(case, 4, 0, 10, 180)
-    axi_reset_cycles(case, 4, 2, 10, 200)
+    # both in each cycle of a write, core alone and both in each cycle of a read
+    reset_in_write(case, 4, 2, 200)
+    case.peer(250, 0x0BEE_F00D_0000_C0DE)
+    reset_in_read(case, 4, 0, 250)
+    reset_in_read(case, 4, 2, 250)
 
     # set up again and run to the end
     open_windows(case, [0x11, 0x22])
@@ -1106,8 +1221,16 @@ def reset_both():
     return case
 
 
+def reset_crossing():
+    """Core reset alone in each cycle of a core write. The sign-off does not run it (runs/bench_mutants.rst)."""
+    case = Case("reset_crossing", 12)
+    reset_in_write(case, 4, 0, 176)
+    reset_in_commit(case, 4, 0, 20)
+    return case
+
+
 RUNS = [workload, latency, drops, spacing, credit, axi_traffic, release, fp_special, tables, reset_core, reset_axi,
-        reset_both]
+        reset_both, reset_crossing]
 
 
 def main():

@@ -110,9 +110,10 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 | `make cre_slice-views` | the slice to GDS and its hand-off views (LEF, GDS, netlist, and Liberty written one corner to a session) in `build/views/cre_slice`, which the top reads |
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level, and the project's own checks; it runs every step and fails at the end if any failed |
 | `make signoff-continue` | takes up a `make signoff` that was stopped, without the clean: a level whose inputs' content is unchanged keeps its finished stages (the top counts the slice by the digest of the slice's inputs), the views are written again only from a new final database, and every later step runs again |
-| `make own-checks` | the project's own checks on the built levels: flat timing (one session a mode and corner), the slice port budgets against it, scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, and the four-state simulation |
+| `make own-checks` | the project's own checks on the built levels: flat timing (one session a mode and corner), the slice port budgets against it, scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, the four-state simulation and the bench run reset_crossing |
 | `make model` | the Murphi models of the slot protocol and the match pipeline (outside CI, about six minutes) |
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
+| `bash tests/reset_crossing/run.sh` | the bench run reset_crossing (a core reset in each cycle of a core write), kept out of the sign-off's runs while it fails (runs/bench_mutants.rst) |
 | `bash tests/scan_order/run.sh` | the scan order by leaf on a four-flop chain in one OpenROAD session, whose last flop reaches scan_out[0] through a buffer that also feeds a NAND2. The gate must keep its driver after the order, and the guard must stop an order that moves the shared buffer (FLW-0931). The test is seen to fail with the guard taken out and with the old tail join |
 
 CI leaves out the top's early check, because the top needs the slice's abstract views, which only a
@@ -135,7 +136,7 @@ Icarus Verilog, OpenSTA, KLayout and Python 3. `make model` needs the Debian pac
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, and the SRAM simulation models in rtl/models/ |
-| tb/, tests/ | the top testbench, generated vectors (tests/cases/, by tests/gen_cases.py), unit, scan and four-state benches |
+| tb/, tests/ | the top and slice testbenches, generated vectors (tests/cases/, by tests/gen_cases.py), unit, scan and four-state benches |
 | model/ | the bit-exact Python reference model and the Murphi models |
 | constraints/ | SDC of each level by mode (func, scan_shift) |
 | flow/ | the Tcl flow library and each level's setup, floorplan, power grid and clock scripts |
