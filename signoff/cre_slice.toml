@@ -18,6 +18,17 @@ name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Slice bench
+# ------------------------------------------------------------------------------
+# The top's bench samples result_data only after its own reads, so a bench at
+# the slice's ports checks that result_data holds between reads.
+[[extra_bench]]
+top       = "cre_slice_tb"
+files     = ["tb/cre_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1", "+seed=2"]
+
+# ------------------------------------------------------------------------------
 # Layout and modes
 # ------------------------------------------------------------------------------
 [files]
