@@ -147,6 +147,8 @@ module cre_top_tb;
   int      op_pc;
   logic    started;
   int      expect_count;
+  int      case_file;
+  string   case_kinds [3] = '{"stim", "expect", "vectors"};
 
   task automatic fail(input string text);
     errors++;
@@ -176,6 +178,16 @@ module cre_top_tb;
     expect_count = 0;
     scan_en = 1'b0;
     scan_in = '0;
+
+    // A missing file would leave an empty run that passes.
+    foreach (case_kinds[kind]) begin
+      case_file = $fopen($sformatf("tests/cases/%s_%s.hex", test_name, case_kinds[kind]), "r");
+      if (case_file == 0) begin
+        $display("BENCH FAIL %s: tests/cases/%s_%s.hex cannot be read", test_name, test_name, case_kinds[kind]);
+        $finish;
+      end
+      $fclose(case_file);
+    end
     $readmemh($sformatf("tests/cases/%s_stim.hex", test_name), stim);
     $readmemh($sformatf("tests/cases/%s_expect.hex", test_name), expected);
     $readmemh($sformatf("tests/cases/%s_vectors.hex", test_name), vectors);

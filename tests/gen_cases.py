@@ -422,6 +422,34 @@ def drops():
     case.drain()
     case.read_window(4)
 
+    # window compare in every bit: window 0 spans [2^b, 2^(b+1) - 1] for each bit b, then each window
+    # spans random ranges, and flits go to its first and last flit and to the flits just outside it.
+    # The job adds a random stride to a random last address, so the address adders see every bit too.
+    pool = [random_vector(case.rng) for _ in range(4)]
+    ranges = [(0, [(1 << bit, (1 << (bit + 1)) - 1) for bit in range(64)])]
+    for window in range(8):
+        spans = []
+        for _ in range(8):
+            size = 1 << case.rng.randint(6, 40)
+            low = case.rng.getrandbits(64)
+            spans.append((low, min(low + size - 1, MASK64)))
+        ranges.append((window, spans))
+    chunk = 0
+    for window, spans in ranges:
+        case.job(6, 0xFF, 4, 144, 48, 55, 1 << window, case.rng.getrandbits(64), case.rng.getrandbits(64))
+        for low, high in spans:
+            case.window(window, 1, 0xFF, low, high, wait=False)
+            new_last = (case.engine.field(6, "last") + case.engine.field(6, "stride")) & MASK64
+            for peer, address in enumerate((low, low - 64, high - 63, high - 62)):
+                case.peer(144 + peer, (address - new_last) & MASK64, wait=peer == 3)
+            case.chunk_flits(6, 48 + chunk % 8, chunk, 4, data=pool, gap=1)
+            case.drain()
+            chunk += 1
+        case.read_window(window)
+        case.window(window, 0, 0x00, 0, 0)
+    case.job(6, 0xFF, 4, 144, 48, 55, 0, 0, 0, enable=0)
+    case.read_counters()
+
     # window limits below 63 are stored disabled, 63 holds one flit, and the subtraction is 64 bits wide
     case.peer(140, 0x0)
     case.peer(141, 0x40)
