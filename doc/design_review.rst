@@ -48,9 +48,9 @@ DR-6    A core reset set the credit count to 16     medium    rst_n resets both 
         let a 32-peer chunk overrun the receiver.                                                         outstanding
 DR-7    Peer read, address add, fan-out, eight      medium    The flit address is registered after the    placement timing of the egress
         pairs of 64-bit compares and the window               add, the window check takes the next        stages, drops (first and last
-        OR came to about 1,090 ps at SS in one                cycle, and limits are stored less 63 so     byte inside and just outside)
-        cycle, before the carry chain for the                 that the check is two compares.
-        flit's last byte.
+        OR came to about 1,090 ps at SS in one                cycle, and limits are stored less 63 so     byte inside and just outside,
+        cycle, before the carry chain for the                 that the check is two compares.             for a window at every bit and
+        flit's last byte.                                                                                 random windows of all eight)
 DR-8    The platform's models OR each write into    medium    Each macro has its own model from its       each model's own check on a
         the word and have one port, or are empty,             Liberty pins, with reads unknown without a  same-address read and write,
         so 1.0 plus 1.0 was stored as infinity.               read and for a read and write of one        every run on RTL and netlist

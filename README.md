@@ -31,7 +31,10 @@ The project's own checks in the same make pass flat timing across both levels in
 the floorplan check and the four-state simulation. scripts/check_targets.py misses five targets, which
 signoff/pending lists with their causes: clock insertion (656.4 ps against 595), the scan clock's spread
 in scan shift (147.2 ps against 100 at SS, 108.0 at FF), hold buffer area (13.30% against 10%) and slice
-utilization (57.6% against 56%).
+utilization (57.6% against 56%). signoff/pending also lists the bench run reset_crossing, which is kept
+out of the sign-off's runs: a core write whose table access is granted in the cycle before the core
+reset's R2 is performed and still gets SLVERR (runs/bench_mutants.rst, section 2.2). The RTL is frozen,
+so it waits for an RTL change.
 
 The builds of record are the slice of slice-route-5 and the top of top-final-5 with its two repair rounds
 (top-eco-2, runs/cre_top_eco.rst); clean-signoff-4 repeats them (the slice, the top's tree stage, global
@@ -90,7 +93,7 @@ measured figure, with the run (runs/runs.csv) that measured it.
 | scan shift, every chain | flushes | 40 chains, 14,994 flops, pass | clean-signoff-4 |
 | static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91% (VDD); top 0.947% (VDD); both 2.86% | clean-signoff-4 |
 | power at TT | | 291.5 mW (top with slices and memories), 60.1 mW a slice | clean-signoff-4 |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.2% | top-signoff-1 |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% | so_top_after, so_slice_after (runs/bench_mutants.rst) |
 
 Figures in bold miss their targets. Flat figures come from scripts/flat_timing.tcl and
 scripts/check_targets.py on the sign-off parasitics of both levels.
