@@ -74,7 +74,8 @@ reset_both     core reset alone and both resets at 16 delays in  OKAY with the e
 The bench now checks the following in every run:
 
 - A read that gets SLVERR returns rdata 0 (Heimaey-CRE Interface
-  Specification, section 7.1). Before, a SLVERR read had no data check.
+  Specification, section 7.1). Before, a read whose response the specification
+  leaves open had no data check when it got SLVERR.
 - A response stays on the port with the same bresp, rresp and rdata until
   bready or rready takes it.
 - Where the specification leaves a write's outcome open, the read that
@@ -88,6 +89,14 @@ The bench now checks the following in every run:
 - Each run with such accesses says how they ended, for example
   ``bench reset_both: accesses whose outcome the specification leaves open: 20
   OKAY, 6 SLVERR, 22 abandoned``.
+
+Each new check was seen to fail once on a copy of cre_axi_slave.sv changed to
+break it, which was not committed: bvalid and then rvalid dropped without a
+ready (axi_traffic, ``write 0020: response withdrawn or changed before
+bready``, and likewise for rready), and a read cut off by a core reset given
+the core's read data (reset_both, ``read 27d4: SLVERR with rdata e670d7f0, not
+0``). The outcome rule failed on the RTL itself (section 2.2), and the
+missing-file check on ``+test=nosuch``.
 
 2.2 A Write Performed at R2 Gets SLVERR
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

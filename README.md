@@ -139,7 +139,7 @@ Icarus Verilog, OpenSTA, KLayout and Python 3. `make model` needs the Debian pac
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, and the SRAM simulation models in rtl/models/ |
-| tb/, tests/ | the top and slice testbenches, generated vectors (tests/cases/, by tests/gen_cases.py), unit, scan and four-state benches |
+| tb/, tests/ | the top and slice testbenches, generated vectors (tests/cases/, by tests/gen_cases.py), unit, scan and four-state benches, and the script of the bench run reset_crossing |
 | model/ | the bit-exact Python reference model and the Murphi models |
 | constraints/ | SDC of each level by mode (func, scan_shift) |
 | flow/ | the Tcl flow library and each level's setup, floorplan, power grid and clock scripts |
