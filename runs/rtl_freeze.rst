@@ -2,9 +2,10 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ce1175e ("Steer the job table lookup from a core
-register, not the AXI request"): rtl/, rtl/models/ and designs/ have not
-changed since. From here on an RTL change needs a reason from a report, a
-review or a failing test, given in its commit message and in a record here.
+register, not the AXI request"): rtl/, rtl/models/ and designs/ have
+changed since only as listed under Changes After Freeze. An RTL change needs a
+reason from a report, a review or a failing test, given in its commit message
+and in a record here.
 
 At freeze the bench passes all twelve runs at both levels, and the
 sign-off's coverage and mutant checks give (CI run of commit 9803835 in a
@@ -49,3 +50,67 @@ top memories and 29,785.2 um2 of slices in a core of 71,884.9 um2.
 The routed top of run top-final-3 has the same cells (49,461, 6,832.9 um2 of
 cells in the sign-off's count); the sign-off's placement check gives 55.19%
 utilization over the core that it reports, 211.302 x 340.2 um.
+
+Changes After Freeze
+--------------------
+
+Table request held low in a core reset (cre_config)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench run reset_crossing places a core reset in each cycle of a PEER_HI
+write and of a descriptor commit (runs/bench_mutants.rst, section 2.2). On the
+frozen RTL it failed at one delay of each sweep::
+
+   BENCH FAIL reset_crossing cycle 647: read 25ac after the write of cycle 609 with SLVERR: expected 00000105, got 00000205
+   BENCH FAIL reset_crossing cycle 3002: read 1298 after the write of cycle 2978 with SLVERR: expected 01000005, got 02000005
+
+In the first, R0 is edge 615. A trace of a scratch build (not committed)
+gives the sequence below, each signal as it stands in the cycle before the
+edge.
+
+=====  =====  ============  ==========  ===========  ==========  =================
+Edge   rst_n  core_reset_n  core_ready  start_table  table_busy  peer memory write
+=====  =====  ============  ==========  ===========  ==========  =================
+615    0      1             1           0            0           0
+616    0      1             1           1            0           0
+617    0      0             1           0            1           1
+618    0      0             0           0            0           0
+=====  =====  ============  ==========  ===========  ==========  =================
+
+The access starts in the cycle before R1, while core_reset_n is still high,
+so table_busy rises at R1. Egress grants it in the next cycle and the peer
+memory is written at R2 (edge 617), where table_busy and table_grant are
+reset. No acknowledge follows, and the slave answers SLVERR when it sees
+core_ready low. The commit of job 20 fails the same way, with the descriptor
+memory written at edge 2986. Both break the Heimaey-CRE Interface
+Specification, section 7.1 (a write that gets SLVERR has no effect) and
+section 9.1. Gating the start with core_reset_n would not close the window,
+because the start comes before core_reset_n falls. The grant in the cycle
+before R2 is what must go.
+
+The fix gates table_request with core_reset_n in cre_config. Egress then sees
+no request from R1 on and grants none, so an access that it has not granted
+before R1 gets SLVERR and leaves the table unchanged. An access granted in the
+cycle before R1 is written at R1 and acknowledged at R2 with OKAY, as before.
+Outside a core reset core_reset_n is high and nothing changes. The release
+needs no gate. A release taken in the cycle before R2 is acknowledged at R2
+with OKAY, and the match stage that holds it is reset at the same edge, where
+every slot becomes free in any case.
+
+The change is in cre_config alone, which only cre_top instantiates. The
+slice's RTL (cre_slice and the lane, partial sum and result memory modules
+that it instantiates) is unchanged, so only cre_top must be rebuilt. The
+builds of record and clean-signoff-4 were made from the frozen RTL.
+
+The table gives the runs before and after the change. The bench runs were
+built as in tests/reset_crossing/run.sh, and the frozen column of the other
+eleven runs is that of so_top_after (runs/bench_mutants.rst, section 5).
+
+==================================  ====================  ====================
+Run                                 Frozen RTL            Changed RTL
+==================================  ====================  ====================
+reset_crossing                      FAIL, 2 errors        PASS
+the other eleven bench runs         PASS                  PASS
+four-state simulation               PASS                  PASS
+egress unit bench                   not run               PASS
+==================================  ====================  ====================
