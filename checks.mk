@@ -54,7 +54,6 @@ own-checks:
 	scripts/check_targets.py --flat $(CHECKS)/flat \
 	  --top-odb $(call final,cre_top)/6_final.odb --slice-odb $(call final,cre_slice)/6_final.odb || status=1; \
 	bash tests/four_state/run.sh || status=1; \
-	bash tests/reset_crossing/run.sh || status=1; \
 	exit $$status
 
 signoff-clean:

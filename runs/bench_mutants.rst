@@ -68,7 +68,9 @@ reset_axi      AXI reset while a performed write's response is   the write stays
                held on the port
 reset_both     core reset alone and both resets at 16 delays in  OKAY with the entry or SLVERR with 0, or
                a PEER_HI read, both resets at 16 delays in a     abandoned; after the write, the rule below
-               PEER_HI write (10 before)
+               PEER_HI write (10 before), core reset alone at
+               16 delays in a PEER_HI write and in a descriptor
+               commit (section 2.2)
 =============  ================================================  ===============================================
 
 The bench now checks the following in every run:
@@ -128,11 +130,25 @@ failing bench (run so_top_try1)::
            error run: with no mutant on, run test=reset_both of cre_top_tb does not pass on the RTL as Yosys reads it: ...
 
 The core-reset sweep of a write was therefore moved out of reset_both into its
-own run, reset_crossing, which tests/reset_crossing/run.sh builds and runs with
-the same bench, RTL and memory models, and which make own-checks runs. It
-fails now, which is its one seen failure, and it stands in signoff/pending
-under reset_crossing until the RTL is changed. The sign-off's twelve runs keep
-the other sweeps.
+own run, reset_crossing, which tests/reset_crossing/run.sh built and ran with
+the same bench, RTL and memory models, and which make own-checks ran. It
+failed, which was its one seen failure, and it stood in signoff/pending
+under reset_crossing.
+
+The RTL was then changed after freeze (runs/rtl_freeze.rst). cre_config holds
+the table request low while core_reset_n is low, so egress grants no table
+access in the cycle before R2, and reset_crossing passes. Both sweeps went back
+into reset_both, which fails on the frozen RTL at the same two delays::
+
+   BENCH FAIL reset_both cycle 1692: read 25ac after the write of cycle 1654 with SLVERR: expected 00000105, got 00000205
+   BENCH FAIL reset_both cycle 4047: read 1298 after the write of cycle 4023 with SLVERR: expected 01000005, got 02000005
+
+and passes on the changed RTL with the same outcome counts, ``bench
+reset_both: accesses whose outcome the specification leaves open: 40 OKAY, 18
+SLVERR, 22 abandoned``. The run reset_crossing, its script, its call in make
+own-checks and its row in signoff/pending were removed, so the sign-off's
+bench, coverage and mutants checks now run the sweep. Only the stimulus file
+of reset_both changed when tests/gen_cases.py was run again.
 
 3. Mutant Survivors
 -------------------
@@ -268,12 +284,9 @@ control mutants, exactly on the bar, as before.
 6. Not Run or Open
 ------------------
 
-- reset_crossing fails on the RTL (section 2.2) and stands in signoff/pending.
-  Once the RTL is changed, its sweep goes back into reset_both, and the run,
-  its script and its row are removed.
-- tests/reset_crossing/run.sh builds the bench with its own model of the kit's
-  clock gate (tests/reset_crossing/icg_cell.sv), because the sign-off's cell
-  models are made inside its run folders.
+- reset_both, with the core-reset sweeps of section 2.2, has not been
+  simulated on the synthesised and final netlists either. The changed top has
+  no netlist yet, and the run now takes 10,077 cycles.
 - The new runs were not simulated on the synthesised and final netlists
   (gatesim), because this branch has no netlists. drops now takes 23,361
   cycles, about 40% more than tables, the longest run before, so gatesim's

@@ -103,13 +103,17 @@ that it instantiates) is unchanged, so only cre_top must be rebuilt. The
 builds of record and clean-signoff-4 were made from the frozen RTL.
 
 The table gives the runs before and after the change. The bench runs were
-built as in tests/reset_crossing/run.sh, and the frozen column of the other
-eleven runs is that of so_top_after (runs/bench_mutants.rst, section 5).
+built by tests/reset_crossing/run.sh of commit 01d527f or with its commands,
+and the frozen column of the other eleven runs is that of so_top_after
+(runs/bench_mutants.rst, section 5). The sweeps of reset_crossing have since
+moved into reset_both, and the script has been removed.
 
 ==================================  ====================  ====================
 Run                                 Frozen RTL            Changed RTL
 ==================================  ====================  ====================
 reset_crossing                      FAIL, 2 errors        PASS
+reset_both with the core-reset      FAIL, 2 errors        PASS
+sweep of a write and a commit
 the other eleven bench runs         PASS                  PASS
 four-state simulation               PASS                  PASS
 egress unit bench                   not run               PASS

@@ -1232,6 +1232,10 @@ def reset_both():
     case.wait_flits()
     case.read_counters()
 
+    # core alone in each cycle of a write and of a commit
+    reset_in_write(case, 4, 0, 176)
+    reset_in_commit(case, 4, 0, 20)
+
     # both in each cycle of a write, core alone and both in each cycle of a read
     reset_in_write(case, 4, 2, 200)
     case.peer(250, 0x0BEE_F00D_0000_C0DE)
@@ -1249,16 +1253,8 @@ def reset_both():
     return case
 
 
-def reset_crossing():
-    """Core reset alone in each cycle of a core write. The sign-off does not run it (runs/bench_mutants.rst)."""
-    case = Case("reset_crossing", 12)
-    reset_in_write(case, 4, 0, 176)
-    reset_in_commit(case, 4, 0, 20)
-    return case
-
-
 RUNS = [workload, latency, drops, spacing, credit, axi_traffic, release, fp_special, tables, reset_core, reset_axi,
-        reset_both, reset_crossing]
+        reset_both]
 
 
 def main():

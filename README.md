@@ -31,10 +31,10 @@ The project's own checks in the same make pass flat timing across both levels in
 the floorplan check and the four-state simulation. scripts/check_targets.py misses five targets, which
 signoff/pending lists with their causes: clock insertion (656.4 ps against 595), the scan clock's spread
 in scan shift (147.2 ps against 100 at SS, 108.0 at FF), hold buffer area (13.30% against 10%) and slice
-utilization (57.6% against 56%). signoff/pending also lists the bench run reset_crossing, which is kept
-out of the sign-off's runs: a core write whose table access is granted in the cycle before the core
-reset's R2 is performed and still gets SLVERR (runs/bench_mutants.rst, section 2.2). The RTL is frozen,
-so it waits for an RTL change.
+utilization (57.6% against 56%). After those runs the RTL was changed once, so that a core write whose
+table access would be granted in the cycle before the core reset's R2 gets SLVERR without writing the
+table (runs/rtl_freeze.rst). The builds of record and clean-signoff-4 are of the frozen RTL, so the top
+must be built again.
 
 The builds of record are the slice of slice-route-5 and the top of top-final-5 with its two repair rounds
 (top-eco-2, runs/cre_top_eco.rst); clean-signoff-4 repeats them (the slice, the top's tree stage, global
@@ -66,7 +66,8 @@ with 106.0 um2 of hold buffers (4.62%), and the top's tree stage on main read 53
 register at SS with estimated wires (top-next-10), where the top of record's tree stage reads 671.7
 ps the same way. No top of main's flow has been routed yet.
 
-The RTL is frozen at commit ce1175e (runs/rtl_freeze.rst, with both levels' outlines).
+The RTL is frozen at commit ce1175e, with one change to cre_config since (runs/rtl_freeze.rst, with both
+levels' outlines).
 
 ## Targets and results
 
@@ -113,10 +114,9 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 | `make cre_slice-views` | the slice to GDS and its hand-off views (LEF, GDS, netlist, and Liberty written one corner to a session) in `build/views/cre_slice`, which the top reads |
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level, and the project's own checks; it runs every step and fails at the end if any failed |
 | `make signoff-continue` | takes up a `make signoff` that was stopped, without the clean: a level whose inputs' content is unchanged keeps its finished stages (the top counts the slice by the digest of the slice's inputs), the views are written again only from a new final database, and every later step runs again |
-| `make own-checks` | the project's own checks on the built levels: flat timing (one session a mode and corner), the slice port budgets against it, scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, the four-state simulation and the bench run reset_crossing |
+| `make own-checks` | the project's own checks on the built levels: flat timing (one session a mode and corner), the slice port budgets against it, scan shift of both levels, the floorplan check, the targets that the sign-off does not measure and the four-state simulation |
 | `make model` | the Murphi models of the slot protocol and the match pipeline (outside CI, about six minutes) |
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
-| `bash tests/reset_crossing/run.sh` | the bench run reset_crossing (a core reset in each cycle of a core write), kept out of the sign-off's runs while it fails (runs/bench_mutants.rst) |
 | `bash tests/scan_order/run.sh` | the scan order by leaf on a four-flop chain in one OpenROAD session, whose last flop reaches scan_out[0] through a buffer that also feeds a NAND2. The gate must keep its driver after the order, and the guard must stop an order that moves the shared buffer (FLW-0931). The test is seen to fail with the guard taken out and with the old tail join |
 
 The top's early check runs on a netlist that CI synthesizes with the top's flow in `build/ci/cre_top`.
@@ -147,7 +147,7 @@ Icarus Verilog, OpenSTA, KLayout and Python 3. `make model` needs the Debian pac
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, and the SRAM simulation models in rtl/models/ |
-| tb/, tests/ | the top and slice testbenches, generated vectors (tests/cases/, by tests/gen_cases.py), unit, scan and four-state benches, and the script of the bench run reset_crossing |
+| tb/, tests/ | the top and slice testbenches, generated vectors (tests/cases/, by tests/gen_cases.py), unit, scan and four-state benches |
 | model/ | the bit-exact Python reference model and the Murphi models |
 | constraints/ | SDC of each level by mode (func, scan_shift) |
 | flow/ | the Tcl flow library and each level's setup, floorplan, power grid and clock scripts |
