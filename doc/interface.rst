@@ -530,14 +530,16 @@ commit, because a descriptor commit writes all eight staged words and a
 WINDOW_CONTROL write commits the staged base and limit. The AXI domain is not
 reset and axi_clk keeps running. A core access that the core performed before
 R2 takes effect, and gets OKAY, although control state that it set is then
-cleared at R2. A core access that is still waiting when the slave sees the core
-in reset gets SLVERR. The slave takes a core access at an axi_clk edge only if
-the core was out of reset in the clk cycle before the previous axi_clk edge. A
-core access can therefore still be taken at the first axi_clk edge after R2. It
-then gets SLVERR if the slave sees the core in reset while it waits, and is
-otherwise performed after the core leaves reset. Meanwhile awready and arready
-stay low for a core access, which waits until the slave takes it. Accesses that
-the AXI domain serves alone go on.
+cleared at R2. A core access to the descriptor or peer table is performed at R1
+at the latest, and one that has not been performed by then gets SLVERR and
+leaves the table unchanged. A core access that is still waiting when the slave
+sees the core in reset gets SLVERR. The slave takes a core access at an axi_clk
+edge only if the core was out of reset in the clk cycle before the previous
+axi_clk edge. A core access can therefore still be taken at the first axi_clk
+edge after R2. It then gets SLVERR if the slave sees the core in reset while it
+waits, and is otherwise performed after the core leaves reset. Meanwhile
+awready and arready stay low for a core access, which waits until the slave
+takes it. Accesses that the AXI domain serves alone go on.
 
 9.2 AXI Reset
 -------------

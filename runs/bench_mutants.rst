@@ -6,7 +6,8 @@ tests/gen_cases.py makes from the reference model, in the twelve runs that
 designs/cre_top.json names. The slice's sign-off runs the same bench, with each
 slice tested where it stands, and since the second round also a bench at the
 slice's own ports (tb/cre_slice_tb.sv). This record keeps the mutant and
-coverage results of both rounds. The design and the draw were never changed.
+coverage results of both rounds. The design was changed once after the second
+round, in cre_config (section 2.2), and the draw stayed the same.
 
 1. First Round
 --------------
@@ -280,6 +281,32 @@ and so_slice_after::
 
 A release counts the design's own bench alone, which gives the slice 14 of 20
 control mutants, exactly on the bar, as before.
+
+After the RTL change, ``make ci-signoff`` of commit 4c1587e (run ci-rtlfix-1)
+ran the sign-off's lock, design, bench, coverage and mutants checks at both
+levels, with the core-reset sweeps inside reset_both. Every check passed. The
+table compares it with so_top_after and so_slice_after, on the frozen RTL
+without those sweeps.
+
+=========================  ==============  ==============  ==============  ==============
+Item                       cre_top before  cre_top after   slice before    slice after
+=========================  ==============  ==============  ==============  ==============
+bench runs passed          12 of 12        12 of 12        12 of 12        12 of 12
+mutants caught, all        26 of 30        26 of 30        30 of 30        30 of 30
+mutants caught, control    18 of 20        18 of 20        15 of 20        15 of 20
+lines covered              100% (778)      100% (778)      100% (129)      100% (129)
+branches covered           100% (358)      100% (358)      100% (71)       100% (71)
+=========================  ==============  ==============  ==============  ==============
+
+The survivors are the same mutants as in section 3, and the mutants check's
+lines at the top read as before::
+
+   pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+   pass control: 90 % (at least 70), 18 of 20 caught (5 others proved equivalent)
+
+No mutant of the new gate was drawn. The frozen cre_config is the same as that
+gate stuck at 1, and reset_both fails on it (section 2.2). The top's bench
+check took 36 s and its mutants check 448 s.
 
 6. Not Run or Open
 ------------------

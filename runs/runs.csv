@@ -118,3 +118,4 @@ top-early-3,cre_top,1_2_yosys,,,,,,,,ci_top_early.rst,"CI's synthesis with the s
 top-early-4,cre_top,1_2_yosys,,,,,,,,ci_top_early.rst,"signoff --early on CI's netlist with the overrides removed (.ci/black_box.tcl): lock, sdc, constrained, exceptions pass; 31,795 cells; the slice's paths not judged without its Liberty"
 top-early-5,cre_top,1_2_yosys,,,,,,,,ci_top_early.rst,"as top-early-4 with the out_credit input delays taken out of the working copy: constrained fails, make ci-top-early exits 2"
 ci-full-1,both,,,,,,,,,ci_top_early.rst,"the whole .ci/run of commit 68d7cd0 with an empty HOME, nice 19, held to four cores (taskset) beside the slice build of record: every step passed in 36 min 15 s, of which the top's synthesis and early check 3 min 42 s and the top's mutants 14 min 56 s"
+ci-rtlfix-1,both,,,,,,,,,bench_mutants.rst,"make ci-signoff of commit 4c1587e (cre_config's table request held low in a core reset, the core-reset sweeps back in reset_both), nice 19, four cores: lock, design, bench (12 of 12), coverage and mutants pass at both levels; top 26 of 30 and 18 of 20 mutants, 778 of 778 lines, 358 of 358 branches; slice 30 of 30 and 15 of 20, 129 of 129 lines, 71 of 71 branches"

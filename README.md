@@ -94,7 +94,7 @@ measured figure, with the run (runs/runs.csv) that measured it.
 | scan shift, every chain | flushes | 40 chains, 14,994 flops, pass | clean-signoff-4 |
 | static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91% (VDD); top 0.947% (VDD); both 2.86% | clean-signoff-4 |
 | power at TT | | 291.5 mW (top with slices and memories), 60.1 mW a slice | clean-signoff-4 |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% | so_top_after, so_slice_after (runs/bench_mutants.rst) |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% | ci-rtlfix-1 (runs/bench_mutants.rst) |
 
 Figures in bold miss their targets. Flat figures come from scripts/flat_timing.tcl and
 scripts/check_targets.py on the sign-off parasitics of both levels.
