@@ -136,11 +136,8 @@ module cre_config
   assign start_immediate = start && !start_table && !start_release;
 
   // Both requests are withdrawn at once when the AXI side drops the access,
-  // so that an access not yet performed is abandoned. The table request is
-  // also held low while core_reset_n is low, because a grant in the cycle
-  // before R2 writes the table at R2, where the grant is reset and no
-  // acknowledge follows.
-  assign table_request = table_busy && access_request && core_reset_n;
+  // so that an access not yet performed is abandoned.
+  assign table_request = table_busy && access_request;
   assign release_valid = release_busy && access_request;
 
   // The queue steers its departure and the job table lookup from this register

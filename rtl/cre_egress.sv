@@ -176,6 +176,9 @@ module cre_egress
   logic [5:0]   descriptor_address;
   logic [255:0] descriptor_write_data;
 
+  // A table access granted while core_reset_n is low reads instead of
+  // writing. Its grant is cleared at R2, so the access gets SLVERR and must
+  // leave the table as it was.
   always_comb begin
     descriptor_enable  = 1'b0;
     descriptor_write   = 1'b0;
@@ -186,7 +189,7 @@ module cre_egress
       descriptor_address = descriptor_job_e5;
     end else if (descriptor_grant) begin
       descriptor_enable  = 1'b1;
-      descriptor_write   = table_write;
+      descriptor_write   = table_write && core_reset_n;
       descriptor_address = table_index[5:0];
     end else if (chunk_start) begin
       descriptor_enable = 1'b1;
@@ -235,7 +238,7 @@ module cre_egress
       peer_enable = 1'b1;
     end else if (peer_grant) begin
       peer_enable  = 1'b1;
-      peer_write   = table_write;
+      peer_write   = table_write && core_reset_n;
       peer_address = table_index;
     end
   end

@@ -54,8 +54,8 @@ utilization over the core that it reports, 211.302 x 340.2 um.
 Changes After Freeze
 --------------------
 
-Table request held low in a core reset (cre_config)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+No table write in a core reset (cre_egress)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench run reset_crossing places a core reset in each cycle of a PEER_HI
 write and of a descriptor commit (runs/bench_mutants.rst, section 2.2). On the
@@ -68,14 +68,14 @@ In the first, R0 is edge 615. A trace of a scratch build (not committed)
 gives the sequence below, each signal as it stands in the cycle before the
 edge.
 
-=====  =====  ============  ==========  ===========  ==========  =================
-Edge   rst_n  core_reset_n  core_ready  start_table  table_busy  peer memory write
-=====  =====  ============  ==========  ===========  ==========  =================
-615    0      1             1           0            0           0
-616    0      1             1           1            0           0
-617    0      0             1           0            1           1
-618    0      0             0           0            0           0
-=====  =====  ============  ==========  ===========  ==========  =================
+=====  =====  ============  ==========  ===========  ==========  ==========  =================
+Edge   rst_n  core_reset_n  core_ready  start_table  table_busy  peer_grant  peer memory write
+=====  =====  ============  ==========  ===========  ==========  ==========  =================
+615    0      1             1           0            0           0           0
+616    0      1             1           1            0           0           0
+617    0      0             1           0            1           1           1
+618    0      0             0           0            0           0           0
+=====  =====  ============  ==========  ===========  ==========  ==========  =================
 
 The access starts in the cycle before R1, while core_reset_n is still high,
 so table_busy rises at R1. Egress grants it in the next cycle and the peer
@@ -85,26 +85,52 @@ core_ready low. The commit of job 20 fails the same way, with the descriptor
 memory written at edge 2986. Both break the Heimaey-CRE Interface
 Specification, section 7.1 (a write that gets SLVERR has no effect) and
 section 9.1. Gating the start with core_reset_n would not close the window,
-because the start comes before core_reset_n falls. The grant in the cycle
+because the start comes before core_reset_n falls. The write in the cycle
 before R2 is what must go.
 
-The fix gates table_request with core_reset_n in cre_config. Egress then sees
-no request from R1 on and grants none, so an access that it has not granted
-before R1 gets SLVERR and leaves the table unchanged. An access granted in the
-cycle before R1 is written at R1 and acknowledged at R2 with OKAY, as before.
-Outside a core reset core_reset_n is high and nothing changes. The release
-needs no gate. A release taken in the cycle before R2 is acknowledged at R2
-with OKAY, and the match stage that holds it is reset at the same edge, where
-every slot becomes free in any case.
+In cre_egress the table's write enable of both memories is now gated with
+core_reset_n. A grant in the cycle before R2 then reads the entry instead of
+writing it, its grant is cleared at R2 as before, and the access gets SLVERR
+with the table unchanged. In the same trace the peer memory write at edge 617
+reads 0. An access granted in the cycle before R1 is written at R1 and
+acknowledged at R2 with OKAY, as before, and the egress write-back of a
+descriptor is not gated. Outside a core reset core_reset_n is high and nothing
+changes. The release needs no gate. A release taken in the cycle before R2 is
+acknowledged at R2 with OKAY, and the match stage that holds it is reset at the
+same edge, where every slot becomes free in any case.
 
-The change is in cre_config alone, which only cre_top instantiates. The
+The first form of the fix (commit 01d527f) held table_request low instead.
+That puts core_reset_n into the egress scheduling cone behind table_busy, so it
+was moved. The top's global-route database of the clean build of commit
+f6cd0a6 (5_1_grt.odb, frozen RTL, placement parasitics at SS, run
+rtlfix-sta-1) gives the figures below.
+
+==================================================  ==========
+Point                                               Value
+==================================================  ==========
+table_busy output, arrival                          637.3 ps
+core_reset_n register output, arrival               644.7 ps
+core_reset_n at the logic beside table_busy         955.1 ps
+core_reset_n at the logic beside table_grant        994.7 ps
+worst slack from table_busy (result_alloc)          +108.6 ps
+slack at the descriptor memory's we_in              +206.9 ps
+slack at the peer memory's we_in                    +125.2 ps
+required time at either we_in                       1,423 ps
+==================================================  ==========
+
+On its present buffer tree core_reset_n reaches the config side about 320 ps
+after table_busy, against 108.6 ps of slack on table_busy's worst path. Beside
+egress it arrives 428 ps before the write enables' required time. These are
+estimates from a database that has not been through its repair rounds.
+
+The change is in cre_egress alone, which only cre_top instantiates. The
 slice's RTL (cre_slice and the lane, partial sum and result memory modules
 that it instantiates) is unchanged, so only cre_top must be rebuilt. The
 builds of record and clean-signoff-4 were made from the frozen RTL.
 
 The table gives the runs before and after the change. The bench runs were
-built by tests/reset_crossing/run.sh of commit 01d527f or with its commands,
-and the frozen column of the other eleven runs is that of so_top_after
+built with the commands of tests/reset_crossing/run.sh (commit 01d527f), and
+the frozen column of the other eleven runs is that of so_top_after
 (runs/bench_mutants.rst, section 5). The sweeps of reset_crossing have since
 moved into reset_both, and the script has been removed.
 
@@ -118,3 +144,5 @@ the other eleven bench runs         PASS                  PASS
 four-state simulation               PASS                  PASS
 egress unit bench                   not run               PASS
 ==================================  ====================  ====================
+
+The first form passed the same runs and make ci-signoff (run ci-rtlfix-1).
