@@ -7,7 +7,7 @@ designs/cre_top.json names. The slice's sign-off runs the same bench, with each
 slice tested where it stands, and since the second round also a bench at the
 slice's own ports (tb/cre_slice_tb.sv). This record keeps the mutant and
 coverage results of both rounds. The design was changed once after the second
-round, in cre_config (section 2.2), and the draw stayed the same.
+round, in cre_egress (section 2.2).
 
 1. First Round
 --------------
@@ -136,10 +136,11 @@ the same bench, RTL and memory models, and which make own-checks ran. It
 failed, which was its one seen failure, and it stood in signoff/pending
 under reset_crossing.
 
-The RTL was then changed after freeze (runs/rtl_freeze.rst). cre_config holds
-the table request low while core_reset_n is low, so egress grants no table
-access in the cycle before R2, and reset_crossing passes. Both sweeps went back
-into reset_both, which fails on the frozen RTL at the same two delays::
+The RTL was then changed after freeze (runs/rtl_freeze.rst). cre_egress gates
+the table write of the descriptor and peer memories with core_reset_n, so a
+grant in the cycle before R2 reads instead of writing, and reset_crossing
+passes. Both sweeps went back into reset_both, which fails on the frozen RTL at
+the same two delays::
 
    BENCH FAIL reset_both cycle 1692: read 25ac after the write of cycle 1654 with SLVERR: expected 00000105, got 00000205
    BENCH FAIL reset_both cycle 4047: read 1298 after the write of cycle 4023 with SLVERR: expected 01000005, got 02000005
@@ -282,11 +283,14 @@ and so_slice_after::
 A release counts the design's own bench alone, which gives the slice 14 of 20
 control mutants, exactly on the bar, as before.
 
-After the RTL change, ``make ci-signoff`` of commit 4c1587e (run ci-rtlfix-1)
-ran the sign-off's lock, design, bench, coverage and mutants checks at both
-levels, with the core-reset sweeps inside reset_both. Every check passed. The
-table compares it with so_top_after and so_slice_after, on the frozen RTL
-without those sweeps.
+After the RTL change, ``make ci-signoff`` ran the sign-off's lock, design,
+bench, coverage and mutants checks at both levels, with the core-reset sweeps
+inside reset_both. It ran twice, on the first form of the change (commit
+4c1587e, run ci-rtlfix-1, table_request gated in cre_config) and on the final
+one (commit 5ce7290, run ci-rtlfix-2, the table write enables gated in
+cre_egress). Every check passed in both, with the same figures. The table
+compares ci-rtlfix-2 with so_top_after and so_slice_after, which ran the frozen
+RTL without those sweeps.
 
 =========================  ==============  ==============  ==============  ==============
 Item                       cre_top before  cre_top after   slice before    slice after
@@ -298,26 +302,26 @@ lines covered              100% (778)      100% (778)      100% (129)      100% 
 branches covered           100% (358)      100% (358)      100% (71)       100% (71)
 =========================  ==============  ==============  ==============  ==============
 
-The survivors are the same mutants as in section 3, and the mutants check's
-lines at the top read as before::
+The survivors are the mutants of section 3, and the mutants check's lines at
+the top read as before::
 
    pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
    pass control: 90 % (at least 70), 18 of 20 caught (5 others proved equivalent)
 
-No mutant of the new gate was drawn. The frozen cre_config is the same as that
-gate stuck at 1, and reset_both fails on it (section 2.2). The top's bench
-check took 36 s and its mutants check 448 s.
+No mutant of the new gate was drawn. The frozen cre_egress is the same as that
+gate stuck at 1, and reset_both fails on it (section 2.2). In ci-rtlfix-2 the
+top's bench check took 39 s and its mutants check 448 s.
 
 6. Not Run or Open
 ------------------
 
-- reset_both, with the core-reset sweeps of section 2.2, has not been
-  simulated on the synthesised and final netlists either. The changed top has
-  no netlist yet, and the run now takes 10,077 cycles.
 - The new runs were not simulated on the synthesised and final netlists
   (gatesim), because this branch has no netlists. drops now takes 23,361
   cycles, about 40% more than tables, the longest run before, so gatesim's
   time is worth watching at the next make signoff.
+- reset_both, with the core-reset sweeps of section 2.2, has not been
+  simulated on netlists either, since the changed top has not been built. The
+  run now takes 10,077 cycles.
 - The survivors in section 3 were reasoned about, not proved, and six remain at
   the top and five in the slice.
 - The toggle figures in section 4 are hand measurements that no check holds.

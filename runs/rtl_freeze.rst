@@ -100,14 +100,14 @@ acknowledged at R2 with OKAY, and the match stage that holds it is reset at the
 same edge, where every slot becomes free in any case.
 
 The first form of the fix (commit 01d527f) held table_request low instead.
-That puts core_reset_n into the egress scheduling cone behind table_busy, so it
-was moved. The top's global-route database of the clean build of commit
-f6cd0a6 (5_1_grt.odb, frozen RTL, placement parasitics at SS, run
-rtlfix-sta-1) gives the figures below.
+It was replaced because it puts core_reset_n into the scheduling logic of
+egress behind table_busy, which is the tighter path. The top's global-route
+database of the clean build of commit f6cd0a6 (5_1_grt.odb, frozen RTL,
+placement parasitics at SS, run rtlfix-sta-1) gives the figures below.
 
-==================================================  ==========
+==================================================  ======================
 Point                                               Value
-==================================================  ==========
+==================================================  ======================
 table_busy output, arrival                          637.3 ps
 core_reset_n register output, arrival               644.7 ps
 core_reset_n at the logic beside table_busy         955.1 ps
@@ -115,8 +115,8 @@ core_reset_n at the logic beside table_grant        994.7 ps
 worst slack from table_busy (result_alloc)          +108.6 ps
 slack at the descriptor memory's we_in              +206.9 ps
 slack at the peer memory's we_in                    +125.2 ps
-required time at either we_in                       1,423 ps
-==================================================  ==========
+required time at the two we_in pins                 1,423.2 and 1,426.3 ps
+==================================================  ======================
 
 On its present buffer tree core_reset_n reaches the config side about 320 ps
 after table_busy, against 108.6 ps of slack on table_busy's worst path. Beside
@@ -125,8 +125,11 @@ estimates from a database that has not been through its repair rounds.
 
 The change is in cre_egress alone, which only cre_top instantiates. The
 slice's RTL (cre_slice and the lane, partial sum and result memory modules
-that it instantiates) is unchanged, so only cre_top must be rebuilt. The
-builds of record and clean-signoff-4 were made from the frozen RTL.
+that it instantiates) is unchanged, so only cre_top must be rebuilt. make will
+still build the slice again, because scripts/level_inputs.sh counts every
+``rtl/*.sv`` file as an input of both levels, but the slice's synthesis reads none
+of the changed files. The builds of record and clean-signoff-4 were made from
+the frozen RTL.
 
 The table gives the runs before and after the change. The bench runs were
 built with the commands of tests/reset_crossing/run.sh (commit 01d527f), and
@@ -143,6 +146,8 @@ sweep of a write and a commit
 the other eleven bench runs         PASS                  PASS
 four-state simulation               PASS                  PASS
 egress unit bench                   not run               PASS
+top synthesis and early check       PASS (ci-full-1)      PASS (top-early-6)
 ==================================  ====================  ====================
 
-The first form passed the same runs and make ci-signoff (run ci-rtlfix-1).
+Both forms passed make ci-signoff (runs ci-rtlfix-1 and ci-rtlfix-2,
+runs/bench_mutants.rst, section 5).

@@ -120,3 +120,5 @@ top-early-5,cre_top,1_2_yosys,,,,,,,,ci_top_early.rst,"as top-early-4 with the o
 ci-full-1,both,,,,,,,,,ci_top_early.rst,"the whole .ci/run of commit 68d7cd0 with an empty HOME, nice 19, held to four cores (taskset) beside the slice build of record: every step passed in 36 min 15 s, of which the top's synthesis and early check 3 min 42 s and the top's mutants 14 min 56 s"
 ci-rtlfix-1,both,,,,,,,,,bench_mutants.rst,"make ci-signoff of commit 4c1587e (cre_config's table request held low in a core reset, the core-reset sweeps back in reset_both), nice 19, four cores: lock, design, bench (12 of 12), coverage and mutants pass at both levels; top 26 of 30 and 18 of 20 mutants, 778 of 778 lines, 358 of 358 branches; slice 30 of 30 and 15 of 20, 129 of 129 lines, 71 of 71 branches"
 rtlfix-sta-1,cre_top,5_1_grt,,,,,,,,rtl_freeze.rst,"OpenROAD timing of the top's 5_1_grt.odb of the clean build of commit f6cd0a6 (frozen RTL), read only, placement parasitics at SS: table_busy out at 637.3 ps, core_reset_n reaches the config side at 955.1 ps and egress at 994.7 ps, worst slack from table_busy +108.6 ps, slack at the memories' we_in +206.9 ps (descriptor) and +125.2 ps (peer); decided the gate on the write enables rather than on table_request"
+ci-rtlfix-2,both,,,,,,,,,bench_mutants.rst,"make ci-signoff of commit 5ce7290 (the table write enables gated with core_reset_n in cre_egress, cre_config as frozen), nice 19, four cores: lock, design, bench (12 of 12), coverage and mutants pass at both levels with the figures of ci-rtlfix-1; top 26 of 30 and 18 of 20 mutants, 778 of 778 lines, 358 of 358 branches; slice 30 of 30 and 15 of 20, 129 of 129 lines, 71 of 71 branches"
+top-early-6,cre_top,1_2_yosys,,,,,,,,rtl_freeze.rst,"make ci-top-early of commit 5ce7290 (table write enables gated in cre_egress), synthesis at NUM_CORES_cre_top=4, nice 19: lock, sdc, constrained and exceptions pass on the synthesized netlist; 31,894 cells"

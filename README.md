@@ -32,9 +32,9 @@ the floorplan check and the four-state simulation. scripts/check_targets.py miss
 signoff/pending lists with their causes: clock insertion (656.4 ps against 595), the scan clock's spread
 in scan shift (147.2 ps against 100 at SS, 108.0 at FF), hold buffer area (13.30% against 10%) and slice
 utilization (57.6% against 56%). After those runs the RTL was changed once, so that a core write whose
-table access would be granted in the cycle before the core reset's R2 gets SLVERR without writing the
-table (runs/rtl_freeze.rst). The builds of record and clean-signoff-4 are of the frozen RTL, so the top
-must be built again.
+table access is granted in the cycle before the core reset's R2 no longer writes the table, since it
+gets SLVERR (runs/rtl_freeze.rst). The builds of record and clean-signoff-4 are of the frozen RTL, so the
+top must be built again.
 
 The builds of record are the slice of slice-route-5 and the top of top-final-5 with its two repair rounds
 (top-eco-2, runs/cre_top_eco.rst); clean-signoff-4 repeats them (the slice, the top's tree stage, global
@@ -66,7 +66,7 @@ with 106.0 um2 of hold buffers (4.62%), and the top's tree stage on main read 53
 register at SS with estimated wires (top-next-10), where the top of record's tree stage reads 671.7
 ps the same way. No top of main's flow has been routed yet.
 
-The RTL is frozen at commit ce1175e, with one change to cre_config since (runs/rtl_freeze.rst, with both
+The RTL is frozen at commit ce1175e, with one change to cre_egress since (runs/rtl_freeze.rst, with both
 levels' outlines).
 
 ## Targets and results
@@ -94,7 +94,7 @@ measured figure, with the run (runs/runs.csv) that measured it.
 | scan shift, every chain | flushes | 40 chains, 14,994 flops, pass | clean-signoff-4 |
 | static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91% (VDD); top 0.947% (VDD); both 2.86% | clean-signoff-4 |
 | power at TT | | 291.5 mW (top with slices and memories), 60.1 mW a slice | clean-signoff-4 |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% | ci-rtlfix-1 (runs/bench_mutants.rst) |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% | ci-rtlfix-2 (runs/bench_mutants.rst) |
 
 Figures in bold miss their targets. Flat figures come from scripts/flat_timing.tcl and
 scripts/check_targets.py on the sign-off parasitics of both levels.
