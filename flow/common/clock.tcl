@@ -1062,4 +1062,13 @@ proc buffer_clock_port { port master_name } {
     }
   }
   utl::info FLW 969 "Clock port $port buffered by $master_name."
+
+  # The tree's root buffer sits among its sinks, far from the port. The wire
+  # to it is repeated like a tap's, since unrepeated it routed 60 ps slower
+  # than its estimate (run clean-signoff-6) and every branch after it with it.
+  foreach iterm [$out getITerms] {
+    if { [$iterm getInst] != $buffer } {
+      repeat_clock_wire $iterm clkport_$port $master_name $::clock_tap_repeat_um
+    }
+  }
 }
