@@ -122,3 +122,4 @@ ci-rtlfix-1,both,,,,,,,,,bench_mutants.rst,"make ci-signoff of commit 4c1587e (c
 rtlfix-sta-1,cre_top,5_1_grt,,,,,,,,rtl_freeze.rst,"OpenROAD timing of the top's 5_1_grt.odb of the clean build of commit f6cd0a6 (frozen RTL), read only, placement parasitics at SS: table_busy out at 637.3 ps, core_reset_n reaches the config side at 955.1 ps and egress at 994.7 ps, worst slack from table_busy +108.6 ps, slack at the memories' we_in +206.9 ps (descriptor) and +125.2 ps (peer); decided the gate on the write enables rather than on table_request"
 ci-rtlfix-2,both,,,,,,,,,bench_mutants.rst,"make ci-signoff of commit 5ce7290 (the table write enables gated with core_reset_n in cre_egress, cre_config as frozen), nice 19, four cores: lock, design, bench (12 of 12), coverage and mutants pass at both levels with the figures of ci-rtlfix-1; top 26 of 30 and 18 of 20 mutants, 778 of 778 lines, 358 of 358 branches; slice 30 of 30 and 15 of 20, 129 of 129 lines, 71 of 71 branches"
 top-early-6,cre_top,1_2_yosys,,,,,,,,rtl_freeze.rst,"make ci-top-early of commit 5ce7290 (table write enables gated in cre_egress), synthesis at NUM_CORES_cre_top=4, nice 19: lock, sdc, constrained and exceptions pass on the synthesized netlist; 31,894 cells"
+top-root-1,cre_top,5_1_grt,10.0,,15.0,0,,,,clock_root_wire.rst,"trial in a scratch folder, not a build of record (NUM_CORES 4): clean-signoff-6's placed top through the tree stage and global routing with commit 06e0f7a (the wire from the clock port's buffer to the tree's root repeated every 60 um); tree stage: slice pins 252.3 to 264.7 ps against an aim of 260.2; global-route reading at SS: slice pins 309.6 to 328.4 ps (clean-signoff-6: 255.6 to 326.6), top registers 548.1 to 590.6 ps, memory clock pins 577.0 to 608.4 ps; 274 hold buffers added at global routing (clean-signoff-6: 407)"
