@@ -274,39 +274,46 @@ leave at the east edge. The four slices stack north to south between a west
 ingress strip and an east egress strip, and each slice takes its data on its
 west edge and gives it on its east edge.
 
-The slice outline follows from its cell and macro area at 52% utilization,
-where utilization is the area of standard cells (tap cells included) and
-macros over the core area. The placed slice must lie within 48% to 56%,
-because the outline is set from a synthesis before placement adds buffers.
+The slice outline was set from the first synthesis at 52% partition
+utilization and is frozen with the RTL. Partition utilization is the area of
+every instance of the slice except fillers (standard cells, tap cells and the
+six macros) over the slice's core area, read on its final routed database.
+
 The first synthesis of the slice at 8 lanes gives 16,102 cells and 3,494 um2
 including the six macros (1,559 um2 by their Liberty area), with 1,806 flops.
 Replacing the flops with scan flops adds 1,806 x 0.073 = 132 um2, so the
 placed area is about 3,626 um2 and the core area at 52% is about 6,970 um2.
-The core is made 96.34 um by 73.44 um (272 rows of 0.27 um, 7,075 um2), and
-the slice outline adds 1.08 um on each side, which gives 98.50 um by
-75.60 um. With the
-27,000 cells first estimated the slice would have been about 130 um wide, and
-the die about 250 um by 340 um. The outline is set again from each new
-synthesis, and these figures are estimates until placement measures them.
+The core is made 96.336 um by 73.440 um (272 rows of 0.27 um, 7,074.9 um2),
+and the outline adds 1.08 um on each side, which gives 98.496 um by
+75.600 um (7,446.3 um2). The slice's limits hold its die area to 7,450 um2.
+
+The outline stays fixed while the clock tree, the hold buffers and timing
+repair add cells inside it. They add up to about 8% of the area at 52%
+(52 x 1.08 = 56), so the routed slice may lie within 48% to 56%, and the
+floorplan check holds the placed slice to the same range. A slice above 56%
+needs a larger outline, and with it a new top floorplan.
 
 The die follows from the slice outline, as listed below.
 
 ==================================  ===========  ===========
 Item                                Width (um)   Height (um)
 ==================================  ===========  ===========
-west ingress strip                  35.0
-channel, west strip to slices       10.0
-slice                               98.5         75.6
-channel, slices to east strip       10.0
-east egress strip                   60.0
-channel between slices (3)                       10.0
-margin, north and south (2)                      5.0
-die                                 213.5        342.4
+west ingress strip                  35.000
+channel, west strip to slices       10.000
+slice                               98.496       75.600
+channel, slices to east strip       10.000
+east egress strip                   60.000
+channel between slices (3)                       10.000
+margin, north and south (2)                      5.000
+die                                 213.496      342.400
 ==================================  ===========  ===========
 
-Every channel is 10 um, within the limit of 12 um. The slices stand at
-x = 45 um, and slice k has its north edge 5 + 85.6k um below the north edge
-of the die, so slice 0 is the northmost.
+The die is 73,101.0 um2, and the top's limits hold it to 73,110 um2. The
+core is 211.336 um by 340.240 um. Every channel is 10 um, within the limit of
+12 um, and the slices are snapped to the row grid, so the channels measure
+9.98 to 10.03 um (run clean-signoff-4). The slices stand at x = 45 um, and slice k has its
+north edge 5 + 85.6k um below the north edge of the die, so slice 0 is the
+northmost.
 
 6.2 Top Level
 -------------
@@ -332,8 +339,15 @@ west   in_valid, in_ready, in_header[63:0]                    66      within 20 
 east   out_data[511:0]                                        512     bits [128k+127:128k] opposite slice k
 east   out_valid, out_credit, out_addr[63:0]                  66      within 20 um of mid-height
 north  s_axi_aresetn and the five AXI channels                115     over the east strip
-north  clk, rst_n, axi_phase, scan_en, scan_in, scan_out      84      over the west strip and the slices
+north  clk, rst_n, axi_phase, scan_en, scan_in, scan_out      84      over the west strip and the slices,
+                                                                      clk over the middle of the die
 =====  =====================================================  ======  ==========================================
+
+The north pins of the core side are spread evenly from the west corner to
+the east side of the slice column, and clk takes the slot nearest the middle
+of the die (x = 106.7 um), where the root of the clock tree lands. At the
+west end of the edge the clock reached the root through 285 um of wire,
+212.5 ps at SS (run top-next-7).
 
 The top macros are placed as listed below, all in R0 with their pin edge,
 which is the west edge, facing the logic that they serve.
@@ -446,57 +460,158 @@ test enable is scan_en, so in scan shift every register of the design is
 clocked by scan_clk. axi_phase is a core register that is high in the core
 cycle before each rising edge of axi_clk.
 
-The insertion and spread budgets of each clock are given below. Insertion is
-counted from the block clock pin. Spread is the largest difference of arrival
-within one clock across all flops and macro clock pins, measured flat.
+7.1 Clock Trees
+---------------
 
-===========================================  ===========  ==============================
-Budget                                       Limit        Plan
-===========================================  ===========  ==============================
-clk insertion                                595 ps       300 ps to each slice pin and
-                                                          220 ps inside the slice
-axi_clk insertion                            714 ps       lands with the core registers
-arrival spread in each clock                 100 ps
-===========================================  ===========  ==============================
+Insertion is counted from the clk pin of cre_top to a register or memory
+clock pin. Spread is the largest difference of late arrival within one clock
+across all flops and memory clock pins of the assembled design, read flat
+with the extracted parasitics of both levels. The limits are 595 ps of
+insertion for clk, 714 ps for axi_clk and 100 ps of spread in each clock, at
+SS and at FF.
 
-Every register and every top macro clock pin of the top is driven from one
-register tree and balanced to the arrival of the slice registers, about
-520 ps. The top macros have no clock insertion of their own. A macro clock pin
-that arrives later than the registers feeding it adds to its 55 ps hold at
-FF, and one that arrives earlier takes from the setup of its inputs. The
-axi_clk branch is balanced to the same arrival, because the AXI and core
-domains exchange their request and acknowledge as single-cycle synchronous
-paths. The clock budget handed over gives, for each slice, the measured
-insertion behind its pin and the top tree's delay to that pin and to each top
-macro. These figures are to be measured.
+Both levels estimate clock wires on M5 while the tree is built, because the
+platform's estimate of 51 ohm/um is that of the lower layers and the trunks
+are routed on M5 at about 19 ohm/um. Both build their trees from SLVT
+buffers (BUFx4 to BUFx24), which are about 14% faster than LVT over the same
+row of the SS table (BUFx24: 27.6 to 105.9 ps against 32.4 to 121.7 ps).
 
-The top's tree is built as follows (flow/cre_top/clock.tcl and the early
-taps of flow/common/clock.tcl):
+Every register of the slice sits behind a clock gate. The slice's tree is the
+tree builder's own, with the six register files on its macro tree, because
+the only ungated registers are eight control flops far from the macros. The
+slice's slow timing view gives clock tree paths of 197.4 to 258.6 ps behind
+the clk pin (run slice-next-3), and the top reads this view when it taps the
+slice.
 
-- Every clock gate is resized from ICGx1 to ICGx4 before the tree. With
-  ICGx1 the gates' subtrees were the slowest branches, and the tree builder
-  delays every other branch to match the slowest.
-- The top memories' clock pins, the four slices' clk pins and the divider
-  gate's clock pin are taken off the net while the tree is built, so that the
-  builder balances only the clock gates' subtrees against the free registers,
-  with a buffer at least every 40 um.
-- After the tree, each memory clock pin goes on the nearest register leaf. Each
-  slice clk pin and the divider gate's clock pin go, through a buffer of
-  their own beside the pin, on the net of the tree whose arrival plus the
-  insertion behind the pin (the slice's timing view; for the gate, measured
-  to its registers) comes nearest to the mean arrival of the core registers,
-  a micron of distance counting as a picosecond.
-- Before the early taps, leaf nets whose pins spread over more than 50 um are
-  split by a buffer, and every leaf whose registers arrive more than 10 ps
-  before the 95th percentile of the leaf means gets a chain of BUFx2 ahead of
-  its driver. Registers on a net that also drives buffers first get a leaf
-  buffer of their own. The balance is measured again after the early taps,
-  which load the tree.
-- The slice clk pins are tapped 70 ps earlier than their slow view asks,
-  which allows for the routed tap net, the slice's flat insertion and the top
-  registers' shift after routing, as measured in run top-final-3.
-- Hold is then repaired, chiefly on the scan paths from each flop's QN to the
-  next SI; each clock's registers form chains of their own.
+The top's tree is built in three steps. Before the tree
+(flow/cre_top/clock.tcl), the following changes are made:
+
+- Every clock gate is resized from ICGx1 to ICGx4, because the ICGx1
+  subtrees were the slowest branches and the builder delays every other
+  branch to match the slowest.
+- A gate that drives more than 160 pins, or whose pins spread over more than
+  85 um of half perimeter, is cloned, and its pins are halved by location
+  until every group is within both. Four gates of 525 to 583 registers in
+  columns up to 326 um tall had taken 180 to 210 ps below the gate (run
+  top-slvt-cts-1). The AXI clock gate is never split, because it is the
+  source of axi_clk.
+- The six clock pins of the top memories, the four slice clk pins and the
+  clock pin of the AXI clock gate are taken off the net, so that the builder
+  balances only registers and gates.
+
+The builder then places a buffer at least every 40 um and clusters the
+sinks. After the tree (flow/common/post_clock.tcl), these steps follow in
+order:
+
+1. A BUFx16f is placed beside the clk port and drives the wire to the root.
+   The port's driving cell (BUFx2) took 200.9 ps through that wire
+   (run top-next-9).
+2. Each memory clock pin goes on the nearest register leaf of the tree, never
+   behind a clock gate.
+3. Leaf nets whose pins spread over more than 50 um are split by a BUFx12f.
+4. Leaves are balanced. Every leaf whose registers' mean arrives more than
+   10 ps before the 95th percentile of the leaf means gets a chain of BUFx2
+   (about 20 ps each) ahead of its driver, in three rounds. Registers on a
+   net that also drives buffers first get a leaf buffer of their own.
+5. Late leaves are advanced. A leaf buffer or clock gate whose registers'
+   mean lies more than 15 ps after the balance's target moves onto the
+   earlier net whose arrival, plus the leaf's own delay and a chain of BUFx2,
+   comes nearest the target, each micron of distance counting as 1 ps. Up to
+   three rounds are made, and the balance is repeated after them.
+6. Early taps are made for the slice clk pins and the AXI gate. Each pin is
+   driven by a new BUFx16f placed beside the driver of the net chosen for
+   it, with a chain of BUFx2 ahead of it where that net is early. The net is
+   chosen so that the pin's arrival plus the insertion behind it comes
+   nearest the mean arrival of the core registers. The insertion of a slice
+   is the mean of the minimum and maximum clock tree path of its slow view,
+   less an advance of 20 ps, and that of the AXI gate is measured to its
+   registers. The choice is tried up to four times with the lag that the
+   last try measured, and the nearest try is kept. The wire from the tap
+   buffer to a far pin is repeated by a BUFx16f every 60 um or less, since
+   a BUFx16f drove 198 um to the southmost slice pin in 167 ps
+   (run top-next-11).
+7. The balance and the late leaf advance are repeated, because the taps load
+   the tree.
+8. Each scan chain is ordered again so that flops on one leaf follow each
+   other within 8 um (section 9), and hold is repaired against the port
+   budgets, which are read again now that the mean register arrival exists.
+
+The repair rounds on the routed database give a stronger driver to each
+clock leaf whose slew exceeds 85 ps, and move no tap, so a tap keeps the net
+that was chosen for it on estimated wires.
+
+Each memory clock pin of the top sits on a register leaf and has no insertion
+of its own. A memory clock pin that arrives later than the registers feeding
+it adds to its 55 ps hold at FF, and one that arrives earlier takes from the
+setup of its inputs. The axi_clk registers land on the mean arrival of the
+core registers, because the AXI and core domains exchange their request and
+acknowledge as single-cycle synchronous paths.
+
+7.2 Clock Budget
+----------------
+
+The budget of clk at SS is derived below, in late arrivals read flat. M is
+the mean arrival of the top's own registers, which sets every other figure,
+since the slices and the AXI gate are tapped to land on it. The estimates
+are those of the tree stage with estimated wires and of earlier routed runs,
+and each names its run.
+
+==================================================  ===========  ==================================================
+Item                                                Budget (ps)  Estimate (run)
+==================================================  ===========  ==================================================
+clk pin to the mean of the top registers (M)        515          509.3 at the tree stage (top-next-10), 538.2
+                                                                 routed before repair (clean-signoff-5)
+top registers and memory pins, latest above M       35           27.1 (top-next-10), 48.5 (clean-signoff-5)
+top registers and memory pins, earliest below M     35           35.5 (clean-signoff-5)
+slice tap aim, M less 228 (view mean) and 20        267
+slice pin against its aim                           10           -2.9 to +9.7 (top-next-12)
+slice registers behind the pin, latest              277          258.6 in the view (slice-next-3) and 18 more
+                                                                 when read flat (top-eco-2-checks)
+slice registers behind the pin, earliest            231          197.4 in the view (slice-next-3) and 34 more
+                                                                 when read flat (top-eco-2-checks)
+==================================================  ===========  ==================================================
+
+The latest top register then arrives at 515 + 35 = 550 ps and the latest
+slice register at 267 + 10 + 277 = 554 ps, which is the insertion and leaves
+41 ps to the limit of 595 ps. The earliest pins are the top's at
+515 - 35 = 480 ps, against 267 - 10 + 231 = 488 ps in the slices, so the
+spread is 554 - 480 = 74 ps and leaves 26 ps to the limit of 100 ps.
+
+The margins must cover what routing changes after the tree stage. In run
+clean-signoff-5, three slice pins were routed to 302.2 to 302.5 ps against
+257.2 to 268.2 ps estimated, about 40 ps late, while u_slice0 kept 245.5 ps.
+Such a shift would still fit the insertion margin of 41 ps, but it would
+take the spread to about 114 ps. The spread therefore binds, and the slice
+pins must stay within 10 ps of their aim after routing. The flow does not
+move a tap after routing, so only the flat reading of the routed design
+shows whether they do.
+
+The axi_clk registers are tapped to land on M, with a spread of their own
+near 20 ps, so their insertion is about M + 20 = 535 ps against 714 ps.
+Their latest arrival must also stay within the range of the core registers,
+which the spread of scan_clk needs. The routed AXI registers came out at
+517.7 to 532.5 ps against M = 538.2 ps (clean-signoff-5).
+
+In scan_shift every clock gate is open and scan_clk reaches every register
+of the design from the clk pin through the same tree, the AXI registers
+included. Its spread is that of clk widened by the AXI registers, so it
+keeps the 26 ps of margin only while the AXI registers lie inside the core
+registers' range. In the top of record the AXI registers arrived at 509.5
+to 526.6 ps against the core's 564.0 to 656.4 ps, and the scan_clk spread was
+146.9 ps at SS against 92.4 ps for clk (run top-eco-2-checks).
+
+At FF every delay is shorter, but the spread does not shrink in proportion
+(clean-signoff-4: clk insertion 656.4 ps at SS and 438.2 ps at FF, spread
+92.4 ps and 82.0 ps), so the FF spread is measured, not derived, and is held
+to the same 100 ps.
+
+The clock budget is measured flat by scripts/clock_budget.tcl
+(`make clock-budget`), at SS and FF in both modes. For each clock it gives
+the arrival at each slice's clk pin, the latest, mean and earliest arrival at
+the register and memory clock pins of each slice, also counted from its pin,
+each top memory clock pin, the latest, mean and earliest arrival at the top's
+own registers, and the insertion and spread of the clock. The measured
+figures are in the Heimaey-CRE Integration Notes.
 
 8. Resets
 =========
@@ -582,8 +697,12 @@ result output delay                        500 ps                       requirem
 in_ready, axi_phase output delay           500 ps                       same as the outputs of their edge
 out_credit, rst_n input delay              450 ps                       same as the inputs of their edge
 AXI input and output delay                 1.1 ns against axi_clk       requirement
-slice input delay, every input             350 ps at first              35% of the period, rebalanced flat
-slice output delay, every output           350 ps at first              35% of the period, rebalanced flat
+slice input delay, setup                   350 ps, update_* 410 ps,     35% of the period, rebalanced flat
+                                           result_read 470 ps,
+                                           result_index* 390 ps
+slice output delay, setup                  350 ps                       35% of the period
+slice input delay, hold                    0 ps                         rebalanced flat
+slice output delay, hold                   0 ps, result_data* -37 ps    rebalanced flat
 static IR drop, slice                      2.0% (14 mV at 0.70 V)       3% per rail shared between the levels
 static IR drop, top                        1.0% (7 mV at 0.70 V)        3% per rail shared between the levels
 SLVT share of cells                        at most 28%                  requirement
@@ -609,20 +728,29 @@ budget where that already covers the figure. From the final layout of both
 levels (flat run top-eco-2-checks), the sign-off of the slice now holds
 update_* to 410 ps, result_read to 470 ps, result_index* to 390 ps and the
 hold of result_data* to -37 ps (signoff/cre_slice_budgets.sdc and
-signoff/cre_slice.toml); the other groups keep 350 ps and 0 ps. The flow
-built the slice against the first budgets, and takes these at the next
-rebuild. The scan shift mode's budgets (1.75 ns at 200 MHz) are not
+signoff/cre_slice.toml); the other groups keep 350 ps and 0 ps. The slice's
+flow constraints read the same file, so the slice is built against these
+budgets. The scan shift mode's budgets (1.75 ns at 200 MHz) are not
 rebalanced.
 
-Synthesis maps both levels to LVT cells, and the timing repair steps may also
-use RVT and SLVT cells. The SLVT share is counted over all cells of the
-assembled design and must stay at 28% or less, so SLVT is kept for paths that
-LVT cannot close.
+Synthesis maps both levels with the LVT, RVT and SLVT libraries, LVT first,
+which gives LVT flops, and the clock trees are built from SLVT buffers. The
+SLVT share is the number of SLVT cells over the number of standard cells of
+the assembled design, with the top counted once and the slice four times.
+Tap cells, fillers, decaps and macros are not counted. The share must be 28%
+or less. The first synthesis of the slice gave 19.7% (run slice-base-synth),
+and the placed slice 12.5% (run slice-base-place).
 
 The drops of the two levels add, so the 3% of each rail is split into 2.0% for
 the slice, from its M6 pins to its cells, and 1.0% for the top, from its M9
 pins to the slice pins and the top cells. Each slice carries 18 mW of macro
 power and the top 18 mW.
+
+The hold buffer share is the area of the cells that hold repair inserts
+(named hold<n> by the resizer, buffers and the delay cells HB1xp67 to
+HB4xp67 alike) over the area of the standard cells of the assembled design,
+counted as for the SLVT share. The clock trees' delay chains are not hold
+buffers. The share must be under 10%.
 
 Hold buffers are estimated from the macro inputs, whose hold is 55 ps at FF
 because the typical view is used there too. Each macro input needs about five
@@ -767,4 +895,5 @@ shift simulation through every chain, a four-state simulation in which no
 control output is unknown after reset, flat timing across the hierarchy, and
 the targets that the command does not measure: clock insertion and flat
 spread, SLVT share, hold buffer area, utilization, channel width and the IR
-drop split.
+drop split. The clock budget of section 7.2 is read flat by a script of its
+own.
