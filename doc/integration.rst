@@ -6,68 +6,170 @@ Heimaey-CRE Integration Notes
 ========
 
 Heimaey-CRE is delivered as one hard block, cre_top, with the four cre_slice
-partitions inside it. The switch places eight copies, one per port group. The
-block is a rectangle, 213.5 um by 342.4 um with the slice outline of the first
-synthesis (Implementation Specification, section 6). It takes contributions on its west edge
-and gives results on its east edge, and has its control, clock, reset and
-scan pins on the north edge. Its ports, registers and behaviour are
-specified in the Heimaey-CRE Interface Specification, and its implementation in
-the Heimaey-CRE Implementation Specification.
+partitions inside it. The switch places eight copies, one per port group.
+The block is a rectangle of 213.496 um by 342.400 um. It takes contributions
+on its west edge and gives results on its east edge, and has its control,
+clock, reset and scan pins on the north edge. Its ports, registers and
+behaviour are specified in the Heimaey-CRE Interface Specification, and its
+implementation in the Heimaey-CRE Implementation Specification.
 
-2. Clocks
+The views are handed over from the build of record, run clean-signoff-6, a
+clean `make signoff` of commit f6cd0a6. Every measured figure below names
+that run. A cell marked "not yet measured" is one that the run had not
+written when these notes were last filled. The README gives the sign-off
+status of the block.
+
+2. Hand-off Views
+=================
+
+`make views` builds both levels from a clean checkout and writes their views
+to build/views/LEVEL/, where LEVEL is cre_slice or cre_top. `make
+cre_slice-views` and `make cre_top-views` build one level, and the top's
+build needs the slice's views. None of the files is kept in the repository.
+The files of each level are listed below.
+
+=============================  =======================================================  ======================
+File                           Contents                                                 Make target
+=============================  =======================================================  ======================
+LEVEL.gds                      layout, with the slices and memories in place at the     make LEVEL-views
+                               top
+LEVEL.lef                      abstract, signal pins on M4 and M5, supply pins on M9    make LEVEL-views
+                               (M6 for the slice)
+LEVEL_slow.lib                 timing view at SS, written in a session of its own       make LEVEL-views
+LEVEL_fast.lib                 timing view at FF, written in a session of its own       make LEVEL-views
+LEVEL_typical.lib              timing view at TT, written in a session of its own       make LEVEL-views
+LEVEL.v                        final netlist                                            make LEVEL-views
+LEVEL.spef                     parasitics extracted by the flow from the final layout   make LEVEL-views
+LEVEL.sdc                      the flow's final constraints                             make LEVEL-views
+LEVEL_func.sdc,                sign-off constraints of the functional and scan shift    make LEVEL-views
+LEVEL_scan.sdc                 modes, copied from constraints/
+clock budget reports           section 5, one folder a mode and corner under            make clock-budget
+                               build/checks/clock_budget/
+=============================  =======================================================  ======================
+
+The timing views are written with no driving cell on the inputs, because
+the top's own constraints give the driver. The slice's functional budgets of
+section 7 are set by signoff/cre_slice_budgets.sdc, which the slice's
+sign-off reads after cre_slice_func.sdc.
+
+3. Pins and Edges
+=================
+
+Pins of the west and east edges are on M4, and pins of the north edge on M5.
+The pins are placed by edge as listed below. k is the slice, 0 to 3 from
+north to south.
+
+=====  =====================================================  ======  ===========================================
+Edge   Pins                                                   Count   Position
+=====  =====================================================  ======  ===========================================
+west   in_data[511:0]                                         512     bits [128k+127:128k] level with slice k,
+                                                                      lowest bit northmost
+west   in_valid, in_ready, in_header[63:0]                    66      within 20 um of mid-height
+east   out_data[511:0]                                        512     bits [128k+127:128k] level with slice k,
+                                                                      lowest bit northmost
+east   out_valid, out_credit, out_addr[63:0]                  66      within 20 um of mid-height
+north  s_axi_aresetn and the five AXI channels                115     over the east strip
+north  clk, rst_n, axi_phase, scan_en, scan_in[39:0],         84      from the west corner to the east side of
+       scan_out[39:0]                                                 the slices, clk over the die's middle
+=====  =====================================================  ======  ===========================================
+
+Every output is driven by a register, and no input reaches an output without
+passing a register.
+
+4. Clocks
 =========
 
-The block needs one clock, clk, at 1.0 GHz on its north edge. It has no
-asynchronous clock. The AXI clock is made inside the block by dividing clk
-by two, and scan shift runs on clk at 200 MHz. The insertion delay from the
-clk pin to the registers is at most 595 ps, and to the AXI registers at most
-714 ps. The figures below are flat, from the final layout (the second repair
-round, run top-eco-2-checks) with the sign-off parasitics of both levels (runs
-top-signoff-7 and slice-signoff-6), at SS in functional mode unless noted (scripts/flat_timing.tcl).
-The clk insertion and the spread of the scan clock miss their limits, and
-signoff/pending lists them.
+The block needs one clock, clk, at 1.0 GHz on its north edge, and has no
+asynchronous clock. The AXI clock, axi_clk, is made inside the block by
+passing every second pulse of clk, and the AXI master follows it on
+axi_phase (section 9). Scan shift runs on clk at 200 MHz (scan_clk).
 
-=======================================  ===========  ================================
-Figure                                   Limit        Flat, final (top-eco-2-checks)
-=======================================  ===========  ================================
-clk insertion, pin to every register     595 ps       656.4 ps (top registers and
-and memory clock pin                                  memories 564.0 to 631.7, slice
-                                                      registers 604.2 to 656.4);
-                                                      438.2 ps at FF
-axi_clk insertion, pin to registers      714 ps       526.6 ps (350.5 ps at FF)
-arrival spread, clk                      100 ps       92.4 ps (82.0 ps at FF)
-arrival spread, axi_clk                  100 ps       17.1 ps (20.1 ps at FF)
-arrival spread, clk in scan shift        100 ps       146.9 ps (107.8 ps at FF): the
-(scan_clk, every register)                            AXI registers share the clock
-=======================================  ===========  ================================
+The limits are given below. Insertion is counted from the clk pin to every
+register and memory clock pin, and spread is the largest difference of late
+arrival within one clock, both read flat over the top and its four slices.
+The figures come from flat timing (scripts/flat_timing.tcl) on the sign-off
+parasitics of both levels.
 
-The clock budget of each partition, from the same run: the four slices' clk
-pins arrive at 339.7 to 352.9 ps, and their registers 264.5 to 303.5 ps
-behind the pin (284.0 to 284.3 ps at the mean). The top's six memory clock
-pins hang on the register tree and arrive at 600.5 to 622.9 ps. At FF the
-slice pins arrive at 225.8 to 237.9 ps, the registers 163.7 to 200.3 ps
-behind them, and the top's memory clock pins at 381.6 to 396.1 ps.
+==========================================  ===========  ==================  ==================
+Figure                                      Limit        SS (clean-signoff   FF (clean-signoff
+                                                         -6)                 -6)
+==========================================  ===========  ==================  ==================
+clk insertion                               595 ps       not yet measured    not yet measured
+axi_clk insertion                           714 ps       not yet measured    not yet measured
+clk spread                                  100 ps       not yet measured    not yet measured
+axi_clk spread                              100 ps       not yet measured    not yet measured
+scan_clk spread in scan shift               100 ps       not yet measured    not yet measured
+==========================================  ===========  ==================  ==================
 
-3. Resets
+5. Clock Budget
+===============
+
+The clock budget gives, for each slice, the top tree's delay to its clk pin
+and the insertion behind the pin, and the arrival at each top memory. It is
+read flat by scripts/clock_budget.tcl (`make clock-budget`), in late
+arrivals from the clk pin, and is derived in the Heimaey-CRE Implementation
+Specification (section 7.2). The budget of clk at SS in func is given below,
+in ps.
+
+==========  ================  ================  ================  ================  ================
+Slice       clk pin           latest register   mean register     earliest          latest behind
+                                                                  register          the pin
+==========  ================  ================  ================  ================  ================
+budget      267 +- 10         554                                 488               277
+u_slice0    not yet measured  not yet measured  not yet measured  not yet measured  not yet measured
+u_slice1    not yet measured  not yet measured  not yet measured  not yet measured  not yet measured
+u_slice2    not yet measured  not yet measured  not yet measured  not yet measured  not yet measured
+u_slice3    not yet measured  not yet measured  not yet measured  not yet measured  not yet measured
+==========  ================  ================  ================  ================  ================
+
+The top's own registers and memory clock pins are listed below for clk at SS
+in func, in ps.
+
+=================================================  ================  ================
+Pins                                               Budget            clean-signoff-6
+=================================================  ================  ================
+top registers, latest                              550               not yet measured
+top registers, mean                                515               not yet measured
+top registers, earliest                            480               not yet measured
+state table, low half (rclk, wclk)                 480 to 550        not yet measured
+state table, high half (rclk, wclk)                480 to 550        not yet measured
+descriptor memory (clk)                            480 to 550        not yet measured
+peer table memory (clk)                            480 to 550        not yet measured
+axi_clk registers, latest                          at most 550       not yet measured
+=================================================  ================  ================
+
+The same tables at FF and for scan_clk in scan shift are written to
+build/checks/clock_budget/MODE_CORNER/clock_budget.rpt.
+
+6. Resets
 =========
 
-The block has two synchronous, active-low resets. rst_n resets the core and
-both data links and must be low for at least four clk cycles. s_axi_aresetn
-resets the AXI domain only and must be low for at least two axi_clk cycles.
-Either can be asserted alone. The block keeps its table contents and window
-addresses through both, but a core reset disables every job and window, so the
-host enables them again after it. After power-up, rst_n is asserted first, and
-s_axi_aresetn is held until two axi_clk cycles after rst_n is released, because
-the AXI clock starts in a known phase only then.
+The block has two synchronous, active-low resets, listed below. Either can
+be asserted alone, and when both are asserted the order of release is free.
 
-s_axi_aresetn is timed against axi_clk like the other AXI inputs, so it must
-change only at the clk edges that sample axi_phase high.
+==============  ===========  ========================================  ============================
+Reset           Clock        Resets                                    Minimum length
+==============  ===========  ========================================  ============================
+rst_n           clk          the core, both data links                 4 clk cycles
+s_axi_aresetn   axi_clk      the AXI domain alone                      2 axi_clk cycles
+==============  ===========  ========================================  ============================
 
-4. Port Timing
-==============
+The block keeps its table contents and window addresses through both, but a
+core reset disables every job and window, so the host enables them again
+after it. After power-up, rst_n is asserted first, and s_axi_aresetn is held
+until two axi_clk cycles after rst_n is released, because axi_clk starts in
+a known phase only then. s_axi_aresetn is timed against axi_clk like the
+other AXI inputs, so it must change only at the clk edges that sample
+axi_phase high.
 
-The port budgets are listed below. Each is an external delay measured from the
-mean clock arrival at the block's registers.
+7. Port Budgets
+===============
+
+7.1 Block
+---------
+
+The port budgets of the block are listed below. Each is an external delay
+measured from the mean clock arrival at the block's registers.
 
 ===========================================  =====  ========  ===========  ============
 Ports                                        Edge   Clock     Input delay  Output delay
@@ -79,12 +181,74 @@ out_credit                                   east   clk       450 ps
 rst_n                                        north  clk       450 ps
 axi_phase                                    north  clk                    500 ps
 s_axi_*                                      north  axi_clk   1.1 ns       1.1 ns
+scan_in, scan_out in scan shift              north  scan_clk  1.0 ns       1.0 ns
 ===========================================  =====  ========  ===========  ============
 
-Every output of the block is driven by a register, and no input reaches an
-output without passing a register.
+7.2 Slice
+---------
 
-5. AXI Master
+The slice's budgets are those of its functional sign-off, counted from the
+mean clock arrival at the slice's registers. A setup budget is the delay
+outside the slice, and a hold budget the least delay outside it. The
+budgets were rebalanced against flat timing of both levels, as recorded in
+runs/slice_port_budgets.rst. In scan shift every port has 1.75 ns either
+way. The flat worst slack of each group over the four copies comes from
+scripts/flat_timing.tcl (port_budget.rpt), setup at SS and hold at FF.
+
+===============  ====  ======  ======  ======  ==================  ==================
+Group            Bits  Dir.    Setup   Hold    Flat setup slack    Flat hold slack
+                                               (clean-signoff-6)   (clean-signoff-6)
+===============  ====  ======  ======  ======  ==================  ==================
+contrib_*        136   in      350 ps  0 ps    not yet measured    not yet measured
+update_*         9     in      410 ps  0 ps    not yet measured    not yet measured
+result_read      1     in      470 ps  0 ps    not yet measured    not yet measured
+result_index     6     in      390 ps  0 ps    not yet measured    not yet measured
+result_data      128   out     350 ps  -37 ps  not yet measured    not yet measured
+rst_n            1     in      350 ps  0 ps
+scan_en,         7     in      350 ps  0 ps
+scan_in[5:0]
+scan_out[5:0]    6     out     350 ps  0 ps
+clk              1     in      clock pin, section 5
+===============  ====  ======  ======  ======  ==================  ==================
+
+contrib_* holds contrib_valid, contrib_slot[6:0] and contrib_data[127:0], and
+update_* holds update_valid, update_first, update_last and
+update_result[5:0].
+
+8. Supplies
+===========
+
+The block has one supply, VDD, and its ground, VSS. Both are on M9 straps
+over the whole die, which are the block's supply pins. M8 and M9 carry power
+only, and signals use M1 to M7. The M9 straps run north to south, 1.2 um wide
+at a pitch of 4.48 um, 47 of each rail. The first VSS strap starts at
+x = 2.928 um and the first VDD strap at x = 5.168 um, so that one pair is
+centred on the middle of the slices at x = 94.248 um. An M8 mesh of the same
+width and pitch lies under them, and the chip's grid must deliver the supply
+at the M9 straps.
+
+The static IR drop of 3% per rail is shared as 1.0% inside the top, from its
+M9 pins to the slice pins and the top cells, and 2.0% inside each slice,
+from its M6 pins to its cells. The drop analysis takes 3 mW for each 1R1W
+memory and 6 mW for each single-port memory, which is 18 mW at the top and
+18 mW in each slice. The figures are listed below.
+
+=======================================  ================  ==================
+Figure                                   Budget            clean-signoff-6
+=======================================  ================  ==================
+static IR drop, top                      1.0%              not yet measured
+static IR drop, slice                    2.0%              not yet measured
+static IR drop, sum                      3.0%              not yet measured
+power at TT, workload, each slice                          not yet measured
+power at TT, workload, block                               not yet measured
+=======================================  ================  ==================
+
+The slice's drop is read with its M6 supply pins as ideal sources, and the
+top's with its M9 pins as ideal sources and the slices' current drawn at their
+M6 pins. Power is that of the testbench's workload run, with the typical
+memory view.
+
+9. AXI Master
 =============
 
 The AXI master runs on clk and follows axi_phase. It treats every clk edge
@@ -95,8 +259,8 @@ core leaves reset, so the master must not count clk cycles to find the AXI
 edges. The slave needs awvalid and wvalid together before it takes a write,
 and all four write strobes set.
 
-6. Contribution Link
-====================
+10. Contribution Link
+=====================
 
 The sender offers a flit with in_valid and the block takes it at an edge where
 in_ready is also high. in_ready is a register and does not depend on in_valid.
@@ -105,8 +269,8 @@ apart for full throughput. A closer pair is held inside the block with in_ready
 low, and is not lost. A flit taken at the first edge that samples rst_n low is
 discarded with the other flits in the block.
 
-7. Result Link
-==============
+11. Result Link
+===============
 
 The receiver takes a flit at every edge that samples out_valid high and cannot
 refuse it. It returns buffer space with out_credit, one credit in each cycle
@@ -127,8 +291,8 @@ flit. With 16 credits, one flit per cycle is kept if the receiver returns each
 credit no later than eight cycles after that. This is derived from the
 pipeline and is to be measured in the credit run.
 
-8. Scan
-=======
+12. Scan
+========
 
 The block has full scan with scan_en and 40 scan chains on scan_in[39:0] and
 scan_out[39:0], all on the north edge. Every register is a scan flop, and
@@ -138,58 +302,20 @@ flops. The flops have an inverting output only, so a chain inverts the data
 once for each flop, and the patterns must follow the chain lengths written by
 the flow. The design has no capture mode beyond functional operation.
 
-9. Supplies
-===========
+13. Known Limits
+================
 
-The block has one supply, VDD, and its ground, VSS, both on straps of M9 over
-the whole die. M8 and M9 carry power only, and signals use M1 to M7. The
-static IR drop of 3% per rail is shared as 1.0% inside the top and 2.0%
-inside each slice, and the chip's grid must deliver the supply at the M9
-straps. The power figures below are to be measured from the workload run.
-
-The M9 straps run north to south over the whole die (213.496 um by
-342.4 um), 1.2 um wide at a pitch of 4.48 um. There are 47 of each rail,
-the first VSS strap starting at x = 2.928 um and the first VDD strap at
-x = 5.168 um, so that one pair is centred on the middle of the slices at
-x = 94.248 um.
-
-=======================================  ================  ===============
-Figure                                   Budget            Measured
-=======================================  ================  ===============
-static IR drop, top                      1.0%              to be measured
-static IR drop, slice                    2.0%              1.91% (VDD)
-macro power, top                         18 mW             by rule
-macro power, each slice                  18 mW             by rule
-total power, workload, each slice                          60.1 mW at TT
-total power, workload, block                               to be measured
-=======================================  ================  ===============
-
-The macro power is taken as 3 mW for each 1R1W macro and 6 mW for each
-single-port macro. The slice's figures are from the sign-off's power and ir
-checks of run slice-route-5, with the workload's activity and the slice's
-supply pins on M6 as ideal sources.
-
-10. Hand-off Views
-==================
-
-The views below are built from a clean checkout by `make views`, which writes
-them for each level to build/views/LEVEL/ (LEVEL is cre_slice or cre_top).
-None of them is kept in the repository.
-
-================  =======================================================
-View              Contents
-================  =======================================================
-GDS               layout of the level, the slices and macros in place at
-                  the top
-LEF               abstract with pins on M4 and M5 and supply straps on
-                  M9 (M6 for the slice)
-Liberty           timing model, one file for SS and one for FF, each
-                  written in a session of its own
-netlist           Verilog netlist of the level
-SPEF              extracted parasitics of the level
-SDC               final constraints of the level, with the sign-off
-                  constraints of each mode in constraints/
-================  =======================================================
-
-The README gives the sign-off status of the block from which these views are
-written.
+- The memories are the platform's fake SRAM macros with a typical view only,
+  derated by 10% at every corner. Every timing and power figure that rests
+  on them is an estimate.
+- The slice taps of the top's clock tree are chosen on estimated wires and
+  are not moved after routing. A tap routed late widens the flat spread
+  (Implementation Specification, section 7.2), and only the flat reading of
+  the routed block measures it.
+- The block's views are timed with the slices as Liberty models, which leave
+  out the paths inside a slice. Hold inside a slice reads 4 to 6 ps worse
+  flat than alone, so the integrator's timing of the block should be flat
+  where the margins are small.
+- The slice's scan shift budgets are not rebalanced against flat timing.
+- The credit loop of section 11 is derived from the pipeline and has not
+  been measured.
