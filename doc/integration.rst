@@ -208,7 +208,7 @@ rst_n            1     in      350 ps  0 ps
 scan_en,         7     in      350 ps  0 ps
 scan_in[5:0]
 scan_out[5:0]    6     out     350 ps  0 ps
-clk              1     in      clock pin, section 5
+clk              1     in      -       -                           clock budget, section 5
 ===============  ====  ======  ======  ======  ==================  ==================
 
 contrib_* holds contrib_valid, contrib_slot[6:0] and contrib_data[127:0], and
