@@ -1,0 +1,154 @@
+=====================================
+Heimaey-CRE Flat Results
+=====================================
+
+1. Build
+========
+
+The figures below are read from the build of record, run clean-signoff-6, a
+clean `make signoff` of commit f6cd0a6 in an empty build folder. It builds
+both levels with main's flow (SLVT clock trees, the slice's scan order by
+leaf, the rebalanced slice port budgets in the flow, the split clock gates,
+early taps with repeated tap wires and the clock pin over the die's middle).
+The slice's final database is that of its one repair round
+(results/asap7/cre_slice/eco_1/6_final.odb) and the top's that of its second
+(results/asap7/cre_top/eco_2/6_final.odb).
+
+Flat timing reads the final netlists of both levels from the sign-off's
+output (build/signoff/LEVEL/layout/final.v), links cre_top with its four
+slices, and reads each level's sign-off parasitics (parasitics/CORNER.spef),
+the slice's once for each copy. Each mode and corner is a session of its
+own (scripts/flat_timing.tcl, `make own-checks`), with clocks propagated,
+5% OCV and the memories derated by 10%. The targets that the sign-off does
+not measure are judged by scripts/check_targets.py on the final databases
+and the flat reports, and the clock budget is read by
+scripts/clock_budget.tcl (`make clock-budget`).
+
+A cell marked "not yet measured" is one that the run had not written when
+this report was last filled.
+
+2. Setup and Hold
+=================
+
+The worst slack of each mode and corner is given below, across both levels.
+
+==========  ======  ==================  ==================  ==================  ==================
+Mode        Corner  Setup WNS           Setup endpoints     Hold WNS            Hold endpoints
+                                        under 0                                 under 0
+==========  ======  ==================  ==================  ==================  ==================
+func        SS      not yet measured    not yet measured    not yet measured    not yet measured
+func        FF      not yet measured    not yet measured    not yet measured    not yet measured
+scan_shift  SS      not yet measured    not yet measured    not yet measured    not yet measured
+scan_shift  FF      not yet measured    not yet measured    not yet measured    not yet measured
+==========  ======  ==================  ==================  ==================  ==================
+
+The worst paths through a slice pin are listed below, setup at SS and hold
+at FF in func.
+
+=========  ==================  ===============================================  ==================
+Check      Slack               Path                                             Slice pin
+=========  ==================  ===============================================  ==================
+setup, SS  not yet measured    not yet measured                                 not yet measured
+hold, FF   not yet measured    not yet measured                                 not yet measured
+=========  ==================  ===============================================  ==================
+
+The flat electrical check (report_check_types for slew, capacitance and
+fanout) is written to electrical.rpt of each session and does not fail the
+run, since the sign-off judges each level's electrical limits. Its count of
+violators is listed below.
+
+==========  ======  ==================
+Mode        Corner  Pins over a limit
+==========  ======  ==================
+func        SS      not yet measured
+func        FF      not yet measured
+==========  ======  ==================
+
+3. Clocks
+=========
+
+Insertion is the latest arrival from the clk pin, and spread the latest
+less the earliest, over every register and memory clock pin of one clock.
+The figures are listed below in ps.
+
+==================  ======  =========  ==================  ==================
+Clock               Corner  Limit      Insertion           Spread
+==================  ======  =========  ==================  ==================
+clk                 SS      595, 100   not yet measured    not yet measured
+clk                 FF      595, 100   not yet measured    not yet measured
+axi_clk             SS      714, 100   not yet measured    not yet measured
+axi_clk             FF      714, 100   not yet measured    not yet measured
+scan_clk            SS      100        not yet measured    not yet measured
+scan_clk            FF      100        not yet measured    not yet measured
+==================  ======  =========  ==================  ==================
+
+The clock budget of each slice and of the top's memories is given in the
+Heimaey-CRE Integration Notes (section 5).
+
+4. Power and IR Drop
+====================
+
+The static IR drop of each level is that of its own sign-off, with 3 mW for
+each 1R1W memory and 6 mW for each single-port memory. The drops of the two
+levels add, and their sum per rail is held to 3%, as listed below.
+
+==========  ==================  ==================  ==================
+Rail        Slice (2.0%)        Top (1.0%)          Sum (3.0%)
+==========  ==================  ==================  ==================
+VDD         not yet measured    not yet measured    not yet measured
+VSS         not yet measured    not yet measured    not yet measured
+==========  ==================  ==================  ==================
+
+Power at TT is that of the testbench's workload run, read by each level's
+sign-off on its final netlist and parasitics, as listed below.
+
+==========================================  ==================
+Power at TT, workload                       clean-signoff-6
+==========================================  ==================
+each slice                                  not yet measured
+top with four slices and memories           not yet measured
+==========================================  ==================
+
+5. Cells and Floorplan
+======================
+
+The shares and the slice's utilization are defined in the Heimaey-CRE
+Implementation Specification (sections 6.1 and 10). The figures are listed
+below.
+
+==========================================  ===============  ==================
+Figure                                      Limit            clean-signoff-6
+==========================================  ===============  ==================
+SLVT share of cells, top and four slices    28% or less      not yet measured
+hold buffer share of cell area              under 10%        not yet measured
+slice utilization, routed                   48% to 56%       not yet measured
+channels between slices                     12 um or less    not yet measured
+==========================================  ===============  ==================
+
+6. Layout Checks
+================
+
+DRC and LVS are run by each level's sign-off on its final GDS, with the
+kit's decks, as listed below.
+
+==========  ==================  ==================
+Level       DRC                 LVS
+==========  ==================  ==================
+cre_slice   not yet measured    not yet measured
+cre_top     not yet measured    not yet measured
+==========  ==================  ==================
+
+7. Estimates and What Was Not Run
+=================================
+
+Every memory is one of the platform's fake macros with a typical view only,
+which is used at SS and FF with a 10% derate. Every timing figure on a path
+to or from a memory pin, and the hold repair at the memory inputs, is
+therefore an estimate. So are the memories' share of the power at TT and
+the memory currents of the IR drop analysis, which are set by rule.
+
+Flat timing judges setup and hold only. Slew, capacitance and fanout are
+judged by each level's sign-off, and the flat electrical report is read but
+does not fail. The slice's scan shift budgets are not rebalanced against
+flat timing. The credit loop of the result link is derived from the
+pipeline and was not measured.
