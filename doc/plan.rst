@@ -522,10 +522,10 @@ order:
    driven by a new BUFx16f placed beside the driver of the net chosen for
    it, with a chain of BUFx2 ahead of it where that net is early. The net is
    chosen so that the pin's arrival plus the insertion behind it comes
-   nearest the mean arrival of the core registers. The insertion of a slice
-   is the mean of the minimum and maximum clock tree path of its slow view,
-   less an advance of 20 ps, and that of the AXI gate is measured to its
-   registers. The choice is tried up to four times with the lag that the
+   nearest the mean arrival of the core registers. The insertion taken for
+   a slice is the mean of the minimum and maximum clock tree path of its
+   slow view plus 20 ps, so that its pin is tapped 20 ps early, and that of
+   the AXI gate is measured to its registers. The choice is tried up to four times with the lag that the
    last try measured, and the nearest try is kept. The wire from the tap
    buffer to a far pin is repeated by a BUFx16f every 60 um or less, since
    a BUFx16f drove 198 um to the southmost slice pin in 167 ps
