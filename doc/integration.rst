@@ -33,8 +33,8 @@ File                           Contents                                         
 =============================  =======================================================  ======================
 LEVEL.gds                      layout, with the slices and memories in place at the     make LEVEL-views
                                top
-LEVEL.lef                      abstract, signal pins on M4 and M5, supply pins on M9    make LEVEL-views
-                               (M6 for the slice)
+LEVEL.lef                      abstract, with signal pins on M4 and M5 and supply       make LEVEL-views
+                               pins on M9 at the top, on M4 and M6 in the slice
 LEVEL_slow.lib                 timing view at SS, written in a session of its own       make LEVEL-views
 LEVEL_fast.lib                 timing view at FF, written in a session of its own       make LEVEL-views
 LEVEL_typical.lib              timing view at TT, written in a session of its own       make LEVEL-views
