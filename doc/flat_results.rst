@@ -25,7 +25,11 @@ and the flat reports, and the clock budget is read by
 scripts/clock_budget.tcl (`make clock-budget`).
 
 A cell marked "not yet measured" is one that the run had not written when
-this report was last filled.
+this report was last filled. The slice's figures come from its sign-off in
+that run, which passed every check but record, since the figures recorded
+in runs/signoff.csv are those of the earlier slice (cell area 2,296.1 um2
+against 2,424.6). Its setup slack is +17.4 ps at SS and its hold slack
++3.5 ps at FF, timed alone.
 
 2. Setup and Hold
 =================
@@ -95,8 +99,8 @@ levels add, and their sum per rail is held to 3%, as listed below.
 ==========  ==================  ==================  ==================
 Rail        Slice (2.0%)        Top (1.0%)          Sum (3.0%)
 ==========  ==================  ==================  ==================
-VDD         not yet measured    not yet measured    not yet measured
-VSS         not yet measured    not yet measured    not yet measured
+VDD         1.91%               not yet measured    not yet measured
+VSS         1.78%               not yet measured    not yet measured
 ==========  ==================  ==================  ==================
 
 Power at TT is that of the testbench's workload run, read by each level's
@@ -105,7 +109,7 @@ sign-off on its final netlist and parasitics, as listed below.
 ==========================================  ==================
 Power at TT, workload                       clean-signoff-6
 ==========================================  ==================
-each slice                                  not yet measured
+each slice                                  60.5 mW
 top with four slices and memories           not yet measured
 ==========================================  ==================
 
@@ -121,22 +125,29 @@ Figure                                      Limit            clean-signoff-6
 ==========================================  ===============  ==================
 SLVT share of cells, top and four slices    28% or less      not yet measured
 hold buffer share of cell area              under 10%        not yet measured
-slice utilization, routed                   48% to 56%       not yet measured
+slice utilization, routed                   48% to 56%       55.82%
 channels between slices                     12 um or less    not yet measured
 ==========================================  ===============  ==================
 
 6. Layout Checks
 ================
 
-DRC and LVS are run by each level's sign-off on its final GDS, with the
-kit's decks, as listed below.
+DRC and LVS are run by each level's sign-off on its final GDS, as listed
+below.
 
 ==========  ==================  ==================
 Level       DRC                 LVS
 ==========  ==================  ==================
-cre_slice   not yet measured    not yet measured
+cre_slice   0 violations        pass
 cre_top     not yet measured    not yet measured
 ==========  ==================  ==================
+
+The DRC deck ran on 36 of the slice's 80 windows, which the sign-off draws,
+and found no violation. It also left 10,456 markers in 14 rules that stock
+blocks break too, which the sign-off does not judge. The kit has no LVS
+deck, so the sign-off traces the GDS's metal and vias to the cells' pins
+and extracts no device. In the slice it found no short and no open net of
+18,102, and every one of the 297 ports has its label on its pin.
 
 7. Estimates and What Was Not Run
 =================================

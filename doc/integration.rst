@@ -237,9 +237,9 @@ memory and 6 mW for each single-port memory, which is 18 mW at the top and
 Figure                                   Budget            clean-signoff-6
 =======================================  ================  ==================
 static IR drop, top                      1.0%              not yet measured
-static IR drop, slice                    2.0%              not yet measured
+static IR drop, slice                    2.0%              1.91% (VDD), 1.78% (VSS)
 static IR drop, sum                      3.0%              not yet measured
-power at TT, workload, each slice                          not yet measured
+power at TT, workload, each slice                          60.5 mW
 power at TT, workload, block                               not yet measured
 =======================================  ================  ==================
 
