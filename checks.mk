@@ -59,6 +59,17 @@ own-checks:
 signoff-clean:
 	rm -rf $(BUILD)/cre_slice $(BUILD)/cre_top $(VIEWS)
 
+# The clock budget handed over with the views, read flat from the sign-off's
+# netlists and parasitics of both levels, one mode and corner a session.
+.PHONY: clock-budget
+clock-budget:
+	status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_OUT=$(CHECKS)/clock_budget/$${mode}_$$corner \
+	    sta -exit scripts/clock_budget.tcl || status=1; \
+	done; done; \
+	exit $$status
+
 #-------------------------------------------------------------------------------
 # Continuous integration
 #-------------------------------------------------------------------------------
