@@ -115,7 +115,7 @@ in ps.
 Slice       clk pin           latest register   mean register     earliest          latest behind
                                                                   register          the pin
 ==========  ================  ================  ================  ================  ================
-budget      267 +- 10         554                                 488               277
+budget      269 +- 10         552                                 490               273
 u_slice0    not yet measured  not yet measured  not yet measured  not yet measured  not yet measured
 u_slice1    not yet measured  not yet measured  not yet measured  not yet measured  not yet measured
 u_slice2    not yet measured  not yet measured  not yet measured  not yet measured  not yet measured

@@ -479,9 +479,9 @@ row of the SS table (BUFx24: 27.6 to 105.9 ps against 32.4 to 121.7 ps).
 Every register of the slice sits behind a clock gate. The slice's tree is the
 tree builder's own, with the six register files on its macro tree, because
 the only ungated registers are eight control flops far from the macros. The
-slice's slow timing view gives clock tree paths of 197.4 to 258.6 ps behind
-the clk pin (run slice-next-3), and the top reads this view when it taps the
-slice.
+slice's timing views give clock tree paths of 197.1 to 255.2 ps behind the
+clk pin at SS and 132.9 to 177.7 ps at FF (run clean-signoff-6), and the top
+reads the slow view when it taps the slice.
 
 The top's tree is built in three steps. Before the tree
 (flow/cre_top/clock.tcl), the following changes are made:
@@ -553,35 +553,39 @@ acknowledge as single-cycle synchronous paths.
 The budget of clk at SS is derived below, in late arrivals read flat. M is
 the mean arrival of the top's own registers, which sets every other figure,
 since the slices and the AXI gate are tapped to land on it. The estimates
-are those of the tree stage with estimated wires and of earlier routed runs,
-and each names its run.
+are those of the tree stage of the build of record with estimated wires, of
+an earlier routed run of the same flow and of the flat reading of the top
+of record, and each names its run.
 
 ==================================================  ===========  ==================================================
 Item                                                Budget (ps)  Estimate (run)
 ==================================================  ===========  ==================================================
-clk pin to the mean of the top registers (M)        515          509.3 at the tree stage (top-next-10), 538.2
-                                                                 routed before repair (clean-signoff-5)
-top registers and memory pins, latest above M       35           27.1 (top-next-10), 48.5 (clean-signoff-5)
-top registers and memory pins, earliest below M     35           35.5 (clean-signoff-5)
-slice tap aim, M less 228 (view mean) and 20        267
-slice pin against its aim                           10           -2.9 to +9.7 (top-next-12)
-slice registers behind the pin, latest              277          258.6 in the view (slice-next-3) and 18 more
-                                                                 when read flat (top-eco-2-checks)
-slice registers behind the pin, earliest            231          197.4 in the view (slice-next-3) and 34 more
-                                                                 when read flat (top-eco-2-checks)
+clk pin to the mean of the top registers (M)        515          500.4 at the tree stage (clean-signoff-6),
+                                                                 538.2 routed before repair (clean-signoff-5)
+top registers and memory pins, latest above M       35           16.5 at the tree stage (clean-signoff-6),
+                                                                 48.5 routed (clean-signoff-5)
+top registers and memory pins, earliest below M     35           12.9 at the tree stage (clean-signoff-6),
+                                                                 35.5 routed (clean-signoff-5)
+slice tap aim, M less 226 (view mean) and 20        269
+slice pin against its aim                           10           -2.9 to +9.7 at the tree stage
+                                                                 (clean-signoff-6)
+slice registers behind the pin, latest              273          255.2 in the view (clean-signoff-6) and 18
+                                                                 more when read flat (top-eco-2-checks)
+slice registers behind the pin, earliest            231          197.1 in the view (clean-signoff-6) and 34
+                                                                 more when read flat (top-eco-2-checks)
 ==================================================  ===========  ==================================================
 
 The latest top register then arrives at 515 + 35 = 550 ps and the latest
-slice register at 267 + 10 + 277 = 554 ps, which is the insertion and leaves
-41 ps to the limit of 595 ps. The earliest pins are the top's at
-515 - 35 = 480 ps, against 267 - 10 + 231 = 488 ps in the slices, so the
-spread is 554 - 480 = 74 ps and leaves 26 ps to the limit of 100 ps.
+slice register at 269 + 10 + 273 = 552 ps, which is the insertion and leaves
+43 ps to the limit of 595 ps. The earliest pins are the top's at
+515 - 35 = 480 ps, against 269 - 10 + 231 = 490 ps in the slices, so the
+spread is 552 - 480 = 72 ps and leaves 28 ps to the limit of 100 ps.
 
 The margins must cover what routing changes after the tree stage. In run
 clean-signoff-5, three slice pins were routed to 302.2 to 302.5 ps against
 257.2 to 268.2 ps estimated, about 40 ps late, while u_slice0 kept 245.5 ps.
-Such a shift would still fit the insertion margin of 41 ps, but it would
-take the spread to about 114 ps. The spread therefore binds, and the slice
+Such a shift would still fit the insertion margin of 43 ps, but it would
+take the spread to about 112 ps. The spread therefore binds, and the slice
 pins must stay within 10 ps of their aim after routing. The flow does not
 move a tap after routing, so only the flat reading of the routed design
 shows whether they do.
@@ -589,13 +593,15 @@ shows whether they do.
 The axi_clk registers are tapped to land on M, with a spread of their own
 near 20 ps, so their insertion is about M + 20 = 535 ps against 714 ps.
 Their latest arrival must also stay within the range of the core registers,
-which the spread of scan_clk needs. The routed AXI registers came out at
-517.7 to 532.5 ps against M = 538.2 ps (clean-signoff-5).
+which the spread of scan_clk needs. At the tree stage the AXI gate's clock
+pin came 10.7 ps after its aim (329.5 ps against 318.8 ps, clean-signoff-6),
+and the routed AXI registers came out at 517.7 to 532.5 ps against
+M = 538.2 ps (clean-signoff-5).
 
 In scan_shift every clock gate is open and scan_clk reaches every register
 of the design from the clk pin through the same tree, the AXI registers
 included. Its spread is that of clk widened by the AXI registers, so it
-keeps the 26 ps of margin only while the AXI registers lie inside the core
+keeps the 28 ps of margin only while the AXI registers lie inside the core
 registers' range. In the top of record the AXI registers arrived at 509.5
 to 526.6 ps against the core's 564.0 to 656.4 ps, and the scan_clk spread was
 146.9 ps at SS against 92.4 ps for clk (run top-eco-2-checks).
