@@ -86,6 +86,28 @@ scan_clk            SS      100        not yet measured    not yet measured
 scan_clk            FF      100        not yet measured    not yet measured
 ==================  ======  =========  ==================  ==================
 
+The routed top was also read before its repair rounds, with the flow's own
+extraction of the top and the slice's sign-off parasitics (run
+clock-budget-dry-1, runs/clock_budget.rst). That reading is listed below in
+ps, and is not the final one.
+
+==================  ======  ===========  ===========
+Clock               Corner  Insertion    Spread
+==================  ======  ===========  ===========
+clk                 SS      586.7        106.6
+clk                 FF      432.5        119.7
+axi_clk             SS      532.5        14.9
+axi_clk             FF      388.4        14.7
+scan_clk            SS      586.7        106.6
+scan_clk            FF      432.5        119.7
+==================  ======  ===========  ===========
+
+The clk spread misses at both corners because u_slice0's clk pin arrives
+57 ps before the other three at SS. Its tap bypasses the tree's root buffer,
+whose routed delay (112.7 ps at SS) the other slices and the top registers
+carry. The repair rounds move no tap, so the final reading is expected to
+show the same split.
+
 The clock budget of each slice and of the top's memories is given in the
 Heimaey-CRE Integration Notes (section 5).
 

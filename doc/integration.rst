@@ -141,6 +141,12 @@ axi_clk registers, latest                          at most 550       not yet mea
 The same tables at FF and for scan_clk in scan shift are written to
 build/checks/clock_budget/MODE_CORNER/clock_budget.rpt.
 
+The routed top of clean-signoff-6, read before its repair rounds with the
+flow's own extraction (run clock-budget-dry-1), put u_slice0's clk pin at
+246.6 ps and the other three at 303.3 to 303.5 ps at SS, with the top
+registers at 502.7 to 586.7 ps. Both groups of pins lie outside the budget
+of 269 +- 10 ps, and the clk spread is 106.6 ps (runs/clock_budget.rst).
+
 6. Resets
 =========
 
