@@ -1,5 +1,5 @@
-Clock budget of the routed top before its repair rounds
-=======================================================
+The routed top of clean-signoff-6 before its repair rounds
+==========================================================
 
 scripts/clock_budget.tcl was first run on the build of record, clean-signoff-6
 (commit f6cd0a6), while the top was still in its repair rounds (run
@@ -95,7 +95,28 @@ with exit status 1. Run with no sign-off output in build/, every session of
 `make clock-budget` ended with ``FAIL  missing input
 .../build/signoff/cre_top/layout/final.v``.
 
-4. Not read
+4. Cell shares on the same database
+-----------------------------------
+
+The layout part of scripts/check_targets.py (its own code, run alone in a
+one-off session) read the same routed top and the slice's final database
+(run layout-shares-dry-1)::
+
+    PASS  SLVT share of cells, assembled                               13.0        <= 28.0 %
+    PASS  hold buffer share of cell area, assembled                    5.42         < 10.0 %
+          cre_top: 41823 cells, 4201 SLVT, 6594 um2 of cells, 432 um2 of hold buffers
+          cre_slice: 17676 cells, 2596 SLVT, 2296 um2 of cells, 106 um2 of hold buffers
+    PASS  cre_slice utilization                                        55.8       48 to 56 %
+    PASS  channel u_slice0 to u_slice1                                 9.98      0 to 12.0 um
+    PASS  channel u_slice1 to u_slice2                                10.03      0 to 12.0 um
+    PASS  channel u_slice2 to u_slice3                                 9.98      0 to 12.0 um
+
+Against the build of record before it (clean-signoff-4), the hold buffer
+share fell from 13.30% to 5.42% and the slice's utilization from 57.6% to
+55.8%, both now within their limits. The repair rounds add some cells, so
+the final figures come from `make own-checks`.
+
+5. Not read
 -----------
 
 The top's final database after its two repair rounds and the sign-off's

@@ -115,3 +115,4 @@ top-next-11,cre_top,5_1_grt,7.8,,14.1,0,,,,next_rebuild.rst,"trial in a scratch 
 top-next-12,cre_top,5_1_grt,10.2,,15.0,0,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): top-next-11's placement through the tree stage again with commit 699c660 (a tap's wire repeated every 60 um); SS reading 531.2 ps at most, mean 502.1, 99th 514.6; slice pins 253.3 to 268.2 ps (aim 254.3); AXI registers 488.8 to 501.4 ps; 3,232 hold buffers; taken on to global routing (ORFS do-5_1_grt, NUM_CORES 4): no overflow, setup +10.2 ps and hold +15.0 ps after repair, 407 more hold buffers; scripts/hold_cells.py: 4,234 hold buffers of 431.8 um2 (6.55% of the top's cells; top of record after routing and repair: 1,337.2 um2); signoff run --only equiv,rtl,structure,crossings on its tree stage: all four PASS"
 clean-signoff-5,both,,,,,,,,,clean_signoff.rst,"main's flow from an empty build in a clone of commit d096f37 (slice 6 threads, top 12, nice 19): make cre_slice-views, make cre_top-grt, then make signoff-continue; the slice byte for byte as slice-next-4 (eco_1 6_final.odb SHA-1 f88a4bcef934), its sign-off 26 passed and failed record alone, as it must until the new slice is recorded; the top's tree stage and global routing as top-next-12 (no overflow, setup +10.2 ps, hold +15.0 ps); detailed routing to 0 violations in 1 h 06 min with 437,828 um of wire (top-final-5: 448,484); its routed database before the repair rounds, read at SS with the flow's constraints and the flow's own extraction by a one-off script (not kept), gave the top's register and memory clock pins 502.7 to 586.7 ps (mean 538.2; the latest a memory clock pin, u_egress.u_peer_ram) and the slice pins 245.5 ps (u_slice0) and 302.2 to 302.5 ps (the other three), where the same reading of the top of record (eco_2) gives 509.2 to 631.7 ps and slice pins 338.8 to 352.0 ps; setup -11.8 ps before the rounds; first repair round under way at this row's commit"
 clock-budget-dry-1,both,6_final,,,,,,,,clock_budget.rst,"scripts/clock_budget.tcl on clean-signoff-6 (commit f6cd0a6) before the top's repair rounds: the top's base 6_final.v with the flow's 6_final.spef, the slice's sign-off netlist and parasitics, the sign-off SDC; clk insertion 586.7 ps SS and 432.5 ps FF, spread 106.6 ps SS and 119.7 ps FF (scan_clk the same); axi_clk 532.5 ps, spread 14.9 ps; slice pins 246.6 ps (u_slice0, tapped ahead of the root buffer) and 303.3 to 303.5 ps (below clkbuf_0_clk, 112.7 ps routed) against an aim of 254.3 ps; fails with u_slice2's clk left open"
+layout-shares-dry-1,both,6_final,,,,,,6594.0,55.8,clock_budget.rst,"the layout part of scripts/check_targets.py on clean-signoff-6's routed top before its repair rounds (base 6_final.odb) and the slice's final database (eco_1): SLVT 13.0%, hold buffers 5.42% of cell area assembled (top 432 um2 of 6,594, slice 106 of 2,296), slice utilization 55.8%, channels 9.98 to 10.03 um; all within their limits"

@@ -75,7 +75,9 @@ measures whether the misses close. The clock budget (doc/plan.rst, section 7.2) 
 spread binds, so the slices' clock taps must land within 10 ps of their aim after routing. Read
 before its repair rounds, the routed top of clean-signoff-6 has a clk insertion of 586.7 ps and a
 clk spread of 106.6 ps at SS and 119.7 ps at FF, since u_slice0's tap bypasses the tree's root
-buffer and arrives 57 ps before the other slices (runs/clock_budget.rst).
+buffer and arrives 57 ps before the other slices (run clock-budget-dry-1). The same database gives
+a hold buffer share of 5.42%, a slice utilization of 55.8% and an SLVT share of 13.0%, all within
+their limits (run layout-shares-dry-1, runs/clock_budget.rst).
 
 ## Build and check
 
