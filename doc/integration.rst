@@ -87,12 +87,11 @@ axi_phase (section 9). Scan shift runs on clk at 200 MHz (scan_clk).
 The limits are given below. Insertion is counted from the clk pin to every
 register and memory clock pin, and spread is the largest difference of late
 arrival within one clock, both read flat over the top and its four slices.
-The figures come from flat timing (scripts/flat_timing.tcl) on the sign-off
-parasitics of both levels.
+The figures of run clean-signoff-6 come from flat timing
+(scripts/flat_timing.tcl) on the sign-off parasitics of both levels.
 
 ==========================================  ===========  ==================  ==================
-Figure                                      Limit        SS (clean-signoff   FF (clean-signoff
-                                                         -6)                 -6)
+Figure                                      Limit        SS                  FF
 ==========================================  ===========  ==================  ==================
 clk insertion                               595 ps       not yet measured    not yet measured
 axi_clk insertion                           714 ps       not yet measured    not yet measured
@@ -174,8 +173,9 @@ axi_phase high.
 7.1 Block
 ---------
 
-The port budgets of the block are listed below. Each is an external delay
-measured from the mean clock arrival at the block's registers.
+The port budgets of the block are listed below. Each is the largest
+external delay, measured from the mean clock arrival at the block's
+registers.
 
 ===========================================  =====  ========  ===========  ============
 Ports                                        Edge   Clock     Input delay  Output delay
@@ -187,8 +187,13 @@ out_credit                                   east   clk       450 ps
 rst_n                                        north  clk       450 ps
 axi_phase                                    north  clk                    500 ps
 s_axi_*                                      north  axi_clk   1.1 ns       1.1 ns
+scan_en, scan_in, scan_out in func           north  clk       50 ps        50 ps
 scan_in, scan_out in scan shift              north  scan_clk  1.0 ns       1.0 ns
 ===========================================  =====  ========  ===========  ============
+
+Every minimum delay is 0 ps. In func the scan ports carry no traffic, and
+scan_en changes only while the clock is stopped, so they are given all but
+50 ps of the period.
 
 7.2 Slice
 ---------
