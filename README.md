@@ -71,7 +71,7 @@ Open:
 Main's flow changes the clock trees, the scan order and the hold repair of both levels against
 these four misses. Its trials before routing (runs/next_rebuild.rst, section 9) and its first
 routed top (runs/clean_signoff.rst, section 8) are not builds of record, and only clean-signoff-6
-measures whether the misses close. The clock budget (doc/plan.rst, section 7.2) shows that the
+measures whether the misses close. The clock budget (Heimaey-CRE Implementation Specification, section 7.2) shows that the
 spread binds, so the slices' clock taps must land within 10 ps of their aim after routing. Read
 before its repair rounds, the routed top of clean-signoff-6 has a clk insertion of 586.7 ps and a
 clk spread of 106.6 ps at SS and 119.7 ps at FF, since u_slice0's tap bypasses the tree's root
