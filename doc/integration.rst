@@ -321,7 +321,7 @@ the flow. The design has no capture mode beyond functional operation.
   on them is an estimate.
 - The slice taps of the top's clock tree are chosen on estimated wires and
   are not moved after routing. A tap routed late widens the flat spread
-  (Implementation Specification, section 7.2), and only the flat reading of
+  (Heimaey-CRE Implementation Specification, section 7.2), and only the flat reading of
   the routed block measures it.
 - The block's views are timed with the slices as Liberty models, which leave
   out the paths inside a slice. Hold inside a slice reads 4 to 6 ps worse

@@ -75,7 +75,7 @@ wire, and every top register lies below it. The top registers' mean moved
 from 500.4 ps at the tree stage to 539.2 ps routed, the three slices behind
 the root came about 49 ps after their aim with it, and u_slice0, which
 bypasses the root, came 7.7 ps before its aim. The tap was chosen on
-estimated wires, and no later step moves it (Implementation Specification,
+estimated wires, and no later step moves it (Heimaey-CRE Implementation Specification,
 section 7.2).
 
 Not done here: the flow was not changed. A tap that avoids the root's net
