@@ -321,8 +321,12 @@ the flow. The design has no capture mode beyond functional operation.
   on them is an estimate.
 - The slice taps of the top's clock tree are chosen on estimated wires and
   are not moved after routing. A tap routed late widens the flat spread
-  (Heimaey-CRE Implementation Specification, section 7.2), and only the flat reading of
-  the routed block measures it.
+  (Heimaey-CRE Implementation Specification, section 7.2), as it did in
+  clean-signoff-6 before the repair rounds (section 5), and only the flat
+  reading of the routed block measures it.
+- The sign-off's DRC deck runs on a drawn subset of windows (36 of the
+  slice's 80 in clean-signoff-6), and the kit has no LVS deck, so LVS traces
+  the metal and vias to the cells' pins and extracts no device.
 - The block's views are timed with the slices as Liberty models, which leave
   out the paths inside a slice. Hold inside a slice reads 4 to 6 ps worse
   flat than alone, so the integrator's timing of the block should be flat
