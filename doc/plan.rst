@@ -606,10 +606,14 @@ registers' range. In the top of record the AXI registers arrived at 509.5
 to 526.6 ps against the core's 564.0 to 656.4 ps, and the scan_clk spread was
 146.9 ps at SS against 92.4 ps for clk (run top-eco-2-checks).
 
-At FF every delay is shorter, but the spread does not shrink in proportion
-(clean-signoff-4: clk insertion 656.4 ps at SS and 438.2 ps at FF, spread
-92.4 ps and 82.0 ps), so the FF spread is measured, not derived, and is held
-to the same 100 ps.
+At FF the cells are faster but the wires are not, so paths with different
+shares of wire delay drift apart, and the spread does not shrink with the
+insertion. In clean-signoff-4 the clk insertion was 656.4 ps at SS and
+438.2 ps at FF, and the spread 92.4 ps and 82.0 ps. In clean-signoff-6, read
+before its repair rounds, u_slice0's pin led the other slices by 57 ps at SS
+and by 68 to 81 ps at FF, and the spread grew from 106.6 ps at SS to
+119.7 ps at FF (run clock-budget-dry-1). The FF spread is therefore
+measured, not derived, and is held to the same 100 ps.
 
 The clock budget is measured flat by scripts/clock_budget.tcl
 (`make clock-budget`), at SS and FF in both modes. For each clock it gives
