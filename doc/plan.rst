@@ -584,6 +584,10 @@ spread is 552 - 480 = 72 ps and leaves 28 ps to the limit of 100 ps.
 The margins must cover what routing changes after the tree stage. In run
 clean-signoff-5, three slice pins were routed to 302.2 to 302.5 ps against
 257.2 to 268.2 ps estimated, about 40 ps late, while u_slice0 kept 245.5 ps.
+The build of record repeats this (246.6 ps against 303.3 to 303.5 ps, run
+clock-budget-dry-1), because the three late taps hang below the tree's root
+buffer, which takes 112.7 ps on its routed wire, while u_slice0's tap is
+taken ahead of it.
 Such a shift would still fit the insertion margin of 43 ps, but it would
 take the spread to about 112 ps. The spread therefore binds, and the slice
 pins must stay within 10 ps of their aim after routing. The flow does not
