@@ -123,3 +123,5 @@ rtlfix-sta-1,cre_top,5_1_grt,,,,,,,,rtl_freeze.rst,"OpenROAD timing of the top's
 ci-rtlfix-2,both,,,,,,,,,bench_mutants.rst,"make ci-signoff of commit 5ce7290 (the table write enables gated with core_reset_n in cre_egress, cre_config as frozen), nice 19, four cores: lock, design, bench (12 of 12), coverage and mutants pass at both levels with the figures of ci-rtlfix-1; top 26 of 30 and 18 of 20 mutants, 778 of 778 lines, 358 of 358 branches; slice 30 of 30 and 15 of 20, 129 of 129 lines, 71 of 71 branches"
 top-early-6,cre_top,1_2_yosys,,,,,,,,rtl_freeze.rst,"make ci-top-early of commit 5ce7290 (table write enables gated in cre_egress), synthesis at NUM_CORES_cre_top=4, nice 19: lock, sdc, constrained and exceptions pass on the synthesized netlist; 31,894 cells"
 top-root-1,cre_top,5_1_grt,10.0,,15.0,0,,,,clock_root_wire.rst,"trial in a scratch folder, not a build of record (NUM_CORES 4): clean-signoff-6's placed top through the tree stage and global routing with commit 06e0f7a (the wire from the clock port's buffer to the tree's root repeated every 60 um); tree stage: slice pins 252.3 to 264.7 ps against an aim of 260.2; global-route reading at SS: slice pins 309.6 to 328.4 ps (clean-signoff-6: 255.6 to 326.6), top registers 548.1 to 590.6 ps, memory clock pins 577.0 to 608.4 ps; 274 hold buffers added at global routing (clean-signoff-6: 407)"
+clock-budget-dry-1,both,6_final,,,,,,,,clock_budget.rst,"scripts/clock_budget.tcl on clean-signoff-6 (commit f6cd0a6) before the top's repair rounds: the top's base 6_final.v with the flow's 6_final.spef, the slice's sign-off netlist and parasitics, the sign-off SDC; clk insertion 586.7 ps SS and 432.5 ps FF, spread 106.6 ps SS and 119.7 ps FF (scan_clk the same); axi_clk 532.5 ps, spread 14.9 ps; slice pins 246.6 ps (u_slice0, tapped ahead of the root buffer) and 303.3 to 303.5 ps (below clkbuf_0_clk, 112.7 ps routed) against an aim of 254.3 ps; fails with u_slice2's clk left open"
+layout-shares-dry-1,both,6_final,,,,,,6594.0,55.8,clock_budget.rst,"the layout part of scripts/check_targets.py on clean-signoff-6's routed top before its repair rounds (base 6_final.odb) and the slice's final database (eco_1): SLVT 13.0%, hold buffers 5.42% of cell area assembled (top 432 um2 of 6,594, slice 106 of 2,296), slice utilization 55.8%, channels 9.98 to 10.03 um; all within their limits"
