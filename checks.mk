@@ -68,8 +68,8 @@ signoff-clean:
 # reach no rail.
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-scan-order
-ci: ci-signoff ci-flow ci-early ci-floorplan ci-scan-order
+.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-scan-order ci-flat-electrical
+ci: ci-signoff ci-flow ci-early ci-floorplan ci-scan-order ci-flat-electrical
 
 ci-signoff:
 	$(SIGNOFF) run signoff/cre_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/slice
@@ -91,3 +91,6 @@ ci-floorplan: ci-flow
 
 ci-scan-order:
 	BUILD_DIR=$(CI_BUILD)/scan_order bash tests/scan_order/run.sh
+
+ci-flat-electrical:
+	BUILD_DIR=$(CI_BUILD)/flat_electrical bash tests/flat_electrical/run.sh

@@ -764,7 +764,7 @@ directed case of the testbench.
 Each level is signed off by `signoff run signoff/cre_slice.toml` and then
 `signoff run signoff/cre_top.toml`. Short scripts of the project cover a scan
 shift simulation through every chain, a four-state simulation in which no
-control output is unknown after reset, flat timing across the hierarchy, and
-the targets that the command does not measure: clock insertion and flat
-spread, SLVT share, hold buffer area, utilization, channel width and the IR
-drop split.
+control output is unknown after reset, flat timing across the hierarchy with
+slew, capacitance and fanout at every pin of both levels, and the targets
+that the command does not measure: clock insertion and flat spread, SLVT
+share, hold buffer area, utilization, channel width and the IR drop split.

@@ -114,6 +114,8 @@ proc read_parasitics {file args} {
   sta::set_path_divider /
 }
 
+# The top's SPEF must be read first. A boundary net that it names replaces
+# the wires that a slice's SPEF has already given the same flat net.
 read_parasitics [need_file $top_dir/parasitics/$corner.spef]
 foreach slice $slices {
   read_parasitics [need_file $slice_dir/parasitics/$corner.spef] -path $slice
@@ -207,7 +209,16 @@ foreach {check side} {setup max hold min} {
 }
 
 check_setup -verbose > $out/check_setup.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+#-------------------------------------------------------------------------------
+# Slew, capacitance and fanout
+#-------------------------------------------------------------------------------
+
+# Every leaf pin of both levels is held to its limits. Inside a slice, the
+# pins behind an input see the top's driver and wire, where the slice's own
+# sign-off assumes its SDC's driving cell.
+source $project/scripts/flat_electrical.tcl
+lappend failures {*}[check_electrical $out $summary]
 
 #-------------------------------------------------------------------------------
 # Clock arrivals

@@ -104,16 +104,17 @@ against an estimate of 18,000, and has 54,820 cells after global routing (run to
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check, the floorplan check and the scan order test |
+| `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check, the floorplan check, the scan order test and the flat electrical test |
 | `make cre_slice-route`, `make cre_top-place` | one level to a stage (ORFS, build under `build/`); a level whose inputs' content changed since its build is built again from synthesis (scripts/level_inputs.sh) |
 | `make cre_slice-eco`, `make cre_top-eco` | a level's repair on its routed database (flow/common/eco.tcl): one round for the slice (variant eco_1, both corners), two for the top (eco_1 at the slow corner alone, eco_2 at the fast corner alone, each then drawing the supply grid again); timing, slew and clock slew repair with incremental routing; the last round's results are the level's final ones; each round ends in its own round.done, so a stopped make takes up the round where it stopped, and a round whose router finds no access point on an untouched pin (DRT-1231) starts again with that pin's net routed again, at most three times |
 | `make cre_slice-views` | the slice to GDS and its hand-off views (LEF, GDS, netlist, and Liberty written one corner to a session) in `build/views/cre_slice`, which the top reads |
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level, and the project's own checks; it runs every step and fails at the end if any failed |
 | `make signoff-continue` | takes up a `make signoff` that was stopped, without the clean: a level whose inputs' content is unchanged keeps its finished stages (the top counts the slice by the digest of the slice's inputs), the views are written again only from a new final database, and every later step runs again |
-| `make own-checks` | the project's own checks on the built levels: flat timing (one session a mode and corner), the slice port budgets against it, scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, and the four-state simulation |
+| `make own-checks` | the project's own checks on the built levels: flat timing with slew, capacitance and fanout (one session a mode and corner), the slice port budgets against it, scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, and the four-state simulation |
 | `make model` | the Murphi models of the slot protocol and the match pipeline (outside CI, about six minutes) |
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
 | `bash tests/scan_order/run.sh` | the scan order by leaf on a four-flop chain in one OpenROAD session, whose last flop reaches scan_out[0] through a buffer that also feeds a NAND2. The gate must keep its driver after the order, and the guard must stop an order that moves the shared buffer (FLW-0931). The test is seen to fail with the guard taken out and with the old tail join |
+| `bash tests/flat_electrical/run.sh` | the flat electrical check (scripts/flat_electrical.tcl) on a two-level netlist whose part has a SPEF of its own, in three OpenSTA sessions of under a second together. Short wires must pass, a 1 kOhm and 40 fF input wire inside the part must fail on the slews at both parts' hold cells and their driver, and tightened limits must fail slew, capacitance and fanout |
 
 CI leaves out the top's early check, because the top needs the slice's abstract views, which only a
 full slice run writes. CI passed in 13.6 minutes in a clean clone of commit 6bb907e, run with an empty HOME beside a top build of main's flow; the later commits change records only.
@@ -135,11 +136,11 @@ Icarus Verilog, OpenSTA, KLayout and Python 3. `make model` needs the Debian pac
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, and the SRAM simulation models in rtl/models/ |
-| tb/, tests/ | the top testbench, generated vectors (tests/cases/, by tests/gen_cases.py), unit, scan and four-state benches |
+| tb/, tests/ | the top testbench, generated vectors (tests/cases/, by tests/gen_cases.py) and the flat electrical test netlist with its SPEF files (tests/cases/flat_electrical*), unit, scan and four-state benches |
 | model/ | the bit-exact Python reference model and the Murphi models |
 | constraints/ | SDC of each level by mode (func, scan_shift) |
 | flow/ | the Tcl flow library and each level's setup, floorplan, power grid and clock scripts |
 | signoff/ | sign-off configurations and the locked limits |
-| scripts/ | the project's own checks: scan shift, flat timing, floorplan and targets; the slice port budgets from flat timing (port_budgets.py); a report of where a database's hold buffers go (hold_cells.py) |
+| scripts/ | the project's own checks: scan shift, flat timing with its electrical check (flat_electrical.tcl), floorplan and targets; the slice port budgets from flat timing (port_budgets.py); a report of where a database's hold buffers go (hold_cells.py) |
 | doc/ | the specification (plan.rst), interface.rst, design_review.rst and integration.rst |
 | runs/ | the run table and a record of each run that decided something |
