@@ -49,6 +49,18 @@ foreach macro {fakeregfile_128x64 fakeram7_64x256 fakeram_256x64} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+#-------------------------------------------------------------------------------
+# Slew
+#-------------------------------------------------------------------------------
+
+# The slice's timing view gives its input pins no slew limit, so neither the
+# top's repair nor its sign-off judged the far end of a net into a slice, and
+# the hold cells behind those pins saw up to 542.5 ps flat (run
+# clean-signoff-4). The kit's 320 ps is set on the whole design, which holds
+# the slice pins to it. Nearly every kit pin already carries that limit in
+# Liberty.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set axi_edge  [at_mean_arrival axi_clk]
