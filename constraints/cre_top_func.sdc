@@ -57,8 +57,8 @@ set_load 4 [all_outputs]
 # top's repair nor its sign-off judged the far end of a net into a slice, and
 # the hold cells behind those pins saw up to 542.5 ps flat (run
 # clean-signoff-4). The kit's 320 ps is set on the whole design, which holds
-# the slice pins to it. Nearly every kit pin already carries that limit in
-# Liberty.
+# the slice pins and the top's own ports to it. Nearly every kit pin already
+# carries that limit in Liberty.
 set_max_transition 320 [current_design]
 
 source /opt/signoff/sdc.tcl

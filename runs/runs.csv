@@ -114,3 +114,5 @@ top-next-10,cre_top,4_1_cts,-10.5,,-8.2,,,,,next_rebuild.rst,"trial, not a build
 top-next-11,cre_top,5_1_grt,7.8,,14.1,0,,,,next_rebuild.rst,"trial in a scratch clone, not a build of record (NUM_CORES 12): commit b3e75e5 from synthesis on slice-next-4's views, the clock pin over the die's middle; tree stage: 37 gates split into 76 clones, leaves 420.3 to 511.1 ps before the balance, target 499.1; SS reading 532.3 ps at most (a memory clock pin), mean 500.9, 99th 514.2; slice pins 248.5 to 286.8 ps (the southmost 33 ps after its aim, 198 um from the root); AXI registers 475.3 to 487.9 ps; global routing without overflow"
 top-next-12,cre_top,5_1_grt,10.2,,15.0,0,,,,next_rebuild.rst,"trial, not a build of record (NUM_CORES 4): top-next-11's placement through the tree stage again with commit 699c660 (a tap's wire repeated every 60 um); SS reading 531.2 ps at most, mean 502.1, 99th 514.6; slice pins 253.3 to 268.2 ps (aim 254.3); AXI registers 488.8 to 501.4 ps; 3,232 hold buffers; taken on to global routing (ORFS do-5_1_grt, NUM_CORES 4): no overflow, setup +10.2 ps and hold +15.0 ps after repair, 407 more hold buffers; scripts/hold_cells.py: 4,234 hold buffers of 431.8 um2 (6.55% of the top's cells; top of record after routing and repair: 1,337.2 um2); signoff run --only equiv,rtl,structure,crossings on its tree stage: all four PASS"
 clean-signoff-5,both,,,,,,,,,clean_signoff.rst,"main's flow from an empty build in a clone of commit d096f37 (slice 6 threads, top 12, nice 19): make cre_slice-views, make cre_top-grt, then make signoff-continue; the slice byte for byte as slice-next-4 (eco_1 6_final.odb SHA-1 f88a4bcef934), its sign-off 26 passed and failed record alone, as it must until the new slice is recorded; the top's tree stage and global routing as top-next-12 (no overflow, setup +10.2 ps, hold +15.0 ps); detailed routing to 0 violations in 1 h 06 min with 437,828 um of wire (top-final-5: 448,484); its routed database before the repair rounds, read at SS with the flow's constraints and the flow's own extraction by a one-off script (not kept), gave the top's register and memory clock pins 502.7 to 586.7 ps (mean 538.2; the latest a memory clock pin, u_egress.u_peer_ram) and the slice pins 245.5 ps (u_slice0) and 302.2 to 302.5 ps (the other three), where the same reading of the top of record (eco_2) gives 509.2 to 631.7 ps and slice pins 338.8 to 352.0 ps; setup -11.8 ps before the rounds; first repair round under way at this row's commit"
+flat-electrical-1,both,flat,-11.8,-23.2,,,,,,flat_electrical.rst,"scripts/flat_timing.tcl of commit bf7e664 (SDC before the slew limit) in func at SS on the routed top of commit f6cd0a6 before its repair rounds (base/6_final, the flow's extraction) with its final slice (eco_1, the slice sign-off's parasitics): 92 pins over 320 ps, 31 slice hold cells (worst u_slice0/hold2967/A 554.1 ps, driver place7312 BUFx3 at 218.0 ps over 264 um) and 61 top pins; all 572 boundary nets annotated from both SPEFs; with the new SDC 101 pins (9 scan_out ports more), FF 30 pins"
+top-slew-trial-1,cre_top,3_place,,,,,,,,flat_electrical.rst,"scratch repair_design (slew and cap margin 20%) on the placed top of commit f6cd0a6 with set_max_transition 320 on the design, placement estimates, top alone with the slice's slow view: slice data pins over 320 ps from 36 (worst u_slice0/update_result[2] 472.7 ps) to 0 (worst 238.0 ps), 67 buffers on 64 nets; not a build"

@@ -82,6 +82,7 @@ measured figure, with the run (runs/runs.csv) that measured it.
 | clock insertion, clk | 595 ps or less | **656.4 ps** at SS, flat (438.2 ps at FF) | top-eco-2-checks, clean-signoff-4 |
 | clock insertion, axi_clk | 714 ps or less | 526.4 ps at SS, flat | clean-signoff-4 |
 | clock arrival spread, flat | 100 ps or less | 92.4 ps (clk, SS), 82.0 ps (clk, FF), 17.2 ps (axi_clk, SS); **147.2 ps** and **108.0 ps** (scan_clk in scan_shift, SS and FF) | clean-signoff-4 |
+| slew at every pin, flat | 320 ps or less (Liberty) | **554.1 ps** at a slice hold cell behind update_result[2], 31 slice pins over at SS, the top before its repair rounds | flat-electrical-1 (runs/flat_electrical.rst) |
 | channels between partitions | 12 um or less | 9.98 to 10.03 um | clean-signoff-4 |
 | hold buffer area | under 10% of cell area | **13.30%** over the top and four slices | top-eco-2-checks, clean-signoff-4 |
 | SLVT share | 28% of cells or less | 8.7% over the top and four slices | clean-signoff-4 |
