@@ -50,13 +50,13 @@ as partially annotated (the test netlist, with the parts read first).
 flat_timing.tcl reads the top first and fails on any partially annotated
 driver.
 
-In the routed flat session of section 3, the four copies' nets are joined
-on all 572 boundary nets that drive slice inputs (the clock aside). The
-total capacitance of each driver's reduced load is the top's SPEF total of
-the net plus the slice's total of each port net on it, plus 0.51 to 38.3 fF
-of load pins, the largest being the 36 loads of one scan_en net. No loaded
-driver was unannotated or partially annotated. This was counted by a
-one-off script, which was not kept.
+In the routed flat session of section 3 (run flat-electrical-1), each of
+the 572 top nets that drive slice inputs (the clock aside) carries both
+parts. The total capacitance of each driver's reduced load is the top's
+SPEF total of the net plus the slice's total of each port net on it, plus
+0.51 to 38.3 fF of load pins, the largest being the 36 loads of one scan_en
+net. No loaded driver was unannotated or partially annotated. This was
+counted by a one-off script, which was not kept.
 
 3. Cause
 --------
@@ -74,9 +74,10 @@ pin.
 The worst nets are those that fan out to all four slices (update_*,
 result_index*, result_read), each driven by one cell over the whole column,
 and the top's scan inputs of u_slice3, driven from the north end of the
-die. On the placed top of the build of record (commit f6cd0a6, 3_place.odb,
-placement estimates, top alone with the slice's slow view), 36 data pins of
-the slices were over 320 ps::
+die. On the placed top of a clean build of commit f6cd0a6 (3_place.odb,
+placement estimates, top alone with the slice's slow view, run
+top-slew-trial-1 before its repair), 36 data pins of the slices were over
+320 ps::
 
     slice pin                   driver               driver slew   pin slew   driver to pin
     u_slice0/update_result[2]   place7312/Y BUFx3    204.4 ps      472.7 ps   237.1 um
@@ -129,7 +130,7 @@ each stage and its sign-off's electrical check then judge the far end of
 every net into a slice, and flat timing reads the same SDC.
 
 A scratch repair_design on the same placed database, with the flow's 20%
-margins, gave the following result. A run on a small two-cell netlist had
+margins, gave the following result (run top-slew-trial-1). A run on a small two-cell netlist had
 shown the same before the trial: without a limit at a block's input pin,
 repair_design only resized the driver, and the far end stayed at 811.7 ps.
 
@@ -161,8 +162,8 @@ as well and the top's repair will then buffer.
 ----------
 
 No top has been built with the new SDC, so the routed figures after the
-fix are not known, and the trial above rests on placement estimates. The
-build of record's repair rounds and its top's sign-off had not finished
+fix are not known, and the trial above rests on placement estimates. That
+build's repair rounds and its top's sign-off had not finished
 when the flat readings were taken, so they judge the top before its repair
 rounds. The flat readings used the flow's extraction for the top, where the
 sign-off extracts its own. The slice's budget change of section 4 is not
