@@ -114,6 +114,15 @@ u_slice1       u_slice1/hold2967/A         456.5 ps
 u_slice0       u_slice0/hold2967/A         554.1 ps
 =============  ==========================  ==========
 
+The first repair round of that build reads the same view and SDC, and its
+log gives::
+
+    [INFO FLW-0950] ECO before: setup -11.8 ps (4 endpoints under 0), hold 15.1 ps (0)
+    [INFO RSZ-0034] Found 12 slew violations.
+
+Its routing had not finished when this record was written, so whether the
+round changed the drivers of the slice pins was not read.
+
 Read with the new SDC of section 4, scan_shift at SS gave the same slice
 pins, and FF in both modes gave 10 slice pins over, worst 496.5 ps at the
 same pin. Slack failed as well, as it must before the repair rounds (setup
