@@ -79,8 +79,8 @@ clock-budget:
 # reach no rail.
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-top-synth ci-top-early ci-floorplan ci-scan-order
-ci: ci-signoff ci-flow ci-early ci-top-early ci-floorplan ci-scan-order
+.PHONY: ci ci-signoff ci-flow ci-early ci-top-synth ci-top-early ci-floorplan ci-scan-order ci-flat-electrical
+ci: ci-signoff ci-flow ci-early ci-top-early ci-floorplan ci-scan-order ci-flat-electrical
 
 ci-signoff:
 	$(SIGNOFF) run signoff/cre_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/slice
@@ -119,3 +119,6 @@ ci-floorplan: ci-flow
 
 ci-scan-order:
 	BUILD_DIR=$(CI_BUILD)/scan_order bash tests/scan_order/run.sh
+
+ci-flat-electrical:
+	BUILD_DIR=$(CI_BUILD)/flat_electrical bash tests/flat_electrical/run.sh

@@ -125,3 +125,5 @@ top-early-6,cre_top,1_2_yosys,,,,,,,,rtl_freeze.rst,"make ci-top-early of commit
 top-root-1,cre_top,5_1_grt,10.0,,15.0,0,,,,clock_root_wire.rst,"trial in a scratch folder, not a build of record (NUM_CORES 4): clean-signoff-6's placed top through the tree stage and global routing with commit 06e0f7a (the wire from the clock port's buffer to the tree's root repeated every 60 um); tree stage: slice pins 252.3 to 264.7 ps against an aim of 260.2; global-route reading at SS: slice pins 309.6 to 328.4 ps (clean-signoff-6: 255.6 to 326.6), top registers 548.1 to 590.6 ps, memory clock pins 577.0 to 608.4 ps; 274 hold buffers added at global routing (clean-signoff-6: 407)"
 clock-budget-dry-1,both,6_final,,,,,,,,clock_budget.rst,"scripts/clock_budget.tcl on clean-signoff-6 (commit f6cd0a6) before the top's repair rounds: the top's base 6_final.v with the flow's 6_final.spef, the slice's sign-off netlist and parasitics, the sign-off SDC; clk insertion 586.7 ps SS and 432.5 ps FF, spread 106.6 ps SS and 119.7 ps FF (scan_clk the same); axi_clk 532.5 ps, spread 14.9 ps; slice pins 246.6 ps (u_slice0, tapped ahead of the root buffer) and 303.3 to 303.5 ps (below clkbuf_0_clk, 112.7 ps routed) against an aim of 254.3 ps; fails with u_slice2's clk left open"
 layout-shares-dry-1,both,6_final,,,,,,6594.0,55.8,clock_budget.rst,"the layout part of scripts/check_targets.py on clean-signoff-6's routed top before its repair rounds (base 6_final.odb) and the slice's final database (eco_1): SLVT 13.0%, hold buffers 5.42% of cell area assembled (top 432 um2 of 6,594, slice 106 of 2,296), slice utilization 55.8%, channels 9.98 to 10.03 um; all within their limits"
+flat-electrical-1,both,flat,-11.8,-23.2,,,,,,flat_electrical.rst,"scripts/flat_timing.tcl of commit bf7e664 (SDC before the slew limit) in func at SS on the routed top of commit f6cd0a6 before its repair rounds (base/6_final, the flow's extraction) with its final slice (eco_1, the slice sign-off's parasitics): 92 pins over 320 ps, 31 slice hold cells (worst u_slice0/hold2967/A 554.1 ps, driver place7312 BUFx3 at 218.0 ps over 264 um) and 61 top pins; all 572 boundary nets annotated from both SPEFs; with the new SDC 101 pins (9 scan_out ports more), FF 30 pins"
+top-slew-trial-1,cre_top,3_place,,,,,,,,flat_electrical.rst,"scratch repair_design (slew and cap margin 20%) on the placed top of commit f6cd0a6 with set_max_transition 320 on the design, placement estimates, top alone with the slice's slow view: slice data pins over 320 ps from 36 (worst u_slice0/update_result[2] 472.7 ps) to 0 (worst 238.0 ps), 67 buffers on 64 nets; not a build"

@@ -46,6 +46,7 @@ run column names another.
 | clock insertion, clk | 595 ps or less | **656.4 ps** at SS (438.2 ps at FF), flat | clean-signoff-4 (5987e35) |
 | clock insertion, axi_clk | 714 ps or less | 526.4 ps at SS, flat | clean-signoff-4 (5987e35) |
 | clock arrival spread, flat | 100 ps or less | clk 92.4 ps at SS and 82.0 ps at FF, axi_clk 17.2 ps at SS; scan_clk in scan_shift **147.2 ps** at SS and **108.0 ps** at FF | clean-signoff-4 (5987e35) |
+| slew at every pin, flat | 320 ps or less (Liberty) | **554.1 ps** at a slice hold cell behind update_result[2], 31 slice pins over at SS, the top before its repair rounds | flat-electrical-1 (runs/flat_electrical.rst) |
 | channels between partitions | 12 um or less | 9.98 to 10.03 um | clean-signoff-4 (5987e35) |
 | hold buffer area | under 10% of cell area | **13.30%** over the top and four slices | clean-signoff-4 (5987e35) |
 | SLVT share | 28% of cells or less | 8.7% over the top and four slices | clean-signoff-4 (5987e35) |
@@ -93,12 +94,13 @@ their limits (run layout-shares-dry-1, runs/clock_budget.rst).
 | `make views` | both levels' hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views/LEVEL` |
 | `make cre_slice-route`, `make cre_top-place` | one level to a stage; a level whose inputs' content changed since its build is built again from synthesis |
 | `make cre_slice-eco`, `make cre_top-eco` | a level's repair rounds on its routed database (flow/common/eco.tcl): one for the slice, two for the top |
-| `make own-checks` | flat timing in both modes at SS and FF, the slice port budgets, scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, and the four-state simulation |
+| `make own-checks` | flat timing with slew, capacitance and fanout in both modes at SS and FF, the slice port budgets, scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, and the four-state simulation |
 | `make clock-budget` | the clock budget read flat in both modes at SS and FF, in `build/checks/clock_budget` |
-| `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check, the top's synthesis and its early check, the floorplan check and the scan order test |
+| `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants checks of both levels, the slice flow through detailed placement with its gate, the slice's early check, the top's synthesis and its early check, the floorplan check, the scan order test and the flat electrical test |
 | `make model` | the Murphi models of the slot protocol and the match pipeline (outside CI, about six minutes) |
 | `bash tests/four_state/run.sh` | the four-state Icarus simulation |
 | `bash tests/scan_order/run.sh` | the scan order by leaf and its guard on a four-flop chain |
+| `bash tests/flat_electrical/run.sh` | the flat electrical check (scripts/flat_electrical.tcl) on a two-level netlist whose part has a SPEF of its own, in three OpenSTA sessions of under a second together. Short wires must pass, a 1 kOhm and 40 fF input wire inside the part must fail on the slews at both parts' hold cells and their driver, and tightened limits must fail slew, capacitance and fanout |
 
 The top's early check runs on a netlist that CI synthesizes with the top's flow in `build/ci/cre_top`.
 The slice is a black box there, with its RTL's ports and no timing arcs, because only a full slice
@@ -128,11 +130,11 @@ platform, Yosys with its built-in SystemVerilog front end, Verilator, Icarus Ver
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, and the SRAM simulation models in rtl/models/ |
-| tb/, tests/ | the top and slice testbenches, generated vectors (tests/cases/, by tests/gen_cases.py), unit, scan and four-state benches |
+| tb/, tests/ | the top and slice testbenches, generated vectors (tests/cases/, by tests/gen_cases.py) and the flat electrical test netlist with its SPEF files (tests/cases/flat_electrical*), unit, scan and four-state benches |
 | model/ | the bit-exact Python reference model and the Murphi models |
 | constraints/ | SDC of each level by mode (func, scan_shift) |
 | flow/ | the Tcl flow library and each level's setup, floorplan, power grid and clock scripts |
 | signoff/ | sign-off configurations, the locked limits and the list of open items |
-| scripts/ | the project's own checks (scan shift, flat timing, floorplan, targets, slice port budgets), the clock budget, and a report of where a database's hold buffers go |
+| scripts/ | the project's own checks (scan shift, flat timing with its electrical check, floorplan, targets, slice port budgets), the clock budget, and a report of where a database's hold buffers go |
 | doc/ | the implementation specification (plan.rst), interface.rst, design_review.rst, integration.rst and flat_results.rst |
 | runs/ | the run table, a record of each run that decided something, and the project's history |
