@@ -352,3 +352,34 @@ the slice's view (197.1 to 255.2 ps behind the pin) the flat insertion
 would come near 580 ps and the flat spread over 100 ps. Only flat timing
 of the finished run measures them. The first repair round was under way
 when this record was written.
+
+
+9. The sixth run (clean-signoff-6)
+----------------------------------
+
+A clone of commit f6cd0a6 (main's flow of clean-signoff-5 with the locked
+die-area goals), with build/ an empty folder on a new machine, ran `make
+signoff` from 2026-12-27 05:51 (slice 6 threads, top 12). The slice took
+68 minutes to its views, and its final database is that of slice-next-4
+and clean-signoff-5 byte for byte (eco_1 6_final.odb, SHA-1 f88a4bcef934).
+Its sign-off failed on record alone, since runs/signoff.csv still held the
+slice of clean-signoff-4::
+
+    fail cell_area_um2: 2296.1, recorded as 2424.6 (within 48.5)
+    fail wire_length_um: 94357, recorded as 98371 (within 1.97e+03)
+
+`signoff run signoff/cre_slice.toml --record` in the same clone then gave::
+
+    SIGNOFF PASS cre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check is not applicable in the clone, which has no locked limits
+beside it; the lock check of main passes (`signoff lock`).
+
+The top's global routing had no overflow (setup +10.2 ps, hold +15.0 ps
+after repair, 407 hold buffers added), and detailed routing reached 0
+violations in 1 h 25 min with 437,828 um of wire, the figure of
+clean-signoff-5. The first repair round read::
+
+    [INFO FLW-0950] ECO before: setup -11.8 ps (4 endpoints under 0), hold 15.1 ps (0)
+    [INFO FLW-0950] ECO repaired: setup 17.5 ps (0 endpoints under 0), hold 15.1 ps (0)
+    [INFO FLW-0951] ECO: 94 cells new, moved or resized; 298 nets to route again.
