@@ -127,3 +127,7 @@ clock-budget-dry-1,both,6_final,,,,,,,,clock_budget.rst,"scripts/clock_budget.tc
 layout-shares-dry-1,both,6_final,,,,,,6594.0,55.8,clock_budget.rst,"the layout part of scripts/check_targets.py on clean-signoff-6's routed top before its repair rounds (base 6_final.odb) and the slice's final database (eco_1): SLVT 13.0%, hold buffers 5.42% of cell area assembled (top 432 um2 of 6,594, slice 106 of 2,296), slice utilization 55.8%, channels 9.98 to 10.03 um; all within their limits"
 flat-electrical-1,both,flat,-11.8,-23.2,,,,,,flat_electrical.rst,"scripts/flat_timing.tcl of commit bf7e664 (SDC before the slew limit) in func at SS on the routed top of commit f6cd0a6 before its repair rounds (base/6_final, the flow's extraction) with its final slice (eco_1, the slice sign-off's parasitics): 92 pins over 320 ps, 31 slice hold cells (worst u_slice0/hold2967/A 554.1 ps, driver place7312 BUFx3 at 218.0 ps over 264 um) and 61 top pins; all 572 boundary nets annotated from both SPEFs; with the new SDC 101 pins (9 scan_out ports more), FF 30 pins"
 top-slew-trial-1,cre_top,3_place,,,,,,,,flat_electrical.rst,"scratch repair_design (slew and cap margin 20%) on the placed top of commit f6cd0a6 with set_max_transition 320 on the design, placement estimates, top alone with the slice's slow view: slice data pins over 320 ps from 36 (worst u_slice0/update_result[2] 472.7 ps) to 0 (worst 238.0 ps), 67 buffers on 64 nets; not a build"
+clean-signoff-6,cre_slice,6_final,17.4,,3.5,,0,2296.1,55.82,clean_signoff.rst,"build of record of commit f6cd0a6: clean make signoff from an empty build folder (slice 6 threads); the slice of slice-next-4 byte for byte (eco_1 6_final.odb SHA-1 f88a4bcef934), its views in 68 minutes; its sign-off failed on record alone, and signoff run --record in the same clone gave SIGNOFF PASS cre_slice (27 passed); 94,357 um of wire, 60.5 mW at TT"
+clean-signoff-6,cre_top,5_route,-11.8,,15.1,0,0,,,clean_signoff.rst,"build of record of commit f6cd0a6 (top 12 threads): global routing without overflow (setup +10.2 ps, hold +15.0 ps, 407 hold buffers added), detailed routing to 0 violations in 1 h 25 min with 437,828 um of wire; first repair round before: setup -11.8 ps, hold +15.1 ps; repaired to setup +17.5 ps with 94 cells; its routing stopped once on DRT-1231 (u_egress.address_e7[21] SE) and started again with that net, as the flow provides; in its repair rounds at this row's commit"
+ci-full-2,both,,,,,,,,,clean_signoff.rst,"the whole .ci/run of commit a1ad809 in a clone with an empty HOME, at nice 19 beside clean-signoff-6: passed in 24 min 51 s"
+clean-signoff-7,both,,,,,,,,,clean_signoff.rst,"clean make signoff of commit 417140c (main with the RTL change in cre_egress, the top's 320 ps slew limit and the repeated root wire) in a clone with an empty build folder, started at nice 19 beside clean-signoff-6 at 10:24; in the slice's flow at this row's commit"
