@@ -383,3 +383,37 @@ clean-signoff-5. The first repair round read::
     [INFO FLW-0950] ECO before: setup -11.8 ps (4 endpoints under 0), hold 15.1 ps (0)
     [INFO FLW-0950] ECO repaired: setup 17.5 ps (0 endpoints under 0), hold 15.1 ps (0)
     [INFO FLW-0951] ECO: 94 cells new, moved or resized; 298 nets to route again.
+
+The round's incremental routing stopped once on a pin without an access
+point on a net that the round had not touched::
+
+    [ERROR DRT-1231] Pin u_egress.address_e7\[21\]$_DFFE_PP_/SE does not have access point
+
+and the round started again with that net routed again, as the flow
+provides (FLW-0955, 299 nets). The routed top before the rounds was read
+flat with the slice's sign-off parasitics by scripts/clock_budget.tcl (run
+clock-budget-dry-1, runs/clock_budget.rst): clk insertion 586.7 ps at SS,
+and a spread of 106.6 ps at SS and 119.7 ps at FF, since u_slice0's tap
+hangs ahead of the tree's root and the unrepeated wire from the clock
+port's buffer to the root routed about 60 ps slower than estimated
+(runs/clock_root_wire.rst). The same database gave a hold buffer share of
+5.42% and a slice utilization of 55.8%. The whole CI of commit a1ad809 ran
+beside it with an empty HOME and passed in 24 min 51 s (run ci-full-2).
+
+The top's repair rounds, its views, its sign-off and the project's own
+checks had not finished when this record was written, so no figure of the
+finished top is given here.
+
+
+10. The seventh run (clean-signoff-7)
+-------------------------------------
+
+After clean-signoff-6 started, main changed in ways that its top must be
+built again for: the RTL change in cre_egress (runs/rtl_freeze.rst), the
+top's 320 ps slew limit on every pin (runs/flat_electrical.rst) and the
+repeated wire from the clock port's buffer to the tree's root
+(runs/clock_root_wire.rst). A clone of commit 417140c with an empty build
+folder started `make signoff` at nice 19 beside clean-signoff-6 at 10:24.
+Its slice should repeat the slice of clean-signoff-6, since neither the
+slice's RTL nor any step that the slice runs changed, but its inputs'
+digest counts every RTL file, so it is built again.
