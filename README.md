@@ -19,14 +19,17 @@ image, reduced to 128 colours).
 The design is **not signed off**. The latest finished build of record is run clean-signoff-4, a
 clean `make signoff` of commit 5987e35, in which both levels gave SIGNOFF PASS and the project's
 own checks missed four targets (in bold below). A clean `make signoff` of main's flow at commit
-f6cd0a6 (run clean-signoff-6) is under way, and its figures replace these when it finishes.
-runs/history.rst tells how the builds of record were reached, with the earlier clean runs and the
-trials of main's flow.
+f6cd0a6 (run clean-signoff-6, runs/clean_signoff.rst, section 9) gave SIGNOFF PASS at the slice
+(recorded in runs/signoff.csv) and had its top routed to 0 violations and in its repair rounds at
+this commit. runs/history.rst tells how the builds of record were reached.
 
-After clean-signoff-4 the RTL was changed once, so that a core write whose table access is
-granted in the cycle before the core reset's R2 no longer writes the table, since it gets SLVERR
-(runs/rtl_freeze.rst). clean-signoff-6 builds the RTL before that change, so the top must be built
-again from main.
+Main has moved on from f6cd0a6 in three ways that need the top built again. The RTL was changed
+once after freeze, so that a core write whose table access is granted in the cycle before the core
+reset's R2 no longer writes the table, since it gets SLVERR (runs/rtl_freeze.rst). The top's
+constraints limit slew to 320 ps on every pin, the slice's inputs included (runs/flat_electrical.rst).
+The wire from the clock port's buffer to the tree's root is repeated, since unrepeated it left
+u_slice0 57 ps ahead of the other slices (runs/clock_root_wire.rst). Run clean-signoff-7 builds
+main from an empty folder (runs/clean_signoff.rst, section 10).
 
 ## Targets and results
 
@@ -65,25 +68,24 @@ parasitics of both levels. signoff/pending gives the cause of each miss.
 
 Closed in clean-signoff-4: both levels' sign-off (SIGNOFF PASS, 27 checks at the slice and 29
 at the top, DRC and LVS clean), flat setup and hold in both modes at SS and FF, throughput and
-latency, the axi_clk insertion, the clk spread, channels, SLVT share, scan, IR drop and coverage.
+latency, the axi_clk insertion, channels, SLVT share, scan, IR drop and coverage. The testbench
+now drives every reset in every cycle of a transfer between clocks and holds AXI responses off on
+both channels, with 100% of lines and branches at both levels (runs/bench_mutants.rst).
 
-Open:
+Open, each with its cause in signoff/pending:
 
-- clk insertion, 656.4 ps at SS against 595 ps;
-- scan_clk spread in scan_shift, 147.2 ps at SS and 108.0 ps at FF against 100 ps;
-- hold buffer area, 13.30% against 10%;
-- slice utilization, 57.6% against 56%.
+- clk insertion, 656.4 ps at SS against 595 ps (clean-signoff-4);
+- clk and scan_clk spread, 147.2 ps at SS and 108.0 ps at FF against 100 ps (clean-signoff-4);
+- hold buffer area, 13.30% against 10% (clean-signoff-4);
+- slice utilization, 57.6% against 56% (clean-signoff-4);
+- slew at slice inputs, 554.1 ps flat against 320 ps (flat-electrical-1).
 
-Main's flow changes the clock trees, the scan order and the hold repair of both levels against
-these four misses. Its trials before routing (runs/next_rebuild.rst, section 9) and its first
-routed top (runs/clean_signoff.rst, section 8) are not builds of record, and only clean-signoff-6
-measures whether the misses close. The clock budget (Heimaey-CRE Implementation Specification, section 7.2) shows that the
-spread binds, so the slices' clock taps must land within 10 ps of their aim after routing. Read
-before its repair rounds, the routed top of clean-signoff-6 has a clk insertion of 586.7 ps and a
-clk spread of 106.6 ps at SS and 119.7 ps at FF, since u_slice0's tap bypasses the tree's root
-buffer and arrives 57 ps before the other slices (run clock-budget-dry-1). The same database gives
+Read before its repair rounds, the routed top of clean-signoff-6 has a clk insertion of 586.7 ps,
 a hold buffer share of 5.42%, a slice utilization of 55.8% and an SLVT share of 13.0%, all within
-their limits (run layout-shares-dry-1, runs/clock_budget.rst).
+their limits, and a clk spread of 106.6 ps at SS and 119.7 ps at FF (runs clock-budget-dry-1 and
+layout-shares-dry-1, runs/clock_budget.rst). The clock budget (Heimaey-CRE Implementation
+Specification, section 7.2) shows that the spread binds, so the slices' clock taps must land within
+10 ps of their aim after routing. Only the own checks of a finished build of main close these rows.
 
 ## Build and check
 
