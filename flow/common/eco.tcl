@@ -177,6 +177,57 @@ foreach net [$block getNets] {
   }
 }
 
+# Signal nets of the cells beside a new, moved or resized one. The router
+# takes up such a net where its wire now meets the new neighbour, and stopped
+# on pins left without an access point there (DRT-1231 in run
+# clean-signoff-6, twice in one round, each attempt 50 minutes). Their wires
+# are destroyed ahead, so they are routed from their new access points.
+if { [env_var_exists_and_non_empty ECO_NEIGHBOR_UM] } {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round($::env(ECO_NEIGHBOR_UM) * $dbu) }]
+  set bucket [expr { 5 * $dbu }]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend buckets [list [expr { [$box xMin] / $bucket }] [expr { [$box yMin] / $bucket }]] $inst
+  }
+  set neighbors 0
+  foreach inst $moved {
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $reach }]
+    set x1 [expr { [$box xMax] + $reach }]
+    set y0 [expr { [$box yMin] - $reach }]
+    set y1 [expr { [$box yMax] + $reach }]
+    for { set i [expr { $x0 / $bucket - 1 }] } { $i <= $x1 / $bucket } { incr i } {
+      for { set j [expr { $y0 / $bucket - 1 }] } { $j <= $y1 / $bucket } { incr j } {
+        if { ![dict exists $buckets [list $i $j]] } {
+          continue
+        }
+        foreach other [dict get $buckets [list $i $j]] {
+          set near [$other getBBox]
+          if { [$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1 } {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if { $net == "NULL" || [$net isSpecial] || [$net getSigType] != "SIGNAL" } {
+              continue
+            }
+            if { ![dict exists $touched [$net getName]] } {
+              dict set touched [$net getName] $net
+              incr neighbors
+            }
+          }
+        }
+      }
+    }
+  }
+  utl::info FLW 956 "ECO: $neighbors nets of cells within $::env(ECO_NEIGHBOR_UM) um of a changed cell routed again."
+}
+
 # Pins the router found no access to in an earlier attempt (Makefile)
 foreach name [regexp -all -inline {\S+} [env_var_or_empty ECO_REROUTE_PINS]] {
   set iterm [$block findITerm $name]
