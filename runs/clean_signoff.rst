@@ -400,6 +400,23 @@ port's buffer to the root routed about 60 ps slower than estimated
 5.42% and a slice utilization of 55.8%. The whole CI of commit a1ad809 ran
 beside it with an empty HOME and passed in 24 min 51 s (run ci-full-2).
 
+The second attempt of the first round stopped the same way, about 50
+minutes in, on another untouched pin::
+
+    [ERROR DRT-1231] Pin u_config.window_limit\[60\]$_DFFE_PP_/SI does not have access point
+
+and the third and last attempt was routing when this record was written.
+Each attempt costs about 50 minutes at the top, so the round can take
+2.5 hours, and a fourth stop would end it. Both stops came on scan pins of
+registers whose own nets the round had not changed, which points at cells
+that the round placed beside them. Commit e6c3c08 adds ECO_NEIGHBOR_UM to
+the rounds, which destroys ahead of routing the wires of every signal net
+on a cell within that reach of a changed one. It is off unless set. Its
+first trial (eco-neighbor-1) on the slice's routed database of this run,
+with a reach of 1.0 um, took the slice's round from 84 nets to route again
+to 1,952 and was in its routing when this record was written, so it is
+neither judged nor set in either level's flow.
+
 The top's repair rounds, its views, its sign-off and the project's own
 checks had not finished when this record was written, so no figure of the
 finished top is given here.
