@@ -3,27 +3,8 @@
 # Flat clock arrivals per partition of cre_top, in sta
 #-------------------------------------------------------------------------------
 
-proc fail {message} {
-  puts "FAIL  $message"
-  exit 1
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
-
-proc need_file {path} {
-  if {![file readable $path]} {
-    fail "missing input $path"
-  }
-  return $path
-}
+set project [file normalize [file join [file dirname [info script]] ..]]
+source $project/scripts/flat_load.tcl
 
 #-------------------------------------------------------------------------------
 # Inputs
@@ -31,7 +12,6 @@ proc need_file {path} {
 
 # One corner and one mode a session, as in flat_timing.tcl, since a generated
 # clock's latency mixes corners when several are loaded.
-set project   [file normalize [file join [file dirname [info script]] ..]]
 set mode      [setting BUDGET_MODE]
 set corner    [setting BUDGET_CORNER]
 set out       [file normalize [setting BUDGET_OUT]]
@@ -57,72 +37,17 @@ foreach level [list $top_dir $slice_dir] {
 file mkdir $out
 
 #-------------------------------------------------------------------------------
-# Libraries
+# Libraries, netlists and parasitics
 #-------------------------------------------------------------------------------
 
-suppress_msg 1212
+load_libraries $corner $out
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set liberty_copy $out/liberty
-file mkdir $liberty_copy
-
-foreach vt {LVT RVT SLVT} {
-  foreach part [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                  OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
-    read_liberty [need_file $lib_dir/asap7sc7p5t_$part]
-  }
-
-  # The kit's ICG disables its default arc together with its falling arc, so
-  # a gate held open by SE passes no rising edge in scan shift. A run-time
-  # copy drops the condition.
-  set sequential $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  set source [open [need_file $sequential]]
-  set text [read $source]
-  close $source
-  regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-  set copy [open $liberty_copy/[file tail $sequential] w]
-  puts -nonewline $copy $text
-  close $copy
-  read_liberty $liberty_copy/[file tail $sequential]
-}
-
-set memories {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256 fakeram_256x64}
-foreach memory $memories {
-  read_liberty [need_file $lib_dir/$memory.lib]
-}
-
-#-------------------------------------------------------------------------------
-# Netlists and parasitics
-#-------------------------------------------------------------------------------
-
-read_verilog [need_file $top_dir/layout/final.v]
-read_verilog [need_file $slice_dir/layout/final.v]
-link_design cre_top
-
-set slices [lsort [lmap cell [get_cells -filter "ref_name == cre_slice" *] { get_full_name $cell }]]
+set slices [load_netlists $top_dir $slice_dir]
 if {$slices ne {u_slice0 u_slice1 u_slice2 u_slice3}} {
   fail "expected u_slice0 to u_slice3 in cre_top, found [join $slices {, }]"
 }
 
-# Each SPEF names its own hierarchy divider, which the reader must be told.
-proc read_parasitics {file args} {
-  set source [open $file]
-  set divider /
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-      break
-    }
-  }
-  close $source
-  sta::set_path_divider $divider
-  read_spef {*}$args $file
-  sta::set_path_divider /
-}
-
-read_parasitics [need_file $top_dir/parasitics/$corner.spef]
-foreach slice $slices {
-  read_parasitics [need_file $slice_dir/parasitics/$corner.spef] -path $slice
-}
+load_parasitics $top_dir $slice_dir $corner $slices
 
 # A clock net that the reader could not place would be timed as a bare pin,
 # so every unannotated driver must be one without a load.
