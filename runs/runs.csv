@@ -132,3 +132,4 @@ clean-signoff-6,cre_top,5_route,-11.8,,15.1,0,0,,,clean_signoff.rst,"build of re
 ci-full-2,both,,,,,,,,,clean_signoff.rst,"the whole .ci/run of commit a1ad809 in a clone with an empty HOME, at nice 19 beside clean-signoff-6: passed in 24 min 51 s"
 clean-signoff-7,both,,,,,,,,,clean_signoff.rst,"clean make signoff of commit 417140c (main with the RTL change in cre_egress, the top's 320 ps slew limit and the repeated root wire) in a clone with an empty build folder, started at nice 19 beside clean-signoff-6 at 10:24; in the slice's flow at this row's commit"
 eco-neighbor-1,cre_slice,eco_1,,,,,,,,clean_signoff.rst,"trial in a scratch folder, not a build of record (NUM_CORES 4, nice 19): the slice's repair round on clean-signoff-6's routed slice with commit e6c3c08 and ECO_NEIGHBOR_UM = 1.0: the same repair as the round of record (42 cells; setup +16.9 ps, hold +8.0 ps before routing), 1,868 nets of neighbouring cells added to the 84 to route again; in detailed routing at this row's commit, not judged"
+new-user-1,both,3_5_place_dp,,,,,,,52.7,new_user_trial.rst,"the README followed alone in a fresh clone of commit 294b505 with an empty HOME and PATH, at nice 19: the three short tests and make ci fail without FLOW_HOME, make cre_top-synth fails without the slice's views; with FLOW_HOME=/opt/orfs/flow the tests pass and make ci passes (19 min 16 s, four cores, on the slice's synthesis and floorplan from make views); make views stopped after the slice's floorplan, its databases the same files as clean-signoff-7's; make model passes in 5 min 38 s"
