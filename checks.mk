@@ -15,6 +15,9 @@ model:
 # Sign-off
 #-------------------------------------------------------------------------------
 
+# The flat scripts and the tests read the flow's folder from the environment.
+export FLOW_HOME
+
 # The project's own checks complete the sign-off, each failing on a miss.
 # Flat timing takes one mode and one corner a session.
 CHECKS       := $(BUILD)/checks

@@ -94,12 +94,10 @@ platform, Yosys with its built-in SystemVerilog front end, Verilator, Icarus Ver
 (`sta`), KLayout and Python 3.11 or later (the four-state simulation reads TOML with tomllib).
 `make model` needs the Debian package rumur and gcc.
 
-FLOW_HOME must name the flow folder of OpenROAD-flow-scripts, the one that holds its Makefile and
-platforms/asap7 (/opt/orfs/flow on the project's machines). The Makefile falls back to that path
-when FLOW_HOME is not set, but the test scripts and the flat timing and clock budget scripts read
-it from the environment, so without it the three test scripts below, `make ci`, `make own-checks`
-and `make clock-budget` fail. Note that a FLOW_HOME that is set but empty also defeats the
-Makefile's default. No other variable is needed, and an empty HOME is enough (run new-user-1,
+FLOW_HOME names the flow folder of OpenROAD-flow-scripts, the one that holds its Makefile and
+platforms/asap7. make falls back to /opt/orfs/flow when it is not set and passes it on to every
+script, but the three test scripts below read it from the environment when run on their own, and
+fail without it. Note that a FLOW_HOME that is set but empty defeats make's default. No other variable is needed, and an empty HOME is enough (run new-user-1,
 runs/new_user_trial.rst). CI starts `make ci` through .ci/run, which also sets TMPDIR to /tmp
 because Yosys's ABC can hang on a long TMPDIR.
 
@@ -119,7 +117,7 @@ make views
 |---|---|
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level, and the project's own checks; it runs every step and fails at the end if any failed |
 | `make signoff-continue` | takes up a stopped `make signoff` without the clean, keeping every finished stage of a level whose inputs' content is unchanged (scripts/level_inputs.sh) |
-| `make views` | both levels' hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views/LEVEL`. It takes several hours, and the top's detailed routing alone took 2 h 23 min on 12 threads with a peak of 28 GB (run top-final-3) |
+| `make views` | both levels' hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views/LEVEL`. It takes about five and a half hours on 15 cores, and the top's detailed routing alone took 1 h 25 min on 12 threads with a peak of 28 GB (run clean-signoff-6) |
 | `make cre_slice-route`, `make cre_top-place` | one level to a stage; a level whose inputs' content changed since its build is built again from synthesis. The top is built on the slice's views, so `make cre_slice-views` must have run before any `cre_top-` stage |
 | `make cre_slice-eco`, `make cre_top-eco` | a level's repair rounds on its routed database (flow/common/eco.tcl): one for the slice, two for the top |
 | `make own-checks` | flat timing with slew, capacitance and fanout in both modes at SS and FF, the slice port budgets, scan shift of both levels, the floorplan check, the targets that the sign-off does not measure, and the four-state simulation |
