@@ -319,9 +319,22 @@ puts $ports ""
 puts $ports [format "%-10s %-16s %5s %10s %10s %10s" partition group bits outside \
   [expr {$side eq "max" ? "inside" : "needed"}] slack]
 
+# scan_en has no row, because the slice's SDC holds it by case analysis in
+# both modes.
+set port_groups {
+  contrib_*      input
+  update_*       input
+  result_read    input
+  result_index*  input
+  result_data*   output
+  rst_n          input
+  scan_in*       input
+  scan_out*      output
+}
+
 foreach slice $slices {
   set reference [mean [dict get [expr {$side eq "max" ? $latency : $early_latency}] $core_clock,$slice]]
-  foreach {group direction} {contrib_* input update_* input result_read input result_index* input result_data* output} {
+  foreach {group direction} $port_groups {
     set outside {}
     set inside {}
     set slacks {}
