@@ -133,3 +133,4 @@ ci-full-2,both,,,,,,,,,clean_signoff.rst,"the whole .ci/run of commit a1ad809 in
 clean-signoff-7,both,,,,,,,,,clean_signoff.rst,"clean make signoff of commit 417140c (main with the RTL change in cre_egress, the top's 320 ps slew limit and the repeated root wire) in a clone with an empty build folder, started at nice 19 beside clean-signoff-6 at 10:24; in the slice's flow at this row's commit"
 eco-neighbor-1,cre_slice,eco_1,,,,,,,,clean_signoff.rst,"trial in a scratch folder, not a build of record (NUM_CORES 4, nice 19): the slice's repair round on clean-signoff-6's routed slice with commit e6c3c08 and ECO_NEIGHBOR_UM = 1.0: the same repair as the round of record (42 cells; setup +16.9 ps, hold +8.0 ps before routing), 1,868 nets of neighbouring cells added to the 84 to route again; in detailed routing at this row's commit, not judged"
 new-user-1,both,3_5_place_dp,,,,,,,52.7,new_user_trial.rst,"the README followed alone in a fresh clone of commit 294b505 with an empty HOME and PATH, at nice 19: the three short tests and make ci fail without FLOW_HOME, make cre_top-synth fails without the slice's views; with FLOW_HOME=/opt/orfs/flow the tests pass and make ci passes (19 min 16 s, four cores, on the slice's synthesis and floorplan from make views); make views stopped after the slice's floorplan, its databases the same files as clean-signoff-7's; make model passes in 5 min 38 s"
+port-budgets-dry-1,both,flat,-11.8,,-20.7,,,,,slice_port_budgets.rst,"scripts/flat_timing.tcl in func and scan_shift at SS and FF and scripts/port_budgets.py --check on clean-signoff-6's routed top before its repair rounds with that run's slice sign-off (output build/dry); flat timing fails setup at SS in func (-11.8 ps), hold at FF (-14.2 ps func, -20.7 ps scan_shift) and slew, as expected for that top; PORT BUDGETS FAIL with 11 groups short in func and the hold of contrib_*, result_data*, rst_n and scan_out* in scan_shift (result_data* -51 ps needed against 0 ps); the check was also seen failing on made-up bad inputs"

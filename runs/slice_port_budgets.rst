@@ -107,3 +107,40 @@ it failed on four groups::
     PORT BUDGETS FAIL
 
 and on the output of run slice-budgets-1 it passed (PORT BUDGETS PASS).
+
+5. Scan shift and the remaining ports
+-------------------------------------
+
+scripts/port_budgets.py now takes both of the slice's modes, func and
+scan_shift, and three more groups: rst_n, scan_in* and scan_out*.
+flat_timing.tcl writes their rows into port_budget.rpt in every session. The
+table gives, per mode, group and side, the delay in force, the slack alone,
+the flat slack, the equal figure, the budget and the margin, which is what
+the delay in force leaves over the budget. --check fails on a negative
+margin in either mode. clk has no I/O delay and is covered by the clock
+budget, and scan_en is held by case analysis in both modes, so each gets a
+note in place of a row. Any other port with a delay in the slice's SDC must
+belong to a group.
+
+The four flat sessions were run on the routed top of clean-signoff-6 before
+its repair rounds, with that run's slice sign-off (run port-budgets-dry-1,
+output build/dry). That top fails flat timing on setup, hold and slew, so its
+figures set no budget. The func rows are the same figures that the script
+gave before the change. On these inputs 11 groups are short in func, and in
+scan_shift the hold of contrib_*, result_data*, rst_n and scan_out* is
+short. Two of the scan_shift lines::
+
+    FAIL  slice port budget result_data* -min (scan_shift) 0.0 ps in force, -51.0 ps needed
+    FAIL  slice port budget scan_out* -min (scan_shift) 0.0 ps in force, -5.0 ps needed
+
+The scan_shift SDC still gives every hold budget as 0 ps, because its
+budgets have not been rebalanced.
+
+Made-up flat reports with every flat slack 30 ps above the slice's own for
+setup and 10 ps for hold give PORT BUDGETS PASS. Each of the following
+changes to them, or to a copy of the slice's timing tables, made the script
+exit 1: a row or a whole group removed, a line cut short, an unconstrained
+row, the func report in place of the scan_shift one, a missing report or
+sta.tsv, a delay on a port of no group, scan_en without its case analysis,
+a flat setup slack of scan_in* 2500 ps lower in scan_shift, scan_in* -max at
+1.5 ns and scan_out* -min at 10 ps in scan_shift.
