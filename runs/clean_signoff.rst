@@ -434,3 +434,22 @@ folder started `make signoff` at nice 19 beside clean-signoff-6 at 10:24.
 Its slice should repeat the slice of clean-signoff-6, since neither the
 slice's RTL nor any step that the slice runs changed, but its inputs'
 digest counts every RTL file, so it is built again.
+
+The machine stopped every run at 11:45, when the slice's repair round was
+routing. The folder survived, and `make signoff-continue` took the build up
+again in the same clone at 12:07, with the slice 6 threads and the top 12,
+as in every build of record; the round was started again from its
+beginning, since a round keeps nothing until it ends. The slice's final
+database is that of clean-signoff-6 byte for byte (eco_1 6_final.odb,
+SHA-1 f88a4bcef934), and its sign-off again failed on record alone, since
+the clone's runs/signoff.csv holds the slice of clean-signoff-4.
+`signoff run signoff/cre_slice.toml --record` in the same clone then gave::
+
+    SIGNOFF PASS cre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +17.4 ps at SS, hold +3.5 ps at FF, 2,296.1 um2 of cells and
+94,357 um of wire, the rows already in main's runs/signoff.csv.
+
+The top's flow started at 12:27. At the tree stage the four slice pins
+arrived at 231.7 to 257.4 ps against their aim of 238.5 ps (FLW-0967), and
+the stage's repair added 1,185 hold buffers.
