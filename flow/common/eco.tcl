@@ -228,6 +228,127 @@ if { [env_var_exists_and_non_empty ECO_NEIGHBOR_UM] } {
   utl::info FLW 956 "ECO: $neighbors nets of cells within $::env(ECO_NEIGHBOR_UM) um of a changed cell routed again."
 }
 
+# Pins whose net keeps its wire, where that wire lies on the pin's own metal
+# beyond a gcell line from every access point of the pin. A detailed route
+# worker whose edge falls on that line holds the wire but no access point,
+# and the router stops with DRT-1231 once it rips the net up there. Both stops
+# of run clean-signoff-6 were of this kind (run access-probe-1), so the wires
+# of these nets are destroyed ahead. A class's access points are the preferred
+# ones that the last detailed route stored for its instances. Only planar
+# overlaps are judged, since the router puts its vias on access points.
+if { [env_var_exists_and_non_empty ECO_SPLIT_PINS] } {
+  set grid [$block getGCellGrid]
+  if { $grid == "NULL" } {
+    utl::error FLW 958 "ECO: no gcell grid, so the router's worker edges are unknown."
+  }
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+
+  # Access points by master, pin access class and pin
+  set changed [dict create]
+  foreach inst $moved {
+    dict set changed [$inst getName] 1
+  }
+  set class_points [dict create]
+  foreach inst [$block getInsts] {
+    if { [dict exists $changed [$inst getName]] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      foreach point [$iterm getPrefAccessPoints] {
+        set class [list [[$inst getMaster] getName] [$inst getPinAccessIdx] [[$iterm getMTerm] getName]]
+        dict set class_points $class [$point getPoint] 1
+      }
+    }
+  }
+  if { [dict size $class_points] == 0 } {
+    utl::error FLW 958 "ECO: the database holds no access points from a detailed route."
+  }
+
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set split_pins 0
+  set split_nets 0
+  set split_report [open $::env(REPORTS_DIR)/eco_split_pins.rpt w]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire == "NULL" || [dict exists $touched [$net getName]] } {
+      continue
+    }
+
+    # Planar wire by layer
+    set segments [dict create]
+    $path_iterator begin $wire
+    while { [$path_iterator getNextPath $path] } {
+      while { [$path_iterator getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { ![$shape isVia] } {
+          dict lappend segments [[$shape getTechLayer] getName] \
+            [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+
+    set split 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set class [list [[$inst getMaster] getName] [$inst getPinAccessIdx] [[$iterm getMTerm] getName]]
+      if { ![dict exists $class_points $class] } {
+        continue
+      }
+
+      # Gcell columns and rows that hold the pin's access points
+      lassign [$inst getLocation] origin_x origin_y
+      set columns {}
+      set rows {}
+      foreach point [dict keys [dict get $class_points $class]] {
+        lappend columns [lsearch -bisect -integer $grid_x [expr { $origin_x + [lindex $point 0] }]]
+        lappend rows [lsearch -bisect -integer $grid_y [expr { $origin_y + [lindex $point 1] }]]
+      }
+      set columns [lsort -integer $columns]
+      set rows [lsort -integer $rows]
+
+      set away 0
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer box
+        set layer [$layer getName]
+        if { $away || ![dict exists $segments $layer] } {
+          continue
+        }
+        foreach segment [dict get $segments $layer] {
+          lassign $segment x0 y0 x1 y1
+          if { $x1 < [$box xMin] || $x0 > [$box xMax] || $y1 < [$box yMin] || $y0 > [$box yMax] } {
+            continue
+          }
+          set x0 [expr { max($x0, [$box xMin]) }]
+          set x1 [expr { min($x1, [$box xMax]) }]
+          set y0 [expr { max($y0, [$box yMin]) }]
+          set y1 [expr { min($y1, [$box yMax]) }]
+          if { [lsearch -bisect -integer $grid_x $x0] < [lindex $columns 0]
+               || [lsearch -bisect -integer $grid_x $x1] > [lindex $columns end]
+               || [lsearch -bisect -integer $grid_y $y0] < [lindex $rows 0]
+               || [lsearch -bisect -integer $grid_y $y1] > [lindex $rows end] } {
+            set away 1
+            break
+          }
+        }
+      }
+      if { $away } {
+        incr split
+        puts $split_report "[$iterm getName] [$net getName]"
+      }
+    }
+    if { $split > 0 } {
+      incr split_pins $split
+      incr split_nets
+      dict set touched [$net getName] $net
+    }
+  }
+  close $split_report
+  utl::info FLW 957 "ECO: $split_pins pins reached away from their access points (eco_split_pins.rpt); their $split_nets nets routed again."
+}
+
 # Pins the router found no access to in an earlier attempt (Makefile)
 foreach name [regexp -all -inline {\S+} [env_var_or_empty ECO_REROUTE_PINS]] {
   set iterm [$block findITerm $name]
