@@ -132,3 +132,4 @@ clean-signoff-6,cre_top,5_route,-11.8,,15.1,0,0,,,clean_signoff.rst,"build of re
 ci-full-2,both,,,,,,,,,clean_signoff.rst,"the whole .ci/run of commit a1ad809 in a clone with an empty HOME, at nice 19 beside clean-signoff-6: passed in 24 min 51 s"
 clean-signoff-7,both,,,,,,,,,clean_signoff.rst,"clean make signoff of commit 417140c (main with the RTL change in cre_egress, the top's 320 ps slew limit and the repeated root wire) in a clone with an empty build folder, started at nice 19 beside clean-signoff-6 at 10:24; in the slice's flow at this row's commit"
 eco-neighbor-1,cre_slice,eco_1,,,,,,,,clean_signoff.rst,"trial in a scratch folder, not a build of record (NUM_CORES 4, nice 19): the slice's repair round on clean-signoff-6's routed slice with commit e6c3c08 and ECO_NEIGHBOR_UM = 1.0: the same repair as the round of record (42 cells; setup +16.9 ps, hold +8.0 ps before routing), 1,868 nets of neighbouring cells added to the 84 to route again; in detailed routing at this row's commit, not judged"
+access-probe-1,cre_top,eco_1,,,,,,,,eco_pin_access.rst,"trial in a scratch folder, not a build of record (NUM_CORES 4, nice 19): the first round's repair of clean-signoff-6's routed top up to the removal of wires (94 cells, 298 nets; setup +17.5 ps, hold +15.1 ps before routing), pin access alone, and the pins whose kept wire lies beyond a gcell line from their access points (1,790 pins on 1,230 nets, both DRT-1231 pins among them); no detailed route"
