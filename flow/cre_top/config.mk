@@ -133,6 +133,7 @@ export IO_PLACER_V        = M5
 export FOOTPRINT_TCL      = $(FLOW_HOME)/scripts/noop.tcl
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TOP_DIR)/place.tcl
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 
@@ -198,3 +199,9 @@ export ECO_SETUP_MARGIN       = 15
 export ECO_HOLD_MARGIN        = 6
 export ECO_CLOCK_SLEW_PS      = 85
 export ECO_SCAN_IN_ADVANCE_PS = 10 25
+
+# The first round of clean-signoff-6 stopped twice on DRT-1231, 47 minutes in
+# each time, at flop pins whose kept wire ends beyond a gcell line from their
+# access point. Such nets lose their wires ahead of routing (run
+# access-probe-1, which predicted both pins; not yet routed).
+export ECO_SPLIT_PINS         = 1

@@ -13,6 +13,7 @@ set ::peer_master       fakeram_256x64
 
 set ::margin_um         5.0
 set ::channel_um        10.0
+set ::channel_density   10
 set ::west_strip_um     35.0
 set ::pin_room_um       6.0
 set ::macro_gap_um      4.0
