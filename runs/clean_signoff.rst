@@ -452,4 +452,42 @@ with setup +17.4 ps at SS, hold +3.5 ps at FF, 2,296.1 um2 of cells and
 
 The top's flow started at 12:27. At the tree stage the four slice pins
 arrived at 231.7 to 257.4 ps against their aim of 238.5 ps (FLW-0967), and
-the stage's repair added 1,185 hold buffers.
+the stage's repair added 1,185 hold buffers, with setup at +2.9 ps. Global
+routing had no overflow, but its timing repair began at -431.2 ps on 921
+endpoints and ended short::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -431.202 |   -17911.2 |   -68570.8 |    921 | u_result_alloc.free\[33\]$_SDFF_PN1_/D
+    final |       5 |    1294 |       41 |      5 |    71 |    +0.0% | -188.638 |    -3819.7 |    -4906.8 |     97 | u_result_alloc.free\[32\]$_SDFF_PN1_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 2453 endpoints with hold violations.
+
+clean-signoff-6 had begun its repair at global route at -144.7 ps and ended
+at +10.2 ps. The path to u_result_alloc.free[33], read on the tree stage's
+database with global-route parasitics in a scratch session (-498.0 ps
+there, -31.3 ps with placement parasitics), runs from free[27] through
+17 cells whose locations alternate between y = 170.4 to 172.5 um and
+y = 254.9 to 257.6 um, so it crosses slice 1 four times. Its long nets
+read 91.7, 54.5, 119.7, 103.5 and 160.0 ps of wire delay at slews up to
+481.8 ps. The 64 free registers lie at y = 169.8 to 258.1 um, in the
+channel between slices 1 and 2 and in the one between slices 0 and 1. A
+count of the cells placed in the channels between slices (inside the
+column's width) gives the following, in cells.
+
+========================  ================  ================
+channel                   clean-signoff-6   clean-signoff-7
+========================  ================  ================
+slice 0 to slice 1        28                336
+slice 1 to slice 2        611               926
+slice 2 to slice 3        10                6
+u_result_alloc in them    0                 64
+========================  ================  ================
+
+In clean-signoff-6 the free registers lay together in the east strip
+(x = 156.1 to 161.7 um). The floorplan leaves the channels open to global
+placement, and the timing-driven placement of this netlist, which differs
+from clean-signoff-6's by the RTL change in cre_egress, split the allocator
+between two of them. The build was stopped by hand at 13:13, during the
+hold repair of global route, since no repair round could recover 188 ps.
+Commit f447ee8 holds global placement to 10% density over the three
+channels and releases the blockages before legalization, as the slice does
+beside its macro pins.
