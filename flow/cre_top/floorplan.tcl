@@ -42,17 +42,6 @@ for { set k 0 } { $k < 4 } { incr k } {
   place_macro_at [lindex $slices $k] {*}[on_rows $column_x0 $y] R0
 }
 
-# The channels between slices are meant for the clock root, repeaters and
-# hold buffers. Left open, global placement spread the result allocator over
-# two of them 85 um apart, across slice 1, and global route left -188 ps
-# (run clean-signoff-7). Global placement is held to a low density there,
-# and the blockages are released before legalization (place.tcl).
-for { set k 0 } { $k < 3 } { incr k } {
-  lassign [instance_box [lindex $slices $k]] - channel_y1 - -
-  lassign [instance_box [lindex $slices [expr { $k + 1 }]]] - - - channel_y0
-  add_placement_blockage $column_x0 $channel_y0 $column_x1 $channel_y1 $::channel_density
-}
-
 #-------------------------------------------------------------------------------
 # State table macros (west strip)
 #-------------------------------------------------------------------------------

@@ -1,9 +1,13 @@
 #-------------------------------------------------------------------------------
 # place.tcl
-# After global placement: channel blockages released
+# After global placement: channel stand-ins removed
 #-------------------------------------------------------------------------------
 
-source $::env(FLOW_BLOCK_DIR)/setup.tcl
-
-release_partial_blockages
-global_connect
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match channel_hold_* [$inst getName]] } {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+utl::info FLW 971 "Removed $removed channel stand-ins."

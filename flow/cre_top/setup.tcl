@@ -13,7 +13,8 @@ set ::peer_master       fakeram_256x64
 
 set ::margin_um         5.0
 set ::channel_um        10.0
-set ::channel_density   10
+set ::channel_fill      0.9
+set ::channel_filler    BUFx24_ASAP7_75t_R
 set ::west_strip_um     35.0
 set ::pin_room_um       6.0
 set ::macro_gap_um      4.0
