@@ -328,6 +328,15 @@ registers of each quarter are at the height of their slice, opposite
 out_data[128k+127:128k] on the east edge. The AXI slave and the clock divider
 are kept in a region at the north end of the east strip, under the AXI pins.
 
+The three channels between slices carry the clock root, repeaters and hold
+buffers, and no functional logic. During global placement, locked stand-in
+cells cover 90% of each channel row, and they are removed before
+legalization, so that the tree and the repairs can still use the rows. A
+placement blockage cannot serve here, because the placer counts every
+blockage into the fixed area of the AXI region and then diverges. Left open,
+the channels drew 1,268 cells, and the result allocator was split over two
+of them, which left global route 188 ps short (run clean-signoff-7).
+
 The top pins are placed by edge as listed below. Pins of the west and east
 edges are on M4 and pins of the north edge on M5.
 
