@@ -13,9 +13,9 @@ clock, reset and scan pins on the north edge. Its ports, registers and
 behaviour are specified in the Heimaey-CRE Interface Specification, and its
 implementation in the Heimaey-CRE Implementation Specification.
 
-The views are handed over from the build of record, run clean-signoff-6, a
-clean `make signoff` of commit f6cd0a6. Every measured figure below names
-that run. A cell marked "not yet measured" is one that the run had not
+The views are handed over from the build of record, run clean-signoff-8, a
+clean `make signoff` of commit b37ddfd. Every measured figure below names
+that run or, where another run made it, that run. A cell marked "not yet measured" is one that the run had not
 written when these notes were last filled. The README gives the sign-off
 status of the block.
 
@@ -87,7 +87,7 @@ axi_phase (section 9). Scan shift runs on clk at 200 MHz (scan_clk).
 The limits are given below. Insertion is counted from the clk pin to every
 register and memory clock pin, and spread is the largest difference of late
 arrival within one clock, both read flat over the top and its four slices.
-The figures of run clean-signoff-6 come from flat timing
+The figures of run clean-signoff-8 come from flat timing
 (scripts/flat_timing.tcl) on the sign-off parasitics of both levels.
 
 ==========================================  ===========  ==================  ==================
@@ -125,7 +125,7 @@ The top's own registers and memory clock pins are listed below for clk at SS
 in func, in ps.
 
 =================================================  ================  ================
-Pins                                               Budget            clean-signoff-6
+Pins                                               Budget            clean-signoff-8
 =================================================  ================  ================
 top registers, latest                              550               not yet measured
 top registers, mean                                515               not yet measured
@@ -208,7 +208,7 @@ scripts/flat_timing.tcl (port_budget.rpt), setup at SS and hold at FF.
 
 ===============  ====  ======  ======  ======  ==================  ==================
 Group            Bits  Dir.    Setup   Hold    Flat setup slack    Flat hold slack
-                                               (clean-signoff-6)   (clean-signoff-6)
+                                               (clean-signoff-8)   (clean-signoff-8)
 ===============  ====  ======  ======  ======  ==================  ==================
 contrib_*        136   in      350 ps  0 ps    not yet measured    not yet measured
 update_*         9     in      410 ps  0 ps    not yet measured    not yet measured
@@ -328,9 +328,12 @@ the flow. The design has no capture mode beyond functional operation.
   slice's 80 in clean-signoff-6), and the kit has no LVS deck, so LVS traces
   the metal and vias to the cells' pins and extracts no device.
 - The block's views are timed with the slices as Liberty models, which leave
-  out the paths inside a slice. Hold inside a slice reads 4 to 6 ps worse
-  flat than alone, so the integrator's timing of the block should be flat
+  out the paths inside a slice. Only flat timing times those paths with the
+  top's clock tree, so the integrator's timing of the block should be flat
   where the margins are small.
 - The slice's scan shift budgets are not rebalanced against flat timing.
+  scripts/port_budgets.py checks them, and on clean-signoff-6's top before
+  its repair rounds it found four hold budgets in scan shift too optimistic,
+  result_data* by 51 ps (run port-budgets-dry-1).
 - The credit loop of section 11 is derived from the pipeline and has not
   been measured.

@@ -491,3 +491,26 @@ hold repair of global route, since no repair round could recover 188 ps.
 Commit f447ee8 holds global placement to 10% density over the three
 channels and releases the blockages before legalization, as the slice does
 beside its macro pins.
+
+
+11. The eighth run (clean-signoff-8)
+------------------------------------
+
+A clone of main at commit f447ee8, with an empty build folder, started
+`make signoff` at 13:15 (slice 6 threads, top 12). That commit held the
+channels between slices by placement blockages, which trial top-channels-1
+then found to stop global placement (runs/top_channels.rst), so the clone
+was moved to commit b37ddfd, which holds them by stand-in cells, while the
+slice was still building and before the top started. The two commits differ
+only in flow/cre_top/, the specification and the records, none of them an
+input of the slice (scripts/level_inputs.sh), so the slice's inputs and
+their digest are the same for both, and the build is that of commit
+b37ddfd.
+
+The slice's final database is that of clean-signoff-6 and clean-signoff-7
+byte for byte (eco_1 6_final.odb, SHA-1 f88a4bcef934), and its sign-off
+passed on the figures recorded in runs/signoff.csv::
+
+    SIGNOFF PASS cre_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The top's flow started at 14:13 from its synthesis.
