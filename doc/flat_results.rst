@@ -5,11 +5,13 @@ Heimaey-CRE Flat Results
 1. Build
 ========
 
-The figures below are read from the build of record, run clean-signoff-6, a
-clean `make signoff` of commit f6cd0a6 in an empty build folder. It builds
+The figures below are read from the build of record, run clean-signoff-8, a
+clean `make signoff` of commit b37ddfd in an empty build folder. It builds
 both levels with main's flow (SLVT clock trees, the slice's scan order by
 leaf, the rebalanced slice port budgets in the flow, the split clock gates,
-early taps with repeated tap wires and the clock pin over the die's middle).
+early taps with repeated tap wires, the repeated wire from the clock port to
+the tree's root, the 320 ps slew limit at the top and the channels between
+slices kept free of logic in global placement).
 The slice's final database is that of its one repair round
 (results/asap7/cre_slice/eco_1/6_final.odb) and the top's that of its second
 (results/asap7/cre_top/eco_2/6_final.odb).
@@ -26,10 +28,9 @@ scripts/clock_budget.tcl (`make clock-budget`).
 
 A cell marked "not yet measured" is one that the run had not written when
 this report was last filled. The slice's figures come from its sign-off in
-that run, which passed every check but record, since the figures recorded
-in runs/signoff.csv are those of the earlier slice (cell area 2,296.1 um2
-against 2,424.6). Its setup slack is +17.4 ps at SS and its hold slack
-+3.5 ps at FF, timed alone.
+that run, which passed every check (runs/clean_signoff.rst, section 11).
+Its setup slack is +17.4 ps at SS and its hold slack +3.5 ps at FF, timed
+alone.
 
 2. Setup and Hold
 =================
@@ -56,10 +57,10 @@ setup, SS  not yet measured    not yet measured                                 
 hold, FF   not yet measured    not yet measured                                 not yet measured
 =========  ==================  ===============================================  ==================
 
-The flat electrical check (report_check_types for slew, capacitance and
-fanout) is written to electrical.rpt of each session and does not fail the
-run, since the sign-off judges each level's electrical limits. Its count of
-violators is listed below.
+The flat electrical check (scripts/flat_electrical.tcl, for slew,
+capacitance and fanout across both levels) is written to electrical.rpt of
+each session and fails the session on any violator. Its count of violators
+is listed below.
 
 ==========  ======  ==================
 Mode        Corner  Pins over a limit
@@ -86,10 +87,11 @@ scan_clk            SS      100        not yet measured    not yet measured
 scan_clk            FF      100        not yet measured    not yet measured
 ==================  ======  =========  ==================  ==================
 
-The routed top was also read before its repair rounds, with the flow's own
-extraction of the top and the slice's sign-off parasitics (run
-clock-budget-dry-1, runs/clock_budget.rst). That reading is listed below in
-ps, and is not the final one.
+The routed top of clean-signoff-6 (commit f6cd0a6) was read before its
+repair rounds, with the flow's own extraction of the top and the slice's
+sign-off parasitics (run clock-budget-dry-1, runs/clock_budget.rst). That
+reading is listed below in ps. It is of an earlier flow, and not of the
+build of record.
 
 ==================  ======  ===========  ===========
 Clock               Corner  Insertion    Spread
@@ -102,11 +104,11 @@ scan_clk            SS      586.7        106.6
 scan_clk            FF      432.5        119.7
 ==================  ======  ===========  ===========
 
-The clk spread misses at both corners because u_slice0's clk pin arrives
-57 ps before the other three at SS. Its tap bypasses the tree's root buffer,
-whose routed delay (112.7 ps at SS) the other slices and the top registers
-carry. The repair rounds move no tap, so the final reading is expected to
-show the same split.
+The clk spread of that reading misses at both corners because u_slice0's
+clk pin arrives 57 ps before the other three at SS. The unrepeated wire from
+the clock port's buffer to the tree's root routed about 60 ps slower than
+estimated, and u_slice0 is tapped ahead of it. The build of record repeats
+that wire (runs/clock_root_wire.rst).
 
 The clock budget of each slice and of the top's memories is given in the
 Heimaey-CRE Integration Notes (section 5).
@@ -129,7 +131,7 @@ Power at TT is that of the testbench's workload run, read by each level's
 sign-off on its final netlist and parasitics, as listed below.
 
 ==========================================  ==================
-Power at TT, workload                       clean-signoff-6
+Power at TT, workload                       clean-signoff-8
 ==========================================  ==================
 each slice                                  60.5 mW
 top with four slices and memories           not yet measured
@@ -143,7 +145,8 @@ Implementation Specification (sections 6.1 and 10). The figures are listed
 below.
 
 ==========================================  ===============  ==================  ==================
-Figure                                      Limit            clean-signoff-6     before the top's
+Figure                                      Limit            clean-signoff-8     clean-signoff-6,
+                                                                                 top before its
                                                                                  repair rounds
 ==========================================  ===============  ==================  ==================
 SLVT share of cells, top and four slices    28% or less      not yet measured    13.0%
@@ -187,8 +190,6 @@ to or from a memory pin, and the hold repair at the memory inputs, is
 therefore an estimate. So are the memories' share of the power at TT and
 the memory currents of the IR drop analysis, which are set by rule.
 
-Flat timing judges setup and hold only. Slew, capacitance and fanout are
-judged by each level's sign-off, and the flat electrical report is read but
-does not fail. The slice's scan shift budgets are not rebalanced against
-flat timing. The credit loop of the result link is derived from the
-pipeline and was not measured.
+The slice's scan shift budgets are not rebalanced against flat timing
+(Heimaey-CRE Integration Notes, section 13). The credit loop of the result
+link is derived from the pipeline and was not measured.
