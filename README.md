@@ -132,12 +132,11 @@ The top's early check runs on a netlist that CI synthesizes with the top's flow 
 The slice is a black box there, with its RTL's ports and no timing arcs, because only a full slice
 run writes its views, so paths into and out of the slices are not judged (runs/ci_top_early.rst).
 
-As last measured, CI does not fit its aim of 20 minutes. The whole `.ci/run` of commit 68d7cd0
-passed in 36.3 minutes (run ci-full-1), run with an empty HOME, at nice 19 and held to four cores
-beside the slice build of record, at a load average of 4 to 16. The top's synthesis and early check
-took 3.7 minutes of it, the sign-off's checks of both levels about 17 (the top's mutants 14.9), and
-the slice flow with its gate and early check about 15.5. The measurement before it, of commit
-6bb907e without the top's check, passed in 13.6 minutes beside a top build of main's flow.
+CI's own run of commit 294b505, the whole `.ci/run` with the top's synthesis and early check,
+passed in 1,083 s (18.1 minutes), within the aim of 20 minutes. Held to four cores at nice 19
+beside a build of record, the same script took 36.3 minutes (run ci-full-1, commit 68d7cd0), of
+which the sign-off's checks of both levels took about 17 (the top's mutants 14.9), the slice flow
+with its gate and early check about 15.5, and the top's synthesis and early check 3.7.
 
 Each level's flow runs at a pinned thread count (NUM_CORES_cre_slice = 6, NUM_CORES_cre_top = 12 in the
 Makefile), since the placer and the router repeat their results exactly only at the same count.
