@@ -234,7 +234,7 @@ proc attach_on_early_tap { iterm root insertion target master_name } {
   set best_try ""
   for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
     set arrivals [clock_net_arrivals $root]
-    set choice [clock_tap_choice $arrivals $x $y [expr { $aim - $lag }] $step {}]
+    set choice [clock_tap_choice $arrivals $x $y [expr { $aim - $lag }] $step {} $::clock_tap_um_ps]
     if { $choice == "" } {
       error "no net below [$root getName] to attach [[$iterm getInst] getName]"
     }
@@ -988,10 +988,10 @@ proc clock_net_arrivals { root } {
 #   The net of ARRIVALS whose arrival, delayed by a chain of buffers of STEP
 #   ps, comes nearest AIM (ps) at a pin at X Y (DBU), as {net count cost}.
 #   A chain can only delay, so arriving after AIM costs twice as much as
-#   before it. Distance to the net's driver costs 1 ps a micron, since a
-#   clock net is not buffered after the tree (run top-cts-2: 200 um cost a
-#   slice pin 80 to 260 ps).
-proc clock_tap_choice { arrivals x y aim step exclude } {
+#   before it. Distance to the net's driver costs UM_PS ps a micron, by
+#   default 1, since a leaf's wire is not buffered after the tree (run
+#   top-cts-2: 200 um cost a slice pin 80 to 260 ps).
+proc clock_tap_choice { arrivals x y aim step exclude { um_ps 1.0 } } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
   dict for {net arrival} $arrivals {
@@ -1003,7 +1003,7 @@ proc clock_tap_choice { arrivals x y aim step exclude } {
     set residual [expr { $need - $count * $step }]
     set error [expr { $residual < 0 ? -2.0 * $residual : $residual }]
     lassign [iterm_center [net_driver_iterm $net]] u v
-    set cost [expr { $error + (abs($u - $x) + abs($v - $y)) / double($dbu) }]
+    set cost [expr { $error + $um_ps * (abs($u - $x) + abs($v - $y)) / double($dbu) }]
     if { $best == "" || $cost < [lindex $best 2] } {
       set best [list $net $count $cost]
     }

@@ -68,6 +68,13 @@ set ::clock_tap_delay    {BUFx2_ASAP7_75t_L 20.0}
 # A tap's wire from its net to a far pin is repeated every 60 um or less.
 set ::clock_tap_repeat_um 60.0
 
+# Distance to a tap net's driver costs this much a micron in the choice of
+# the net. Unrepeated, 200 um cost a slice pin 80 to 260 ps (run top-cts-2).
+# Repeated, the wire's delay is in the lag that each try measures, and at
+# 1 ps a micron the far south slice took the root's net 34.4 ps after its
+# aim (run top-channels-1).
+set ::clock_tap_um_ps 0.25
+
 # The slices' pins are aimed this much earlier than their timing view's mean
 # clock tree path asks, so that the latest slice register lands with the
 # latest top register. The view's latest path lies 27 ps after its mean
