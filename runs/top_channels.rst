@@ -80,3 +80,44 @@ clk insertion comes near 595 ps if u_slice3's pin routes about 45 ps
 earlier than this reading, as clean-signoff-6's did, so the insertion
 target is at risk in the build that follows. Only a routed build measures
 it.
+
+4. The far slice's tap
+----------------------
+
+The tap of each slice is chosen among the nets below the clock root by the
+timing error of the pin against its aim plus 1 ps for each micron from the
+net's driver to the pin. That weight stood for the unrepeated tap wire of
+run top-cts-2. Tap wires are now repeated every 60 um, and each try measures
+the lag from the tap net to the pin, so the weight counts the wire twice.
+In top-channels-1 it kept u_slice3, the southmost, on the root's own net,
+34.4 ps after its aim::
+
+    [INFO FLW-0922] u_slice3/clk on clknet_0_clk through clktap_u_slice3 and 0 delay buffers (tap net 147.0 ps, pin 272.4 ps, own insertion 246.1 ps, target 484.1 ps)
+
+Trial top-tap-1 repeats the tree stage and global route on the placement of
+top-channels-1 (the same file as clean-signoff-8's) with the weight at
+0.25 ps a micron for the slice taps alone (::clock_tap_um_ps; the moves of
+late leaves keep 1 ps). u_slice3 then took a net ahead of the root::
+
+    [INFO FLW-0922] u_slice3/clk on clkport_clk_repeat1_net through clktap_u_slice3 and 0 delay buffers (tap net 58.1 ps, pin 251.5 ps, own insertion 246.1 ps, target 484.1 ps)
+
+The following table compares the two trials. The arrivals at global route
+are read as in section 3.
+
+===================================  ==================  ==================
+figure                               top-channels-1      top-tap-1
+===================================  ==================  ==================
+slice pins at the tree stage         235.3 to 272.4 ps   235.3 to 251.5 ps
+slice pins at global route           315.8 to 354.7 ps   320.4 to 334.7 ps
+top registers at global route        up to 615.9 ps      555.3 to 618.1 ps
+memory clock pins at global route    589.4 to 603.0 ps   584.5 to 599.5 ps
+setup at global route, before        -160.0 ps (1,011)   -112.1 ps (479)
+setup at global route, repaired      +10.0 ps            +10.5 ps
+hold at global route, repaired       +15.0 ps            +15.0 ps
+hold buffers, tree and global route  18 and 7            21 and 7
+global route overflow                0                   0
+===================================  ==================  ==================
+
+The slice pins spread over 14.3 ps against 38.9 ps, and the latest is 20 ps
+earlier. clean-signoff-8 was already past its placement with the weight of
+1 ps, so the change is for the build after it. Neither trial was routed.
