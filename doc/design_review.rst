@@ -5,9 +5,10 @@ Heimaey-CRE Design Review Findings
 1. Findings
 ===========
 
-The plan was reviewed twice against the Heimaey-CRE statement of work by
-reviewers who had no part in it. Each finding below was shown with a failing
-case worked through the plan, and each is fixed in the Heimaey-CRE Implementation
+The implementation plan was reviewed against the Heimaey-CRE statement of
+work by three reviewers who had no part in it, each looking for one kind of
+fault (ordinary operation, limits and errors, budgets). Each finding below
+was shown with a failing case worked through the plan, and each is fixed in the Heimaey-CRE Implementation
 Specification and the Heimaey-CRE Interface Specification. The last column names the testbench run, protocol model or
 timing run that covers it.
 
