@@ -535,7 +535,9 @@ order:
    a slice is the mean of the minimum and maximum clock tree path of its
    slow view plus 20 ps, so that its pin is tapped 20 ps early, and that of
    the AXI gate is measured to its registers. The choice is tried up to four times with the lag that the
-   last try measured, and the nearest try is kept. The wire from the tap
+   last try measured, and the nearest try is kept. Each micron from the
+   net's driver to the pin counts as 0.25 ps in the choice, since the
+   measured lag already holds the wire's delay (run top-tap-1). The wire from the tap
    buffer to a far pin is repeated by a BUFx16f every 60 um or less, since
    a BUFx16f drove 198 um to the southmost slice pin in 167 ps
    (run top-next-11).
