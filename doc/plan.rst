@@ -812,7 +812,8 @@ latency       a chunk completed without contention, prints
 drops         isolation violations, duplicates including late copies of older chunks,
               slot conflicts and window drops at the window edges, with their counters
 spacing       same-slot contributions 1, 2, 3 and 4 cycles apart
-credit        out_credit withheld until the result buffer is full, then returned
+credit        out_credit withheld until the result buffer is full, then returned, also
+              with pairs of chunks whose last arrivals are one cycle apart
 tables        every peer entry and every job with peer counts 2 to 32, a chunk and
               three kinds of isolation violation per job
 axi_traffic   descriptor, peer entry and window writes during traffic with read-back,

@@ -517,6 +517,25 @@ def credit():
     case.credit(CREDIT_RANDOM, 160)
     interleave(case, [lane(case, 1, 0, 32, 2, pool, chunk=400), lane(case, 2, 32, 2, 32, pool, chunk=10)], 256)
     case.drain()
+
+    # two last arrivals one cycle apart as the result buffer fills
+    # Chunks go in pairs whose last flits are adjacent. The buffer then reaches one free entry at a
+    # pair in one of the two runs, and that pair's second last arrival must wait for a freed entry.
+    chunk = 1000
+    for single in (False, True):
+        case.credit(CREDIT_FILL, 500)
+        if single:
+            case.chunk_flits(1, chunk % 32, chunk, 2)
+            chunk += 1
+        for _ in range(40):
+            pair = (chunk, chunk + 1)
+            data = {number: [case.rng.choice(pool) for _ in range(2)] for number in pair}
+            for peer in range(2):
+                for number in pair:
+                    case.flit(0x11, 1, peer, number % 32, number, data[number][peer])
+            chunk += 2
+        case.drain()
+
     case.credit(CREDIT_FREE)
     case.read_counters()
     return case
