@@ -16,12 +16,12 @@ model or timing run that covers it.
 ======  ==========================================  ========  ==========================================  ====================================
 Id      Failing case                                Severity  Fix                                         Covered by
 ======  ==========================================  ========  ==========================================  ====================================
-DR-1    At a peer count of 2 a chunk completes      high      The new last address is written back at     workload (2-peer jobs, 1,000 flits
-        every two cycles, but the descriptor                  the edge after the read, straight from      out per kcycle against 990), credit
-        write-back could come no earlier than two             the stride adder, and an AXI table access   (a 2-peer job's chunks two cycles
-        edges after its read, the edge of the next            is granted only between two chunks.         apart), axi_traffic (descriptor
-        read. Output fell to 667 flits per 1000                                                           write in 2-peer traffic, read back),
-        cycles, and an AXI write in the idle cycle                                                        top sign-off timing
+DR-1    At a peer count of 2 a chunk completes      high      The new last address is written back at     workload (2-peer jobs, throughput
+        every two cycles, but the descriptor                  the edge after the read, straight from      goal of 990 flits per kcycle),
+        write-back could come no earlier than two             the stride adder, and an AXI table access   credit (a 2-peer job's chunks two
+        edges after its read, the edge of the next            is granted only between two chunks.         cycles apart), axi_traffic
+        read. Output fell to 667 flits per 1000                                                           (descriptor write in 2-peer traffic,
+        cycles, and an AXI write in the idle cycle                                                        read back), top sign-off timing
         was overwritten by the stale copy.
 DR-2    With credits withheld and one entry free,   high      Each flit reserves a result entry as it     credit (last arrivals one cycle
         two last arrivals a cycle apart both leave            leaves the queue, the reservation is        apart as the result buffer fills),
@@ -38,12 +38,12 @@ DR-4    Setting the AXI clock phase at the release  high      The phase is force
         apart or shifted the phase by one core                axi_phase shows the phase to the master.    reset_both
         cycle, and the master could not see the
         phase.
-DR-5    rst_n arrives 450 ps into the cycle and     high      rst_n is registered at its pin and reaches  reset_core (rst_n of four cycles in
-        had to reach registers 300 um away, and               the logic through local reset registers.    traffic, in_ready and out_valid
-        in_ready stayed high in the cycle that                in_ready and out_valid are cleared from     watched from R0), reset_both (rst_n
-        first sampled it, so a flit entered a                 the pin, so the links close two edges       in each cycle of an AXI write,
-        queue being reset. Gating in_ready                    before the logic is reset, and only         commit and read), top sign-off
-        directly left 20 ps.                                  control state is reset.                     timing
+DR-5    rst_n arrives 450 ps into the cycle and     high      rst_n is registered at its pin and reaches  reset_core (rst_n at its minimum of
+        had to reach registers 300 um away, and               the logic through local reset registers.    four cycles in traffic, in_ready and
+        in_ready stayed high in the cycle that                in_ready and out_valid are cleared from     out_valid watched from R0),
+        first sampled it, so a flit entered a                 the pin, so the links close two edges       reset_both (rst_n in each cycle of
+        queue being reset. Gating in_ready                    before the logic is reset, and only         an AXI write, commit and read), top
+        directly left 20 ps.                                  control state is reset.                     sign-off timing
 DR-6    A core reset set the credit count to 16     medium    rst_n resets both links, and the result     reset_core (receiver cleared with
         while the receiver still held 10 flits,               receiver clears its buffers and credit      rst_n, link out of credits at the
         whose credits then raised it to 26 and                state with it.                              reset), assertion that no more than
