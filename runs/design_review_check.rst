@@ -78,8 +78,9 @@ register file models and fails on each. In the match pipeline model, `make
 
 The bench check (`signoff run signoff/NAME.toml --only bench`) passed 12 of
 12 runs at both levels on commit eafff7d, with 1,000 flits in and 1,000 out
-per 1,000 cycles in the workload run and a first result latency of 12
-cycles in the latency run. `make model` passed in 5 min 10 s at nice 19 with two threads:
+per 1,000 cycles in the workload run and a first result latency of 12 cycles
+in the latency run. `make model` passed in 5 min 10 s at nice 19 with two
+threads:
 
 =================  ==========  ==============  ======  ==============
 Model              States      Rules fired     Time    Result
@@ -87,6 +88,18 @@ Model              States      Rules fired     Time    Result
 contribution       2,881,830   15,198,582      123 s   no error found
 match pipeline     1,206,713   26,021,034      176 s   no error found
 =================  ==========  ==============  ======  ==============
+
+The sign-off's coverage and mutants checks of cre_top
+(`--only coverage,mutants`, nice 19 on four cores) passed with 778 of 778
+lines, 358 of 358 branches, 27 of 30 mutants over all modules and 18 of 20
+in control logic, against 26 of 30 and 18 of 20 in run ci-rtlfix-2. In
+this run, number 5 of the draw is core_reset_n stuck at 0 as the condition
+of the reset of available in cre_result_alloc, which holds available high,
+the fault of DR-2 again, and the credit run catches it.
+runs/bench_mutants.rst describes survivor 5 of the earlier draw as
+available without its reset. The same checks of cre_slice passed with 129 of
+129 lines, 71 of 71 branches, 30 of 30 mutants and 15 of 20 in control
+logic, as in ci-rtlfix-2.
 
 Both unit checks of the macro models passed. A trace of chunk starts in
 egress, in a scratch copy, showed 945 chunk reads two cycles after the one
@@ -101,6 +114,6 @@ The late write-back of DR-1 was not planted, because it takes a pipeline
 change and not an edit of one line. The descriptor write in axi_traffic has
 therefore not been seen to fail on it, and the workload's throughput is
 judged by the sign-off's goals check, which this run did not include.
-Coverage, mutants, gatesim and timing were not run. The timing runs named
-in the table are those of clean-signoff-4, on the frozen RTL, and so is the
-gatesim of every bench run on its netlists.
+Gatesim and timing were not run. The timing runs named in the table are
+those of clean-signoff-4, on the frozen RTL, and so is the gatesim of every
+bench run on its netlists.
