@@ -7,7 +7,8 @@ Heimaey-CRE Design Review Findings
 
 The implementation plan was reviewed against the Heimaey-CRE statement of
 work by three reviewers who had no part in it, each looking for one kind of
-fault (ordinary operation, limits and errors, budgets). Each finding below
+fault (ordinary operation, limits and errors, budgets), which gave DR-1 to
+DR-8. A second review of the plan gave R2-1 to R2-5. Each finding below
 was shown with a failing case worked through the plan, and each is fixed in
 the Heimaey-CRE Implementation Specification and the Heimaey-CRE Interface
 Specification. The last column names the testbench run, unit check, protocol
