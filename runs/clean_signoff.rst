@@ -513,4 +513,59 @@ passed on the figures recorded in runs/signoff.csv::
 
     SIGNOFF PASS cre_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The top's flow started at 14:13 from its synthesis.
+The top's flow started at 14:13 from its synthesis. Its synthesized
+netlist, floorplan and placement are the files of trial top-channels-1
+(SHA-1 of 3_place.odb b9e467a1affb), and its tree stage and global route
+gave the trial's figures: 18 and 7 hold buffers, no overflow, setup
++10.0 ps and hold +15.0 ps after repair. Detailed routing reached
+0 violations in 1 h 14 min with 427,566 um of wire.
+
+The routed top before its repair rounds (base 6_final.v with the flow's
+6_final.spef) was read flat with the slice's sign-off netlist and
+parasitics of this run by scripts/clock_budget.tcl and
+scripts/flat_timing.tcl of commit b383dce (run clean8-dry-1, one mode and
+corner a session). The clock budget at SS in func, in ps::
+
+                             at registers and memories         behind the clk pin
+    partition       clk pin   latest     mean earliest   latest     mean earliest
+    u_slice0          263.3    534.7    507.6    488.6    271.5    244.3    225.3
+    u_slice1          263.9    542.8    515.6    496.7    278.9    251.7    232.8
+    u_slice2          288.0    568.0    540.8    521.9    280.1    252.9    233.9
+    u_slice3          328.6    609.9    582.7    563.7    281.2    254.0    235.1
+    top registers         -    566.5    527.4    489.6
+
+The readings of all four sessions are listed below.
+
+==========  ======  ==================  ==================  =========  =========  ============
+Mode        Corner  Insertion (ps)      Spread (ps)         Setup      Hold       Pins over a
+                                                            (ps)       (ps)       slew limit
+==========  ======  ==================  ==================  =========  =========  ============
+func        SS      clk 609.9           clk 121.3           -32.7      +20.4      139
+func        FF      clk 444.1           clk 124.3           +219.4     -28.4      90
+scan_shift  SS      scan_clk 609.9      scan_clk 159.6      +3173.4    +20.4      139
+scan_shift  FF      scan_clk 444.1      scan_clk 168.9      not read   not read   not read
+==========  ======  ==================  ==================  =========  =========  ============
+
+axi_clk came to 469.5 ps at SS with a spread of 19.3 ps. Setup, hold and
+slew are those before the repair rounds, which the rounds are there to
+close. The clock figures are not: the rounds move no tap. Two causes show.
+u_slice3's pin arrives 65 ps after u_slice0's, since its tap hangs on the
+root's own net, 34.4 ps after its aim at the tree stage (trial top-tap-1
+moves it, runs/top_channels.rst, section 4), and the axi_clk registers
+(450.2 to 469.5 ps) now land before the core registers (from 488.6 ps),
+which widens scan_clk's spread in scan shift. At the tree stage the AXI
+gate was put within 1.0 ps of its aim, so routing made the AXI branch
+earlier than its estimate while it made the core tree and the slice taps
+later (the top registers' mean is 527.4 ps routed against a target of
+484.1 ps).
+
+The first repair round read setup -32.7 ps (30 endpoints) and hold
++20.4 ps before repair and +15.5 ps and +20.4 ps after it. Its pin step
+(ECO_SPLIT_PINS) marked 1,779 pins on 1,185 nets, so 1,407 nets were to be
+routed again. Its electrical report after repair left five pins over
+320 ps, all output ports of slice scan chains (scan_out[11] at 472.4 ps):
+the port buffer of scan_out[11] stands in the middle channel, 168 um from
+its pin on the north edge, and no repair buffers the net from a port
+buffer to its pin. The build was stopped by hand at 16:14, in the round's
+detailed routing, to give the machine to a routed trial of the slice taps,
+since the clock figures above could not be closed by the rounds.
