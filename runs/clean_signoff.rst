@@ -543,7 +543,7 @@ Mode        Corner  Insertion (ps)      Spread (ps)         Setup      Hold     
 func        SS      clk 609.9           clk 121.3           -32.7      +20.4      139
 func        FF      clk 444.1           clk 124.3           +219.4     -28.4      90
 scan_shift  SS      scan_clk 609.9      scan_clk 159.6      +3173.4    +20.4      139
-scan_shift  FF      scan_clk 444.1      scan_clk 168.9      not read   not read   not read
+scan_shift  FF      scan_clk 444.1      scan_clk 168.9      +3488.6    -28.4      90
 ==========  ======  ==================  ==================  =========  =========  ============
 
 axi_clk came to 469.5 ps at SS with a spread of 19.3 ps. Setup, hold and
