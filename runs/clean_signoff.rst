@@ -546,6 +546,19 @@ scan_shift  SS      scan_clk 609.9      scan_clk 159.6      +3173.4    +20.4    
 scan_shift  FF      scan_clk 444.1      scan_clk 168.9      +3488.6    -28.4      90
 ==========  ======  ==================  ==================  =========  =========  ============
 
+scripts/check_targets.py on the same flat reports, the routed top before
+its rounds and the slice's final database gave::
+
+    PASS  SLVT share of cells, assembled                               12.8        <= 28.0 %
+    PASS  hold buffer share of cell area, assembled                    5.80         < 10.0 %
+          cre_top: 41881 cells, 3999 SLVT, 6578 um2 of cells, 490 um2 of hold buffers
+          cre_slice: 17676 cells, 2596 SLVT, 2296 um2 of cells, 106 um2 of hold buffers
+    PASS  cre_slice utilization                                        55.8       48 to 56 %
+    PASS  channel u_slice0 to u_slice1                                 9.98      0 to 12.0 um
+
+with the clock lines of the table below and a failure for the top's
+sign-off report, which did not exist yet.
+
 axi_clk came to 469.5 ps at SS with a spread of 19.3 ps. Setup, hold and
 slew are those before the repair rounds, which the rounds are there to
 close. The clock figures are not: the rounds move no tap. Two causes show.
