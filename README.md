@@ -18,18 +18,22 @@ image, reduced to 128 colours).
 
 The design is **not signed off**. The latest finished build of record is run clean-signoff-4, a
 clean `make signoff` of commit 5987e35, in which both levels gave SIGNOFF PASS and the project's
-own checks missed four targets (in bold below). A clean `make signoff` of main's flow at commit
-f6cd0a6 (run clean-signoff-6, runs/clean_signoff.rst, section 9) gave SIGNOFF PASS at the slice
-(recorded in runs/signoff.csv) and had its top routed to 0 violations and in its repair rounds at
-this commit. runs/history.rst tells how the builds of record were reached.
+own checks missed four targets (in bold below). runs/history.rst tells how the builds of record
+were reached, and runs/clean_signoff.rst gives each clean build.
 
-Main has moved on from f6cd0a6 in three ways that need the top built again. The RTL was changed
-once after freeze, so that a core write whose table access is granted in the cycle before the core
-reset's R2 no longer writes the table, since it gets SLVERR (runs/rtl_freeze.rst). The top's
-constraints limit slew to 320 ps on every pin, the slice's inputs included (runs/flat_electrical.rst).
-The wire from the clock port's buffer to the tree's root is repeated, since unrepeated it left
-u_slice0 57 ps ahead of the other slices (runs/clock_root_wire.rst). Run clean-signoff-7 builds
-main from an empty folder (runs/clean_signoff.rst, section 10).
+Since then, three clean builds of main's flow have each signed off the same slice (2,296.1 um2,
+setup +17.4 ps, hold +3.5 ps, byte for byte the same database), and none has finished its top:
+
+- clean-signoff-6 (commit f6cd0a6) routed its top, and its first repair round was ended by the
+  machine's stop after two restarts on DRT-1231.
+- clean-signoff-7 (commit 417140c) stopped at the top's global route at -188.6 ps, because global
+  placement had split the result allocator over two channels between slices. Main keeps those
+  channels free of logic in global placement (runs/top_channels.rst).
+- clean-signoff-8 (commit b37ddfd) routed its top to 0 violations. Read flat before its repair
+  rounds, it misses the clk insertion (609.9 ps) and spread (121.3 ps, and 159.6 ps for scan_clk in
+  scan shift), which the rounds cannot change, so it was stopped in its first round. Main chooses
+  the slice taps so that the far slice is no longer 34 ps late (trial top-tap-1) and moves far
+  output port buffers beside their pins, since five slice scan outputs kept 344 to 472 ps of slew.
 
 ## Targets and results
 
