@@ -82,14 +82,20 @@ Open, each with its cause in signoff/pending:
 - clk and scan_clk spread, 147.2 ps at SS and 108.0 ps at FF against 100 ps (clean-signoff-4);
 - hold buffer area, 13.30% against 10% (clean-signoff-4);
 - slice utilization, 57.6% against 56% (clean-signoff-4);
-- slew at slice inputs, 554.1 ps flat against 320 ps (flat-electrical-1).
+- slew at every pin, flat: 554.1 ps at slice inputs (flat-electrical-1, since removed by the top's
+  slew limit), and 344 to 472 ps at five slice scan output ports after clean-signoff-8's first
+  repair (run clean8-dry-1);
+- the slice's port budgets in scan shift, not rebalanced against flat timing (port-budgets-dry-1).
 
-Read before its repair rounds, the routed top of clean-signoff-6 has a clk insertion of 586.7 ps,
-a hold buffer share of 5.42%, a slice utilization of 55.8% and an SLVT share of 13.0%, all within
-their limits, and a clk spread of 106.6 ps at SS and 119.7 ps at FF (runs clock-budget-dry-1 and
-layout-shares-dry-1, runs/clock_budget.rst). The clock budget (Heimaey-CRE Implementation
-Specification, section 7.2) shows that the spread binds, so the slices' clock taps must land within
-10 ps of their aim after routing. Only the own checks of a finished build of main close these rows.
+Read before its repair rounds, the routed top of clean-signoff-8 (commit b37ddfd, run
+clean8-dry-1) has a hold buffer share of 5.80%, a slice utilization of 55.8% and an SLVT share of
+12.8%, all within their limits, and misses clk insertion (609.9 ps at SS) and spread (121.3 ps at
+SS, 124.3 ps at FF; scan_clk 159.6 and 168.9 ps in scan shift). Two causes show in that reading: the
+southmost slice's tap hung on the tree root's own net, and the axi_clk registers landed before
+the core registers although the tree stage had put their gate on its aim. The slice's own registers
+spread over 46 ps behind its pin, so the slice pins must land within about 44 ps of each other
+after routing (Heimaey-CRE Implementation Specification, section 7.2). Only the own checks of a
+finished build of main close these rows.
 
 ## Tools and setup
 
