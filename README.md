@@ -53,7 +53,7 @@ run column names another.
 | clock insertion, clk | 595 ps or less | **656.4 ps** at SS (438.2 ps at FF), flat | clean-signoff-4 (5987e35) |
 | clock insertion, axi_clk | 714 ps or less | 526.4 ps at SS, flat | clean-signoff-4 (5987e35) |
 | clock arrival spread, flat | 100 ps or less | clk 92.4 ps at SS and 82.0 ps at FF, axi_clk 17.2 ps at SS; scan_clk in scan_shift **147.2 ps** at SS and **108.0 ps** at FF | clean-signoff-4 (5987e35) |
-| slew at every pin, flat | 320 ps or less (Liberty) | **554.1 ps** at a slice hold cell behind update_result[2], 31 slice pins over at SS, the top before its repair rounds | flat-electrical-1 (runs/flat_electrical.rst) |
+| slew at every pin, flat | 320 ps or less (Liberty) | **472.4 ps** at scan_out[11], five slice scan output ports over at SS after the first repair round's repair (139 pins before it); the slice inputs' 554.1 ps of flat-electrical-1 are gone | clean-signoff-8 before its rounds (b37ddfd), runs/clean_signoff.rst, section 11 |
 | channels between partitions | 12 um or less | 9.98 to 10.03 um | clean-signoff-4 (5987e35) |
 | hold buffer area | under 10% of cell area | **13.30%** over the top and four slices | clean-signoff-4 (5987e35) |
 | SLVT share | 28% of cells or less | 8.7% over the top and four slices | clean-signoff-4 (5987e35) |
