@@ -121,3 +121,37 @@ global route overflow                0                   0
 The slice pins spread over 14.3 ps against 38.9 ps, and the latest is 20 ps
 earlier. clean-signoff-8 was already past its placement with the weight of
 1 ps, so the change is for the build after it. Neither trial was routed.
+
+5. Output port buffers beside their pins
+----------------------------------------
+
+clean-signoff-8's first repair round left five slice scan output ports
+over 320 ps (scan_out[11] at 472.4 ps). The buffer of scan_out[11]
+(output1500, BUFx3) stood in the middle channel, 168 um from its pin on the
+north edge, and no repair buffers the net from a port buffer to its pin.
+Trial top-ports-1 moved every output port buffer farther than 20 um from
+its pin beside the pin after global placement (57 buffers), from the same
+floorplan as top-tap-1 and with its tap weight, at 12 threads. The
+legalized placement that followed gave a different tree, whose registers
+came 35 ps later before the early taps, and global route ended short of
+both margins. The figures are listed below.
+
+==========================================  ==================  ==================
+figure                                      top-tap-1           top-ports-1
+==========================================  ==================  ==================
+core registers before the early taps, mean  484.1 ps            519.3 ps
+slice tap aim                               238.0 ps            273.2 ps
+slice pins at the tree stage                235.3 to 251.5 ps   264.9 to 283.8 ps
+setup at the tree stage                     +5.5 ps             -1.6 ps
+setup at global route, repaired             +10.5 ps            +1.7 ps
+hold at global route, repaired              +15.0 ps            -7.3 ps (RSZ-0064)
+==========================================  ==================  ==================
+
+The port buffers do not reach the tree, so the 35 ps come from the tree
+builder's answer to a slightly different placement: its leaf balance aims
+at the 95th percentile of the leaves, and here the leaves before the
+balance lay at 507.7 to 537.4 ps against 375.4 to 544.8 ps. The insertion
+target cannot stand on a tree whose level moves that much with the
+placement, which is the next thing to fix. The move was taken out of the
+flow again, so main's flow is the one that top-tap-1 judged, and the five
+port slews stay open (signoff/pending, flat_electrical).

@@ -21,9 +21,6 @@ set ::macro_gap_um      4.0
 set ::link_span_um      40.0
 set ::scan_column_um    6.0
 
-# Output port buffers farther than this from their pin move beside it
-set ::port_buffer_reach_um 20.0
-
 set ::control_east_room_um  25.0
 set ::control_north_room_um 6.0
 set ::control_height_um     30.0
