@@ -582,3 +582,15 @@ its pin on the north edge, and no repair buffers the net from a port
 buffer to its pin. The build was stopped by hand at 16:14, in the round's
 detailed routing, to give the machine to a routed trial of the slice taps,
 since the clock figures above could not be closed by the rounds.
+
+
+12. The ninth run (clean-signoff-9)
+-----------------------------------
+
+A clone of commit b383dce (main with the slice taps' distance weight of
+trial top-tap-1) and an empty build folder started `make signoff` at
+16:13. It was stopped by hand at 16:36 in the slice's detailed routing, to
+give the machine to the routed trial of the slice taps, and since
+clean-signoff-8's reading had shown that the top's clock needs more work
+than the taps (runs/top_channels.rst, section 5). No figure of it is used.
+
