@@ -5,8 +5,12 @@ Heimaey-CRE Flat Results
 1. Build
 ========
 
-The figures below are read from the build of record, run clean-signoff-8, a
-clean `make signoff` of commit b37ddfd in an empty build folder. It builds
+The figures below are to be read from the build of record. The latest clean
+build, run clean-signoff-8 (commit b37ddfd), was stopped in its top's first
+repair round, since its routed top missed the clock targets that the rounds
+cannot change (runs/clean_signoff.rst, section 11), so the cells of its top
+stay "not yet measured" and its readings before the rounds are given
+beside them where they exist. It builds
 both levels with main's flow (SLVT clock trees, the slice's scan order by
 leaf, the rebalanced slice port budgets in the flow, the split clock gates,
 early taps with repeated tap wires, the repeated wire from the clock port to

@@ -13,9 +13,11 @@ clock, reset and scan pins on the north edge. Its ports, registers and
 behaviour are specified in the Heimaey-CRE Interface Specification, and its
 implementation in the Heimaey-CRE Implementation Specification.
 
-The views are handed over from the build of record, run clean-signoff-8, a
-clean `make signoff` of commit b37ddfd. Every measured figure below names
-that run or, where another run made it, that run. A cell marked "not yet measured" is one that the run had not
+The views are handed over from the build of record. The latest clean
+build, run clean-signoff-8 (commit b37ddfd), was stopped in its top's first
+repair round, since its routed top missed the clock targets that the rounds
+cannot change, so no top view of main's flow is handed over yet. Every
+measured figure below names the run that made it. A cell marked "not yet measured" is one that the run had not
 written when these notes were last filled. The README gives the sign-off
 status of the block.
 
