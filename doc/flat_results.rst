@@ -91,28 +91,27 @@ scan_clk            SS      100        not yet measured    not yet measured
 scan_clk            FF      100        not yet measured    not yet measured
 ==================  ======  =========  ==================  ==================
 
-The routed top of clean-signoff-6 (commit f6cd0a6) was read before its
+The routed top of clean-signoff-8 (commit b37ddfd) was read before its
 repair rounds, with the flow's own extraction of the top and the slice's
-sign-off parasitics (run clock-budget-dry-1, runs/clock_budget.rst). That
-reading is listed below in ps. It is of an earlier flow, and not of the
-build of record.
+sign-off parasitics of the same run (run clean8-dry-1,
+runs/clean_signoff.rst, section 11). That reading is listed below in ps.
+The rounds move no clock tap, so it stands for the clocks of that build.
 
 ==================  ======  ===========  ===========
 Clock               Corner  Insertion    Spread
 ==================  ======  ===========  ===========
-clk                 SS      586.7        106.6
-clk                 FF      432.5        119.7
-axi_clk             SS      532.5        14.9
-axi_clk             FF      388.4        14.7
-scan_clk            SS      586.7        106.6
-scan_clk            FF      432.5        119.7
+clk                 SS      609.9        121.3
+clk                 FF      444.1        124.3
+axi_clk             SS      469.5        19.3
+axi_clk             FF      293.0        17.8
+scan_clk            SS      609.9        159.6
+scan_clk            FF      444.1        168.9
 ==================  ======  ===========  ===========
 
-The clk spread of that reading misses at both corners because u_slice0's
-clk pin arrives 57 ps before the other three at SS. The unrepeated wire from
-the clock port's buffer to the tree's root routed about 60 ps slower than
-estimated, and u_slice0 is tapped ahead of it. The build of record repeats
-that wire (runs/clock_root_wire.rst).
+The clk figures miss because u_slice3's clk pin arrives 65 ps after
+u_slice0's at SS, its tap hanging on the tree root's own net. scan_clk
+spreads wider in scan shift because the axi_clk registers (450.2 to
+469.5 ps) land before the core registers (from 488.6 ps).
 
 The clock budget of each slice and of the top's memories is given in the
 Heimaey-CRE Integration Notes (section 5).
