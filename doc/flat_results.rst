@@ -148,21 +148,21 @@ Implementation Specification (sections 6.1 and 10). The figures are listed
 below.
 
 ==========================================  ===============  ==================  ==================
-Figure                                      Limit            clean-signoff-8     clean-signoff-6,
+Figure                                      Limit            clean-signoff-8     clean-signoff-8,
                                                                                  top before its
                                                                                  repair rounds
 ==========================================  ===============  ==================  ==================
-SLVT share of cells, top and four slices    28% or less      not yet measured    13.0%
-hold buffer share of cell area              under 10%        not yet measured    5.42%
+SLVT share of cells, top and four slices    28% or less      not yet measured    12.8%
+hold buffer share of cell area              under 10%        not yet measured    5.80%
 slice utilization, routed                   48% to 56%       55.82%              55.8%
 channels between slices                     12 um or less    not yet measured    9.98 to 10.03 um
 ==========================================  ===============  ==================  ==================
 
-The last column was read with the layout part of scripts/check_targets.py
-on the top's routed database before its repair rounds and the slice's final
-database (run layout-shares-dry-1, runs/clock_budget.rst). The top then had
-41,823 cells of 6,594 um2 with 432 um2 of hold buffers, and each slice
-17,676 cells of 2,296 um2 with 106 um2.
+The last column was read by scripts/check_targets.py on the top's routed
+database before its repair rounds and the slice's final database (run
+clean8-dry-1, runs/clean_signoff.rst, section 11). The top then had 41,881
+cells of 6,578 um2 with 490 um2 of hold buffers, and each slice 17,676
+cells of 2,296 um2 with 106 um2.
 
 6. Layout Checks
 ================
