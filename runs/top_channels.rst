@@ -155,3 +155,42 @@ target cannot stand on a tree whose level moves that much with the
 placement, which is the next thing to fix. The move was taken out of the
 flow again, so main's flow is the one that top-tap-1 judged, and the five
 port slews stay open (signoff/pending, flat_electrical).
+
+6. The far slice's tap, routed
+------------------------------
+
+Trial top-tap-1 was then routed in its scratch folder (12 threads, 0
+violations in 1 h 04 min, 426,609 um). Its routed database was extracted
+with the kit's rules in a scratch session and read flat by
+scripts/clock_budget.tcl with clean-signoff-8's slice sign-off netlist and
+parasitics (the same slice), one mode and corner a session. At SS in func,
+in ps::
+
+                             at registers and memories         behind the clk pin
+    partition       clk pin   latest     mean earliest   latest     mean earliest
+    u_slice0          272.1    543.6    516.4    497.5    271.5    244.3    225.4
+    u_slice1          266.6    545.4    518.2    499.3    278.8    251.6    232.7
+    u_slice2          272.7    552.9    525.7    506.7    280.2    253.0    234.0
+    u_slice3          275.6    556.2    529.0    510.0    280.5    253.4    234.4
+    top registers         -    546.8    511.0    470.8
+
+The figures of all four sessions are listed below beside those of
+clean-signoff-8 before its rounds (run clean8-dry-1), in ps.
+
+==========  ======  =========  ==================  ==================
+Mode        Corner  Clock      clean-signoff-8     top-tap-1
+==========  ======  =========  ==================  ==================
+func        SS      clk        609.9, 121.3        556.2, 85.4
+func        FF      clk        444.1, 124.3        403.1, 77.3
+func        SS      axi_clk    469.5, 19.3         472.5, 19.1
+scan_shift  SS      scan_clk   609.9, 159.6        556.2, 102.8
+scan_shift  FF      scan_clk   444.1, 168.9        403.1, 126.3
+==========  ======  =========  ==================  ==================
+
+Each cell gives insertion and spread. The slice pins now lie within 9.0 ps
+of each other routed (65.3 ps before), and clk meets both targets at both
+corners. scan_clk in scan shift still misses, since the axi_clk registers
+(453.4 to 472.5 ps at SS) land before the earliest core register
+(470.8 ps) and well before the latest (556.2 ps). That is the AXI branch of
+clean-signoff-8's reading, unchanged by the taps. Setup, hold and slew of
+this routed trial were not read, and it had no repair round.
