@@ -32,7 +32,9 @@ setup +17.4 ps, hold +3.5 ps, byte for byte the same database), and none has fin
 - clean-signoff-8 (commit b37ddfd) routed its top to 0 violations. Read flat before its repair
   rounds, it misses the clk insertion (609.9 ps) and spread (121.3 ps, and 159.6 ps for scan_clk in
   scan shift), which the rounds cannot change, so it was stopped in its first round. Main chooses
-  the slice taps so that the far slice is no longer 34 ps late (trial top-tap-1). Five slice scan
+  the slice taps so that the far slice is no longer 34 ps late: routed in trial top-tap-1, clk
+  came to 556.2 ps of insertion and 85.4 ps of spread at SS (77.3 ps at FF), and only scan_clk in
+  scan shift still spreads over 100 ps (102.8 and 126.3 ps), from the early AXI branch. Five slice scan
   output ports kept 344 to 472 ps of slew after its first repair, and moving their port buffers
   beside the pins moved the clock tree's level by 35 ps (trial top-ports-1), so that is not in
   the flow.
