@@ -397,7 +397,8 @@ proc liberty_clock_tree_path { file pin } {
 #   or a clock gate's clock pin with 'measure', whose insertion is then the
 #   mean arrival at the registers below it less that at its own pin. Each is
 #   put on an early tap so that its registers land on the mean arrival of the
-#   registers already on the tree of its net.
+#   registers already on the tree of its net, or a fourth element's ps after
+#   it (LAG).
 proc attach_early_pins { early master } {
   clock_measurement_setup
   set targets [dict create]
@@ -411,7 +412,10 @@ proc attach_early_pins { early master } {
     }
   }
   foreach entry $early {
-    lassign $entry iterm net insertion
+    lassign $entry iterm net insertion lag
+    if { $lag == "" } {
+      set lag 0.0
+    }
     if { $insertion == "measure" } {
       $iterm connect $net
       estimate_parasitics -placement
@@ -427,7 +431,7 @@ proc attach_early_pins { early master } {
       # slows the whole tree below it and misreads the taps (run top-axi-1).
       estimate_parasitics -placement
     }
-    attach_on_early_tap $iterm $net $insertion [dict get $targets [$net getName]] $master
+    attach_on_early_tap $iterm $net $insertion [expr { [dict get $targets [$net getName]] + $lag }] $master
   }
   estimate_parasitics -placement
 }

@@ -125,6 +125,68 @@ foreach name [lsort -unique $leaf_nets] {
     [get_full_name $driver] $master [dict get $stronger $master] $worst]
 }
 
+# Output ports whose driver stands far from the pin. repair_design buffers no
+# net that reaches a port, and a port buffer 168 um from its pin gave
+# scan_out[11] 472.4 ps of slew in clean-signoff-8's first round. Such a net
+# gets a chain of ECO_PORT_BUFFER along the line from its driver to the pin,
+# one every ECO_PORT_REACH_UM or less, the last beside the pin. Each
+# insert_buffer puts the new buffer on the port's net, so the chain is laid
+# from the driver's end. The nets between them are internal, and
+# repair_design below judges them.
+if { [env_var_exists_and_non_empty ECO_PORT_REACH_UM] } {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach $::env(ECO_PORT_REACH_UM)
+  set core [$block getCoreArea]
+  set core_x0 [expr { [$core xMin] / double($dbu) + 1.0 }]
+  set core_x1 [expr { [$core xMax] / double($dbu) - 1.0 }]
+  set core_y0 [expr { [$core yMin] / double($dbu) + 1.0 }]
+  set core_y1 [expr { [$core yMax] / double($dbu) - 1.0 }]
+  set chained 0
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers $iterm
+      }
+    }
+    if { [llength $drivers] != 1 } {
+      continue
+    }
+    set box [[lindex $drivers 0] getBBox]
+    set from_x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set from_y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    set pin [$bterm getBBox]
+    set to_x [expr { ([$pin xMin] + [$pin xMax]) / 2.0 / $dbu }]
+    set to_y [expr { ([$pin yMin] + [$pin yMax]) / 2.0 / $dbu }]
+    set to_x [expr { min(max($to_x, $core_x0), $core_x1) }]
+    set to_y [expr { min(max($to_y, $core_y0), $core_y1) }]
+    set distance [expr { abs($to_x - $from_x) + abs($to_y - $from_y) }]
+    if { $distance <= $reach } {
+      continue
+    }
+    set count [expr { int(ceil($distance / $reach)) }]
+    for { set k 1 } { $k <= $count } { incr k } {
+      set x [expr { $from_x + ($to_x - $from_x) * $k / double($count) }]
+      set y [expr { $from_y + ($to_y - $from_y) * $k / double($count) }]
+      insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [get_nets [$net getName]] \
+        -location [list $x $y] -buffer_name eco_port -net_name eco_port_net
+      incr port_buffers
+    }
+    incr chained
+    utl::info FLW 959 [format "ECO: port %s %.1f um from its driver, %d buffers" \
+      [$bterm getName] $distance $count]
+  }
+  utl::info FLW 960 "ECO: $port_buffers buffers on $chained output ports further than $reach um from their driver."
+}
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2

@@ -60,12 +60,12 @@ foreach inst [instances_of cre_slice] {
 foreach inst [instances_named $::axi_clock_gate] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set iterm [$inst findITerm CLK]
-    lappend ::early_clock_pins [list $iterm [$iterm getNet] measure]
+    lappend ::early_clock_pins [list $iterm [$iterm getNet] measure $::axi_tap_lag_ps]
     $iterm disconnect
   }
 }
 if { [llength $::early_clock_pins] != 5 } {
   error "expected four slice clock pins and the gate matching $::axi_clock_gate, found [llength $::early_clock_pins]"
 }
-utl::info FLW 946 [format "Detached four slice clock pins (insertion %.1f ps, tapped %.1f ps early) and the AXI clock gate." \
-  $slice_insertion $::slice_tap_advance_ps]
+utl::info FLW 946 [format "Detached four slice clock pins (insertion %.1f ps, tapped %.1f ps early) and the AXI clock gate (aimed %.1f ps late)." \
+  $slice_insertion $::slice_tap_advance_ps $::axi_tap_lag_ps]

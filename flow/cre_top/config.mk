@@ -205,3 +205,10 @@ export ECO_SCAN_IN_ADVANCE_PS = 10 25
 # access point. Such nets lose their wires ahead of routing (run
 # access-probe-1, which predicted both pins; not yet routed).
 export ECO_SPLIT_PINS         = 1
+
+# Output ports further than ECO_PORT_REACH_UM from their driver get a chain
+# of ECO_PORT_BUFFER to the pin (flow/common/eco.tcl). clean-signoff-8's
+# first round left five slice scan_out ports at 344 to 472 ps of slew, their
+# port buffers up to 168 um from the pins on the north edge.
+export ECO_PORT_REACH_UM      = 60
+export ECO_PORT_BUFFER        = BUFx4_ASAP7_75t_L

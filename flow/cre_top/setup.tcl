@@ -83,3 +83,14 @@ set ::clock_tap_um_ps 0.25
 # top-eco-2-checks), and the latest top register lies about 24 ps after the
 # mean once late leaves are moved (run top-next-5).
 set ::slice_tap_advance_ps 20
+
+# The AXI clock gate is aimed this much after the mean arrival of the top's
+# core registers at the tree stage. Routing moves the core tree later than
+# its estimate and the short AXI branch earlier (clean-signoff-8: the top
+# registers' mean 527.4 ps routed against a target of 484.1 ps; AXI branch
+# 24 ps before its estimate), so that in the routed trial top-tap-1 the
+# axi_clk registers (453.4 to 472.5 ps at SS) came before every core
+# register (470.8 to 556.2 ps) and scan_clk spread over 102.8 ps (SS) and
+# 126.3 ps (FF) in scan shift. 55 ps puts the branch near the middle of the
+# core range routed.
+set ::axi_tap_lag_ps 55
