@@ -71,6 +71,30 @@ CI passed in 13.6 minutes in a clean clone of commit 6bb907e, run with an
 empty HOME beside a top build of main's flow. The commits after it up to
 f6cd0a6 changed records and the locked limits only.
 
+Clean runs 6 to 9 of main's flow each signed off the same slice (2,296.1
+um2, setup +17.4 ps, hold +3.5 ps, eco_1 6_final.odb byte for byte the
+same), and none finished its top (runs/clean_signoff.rst, sections 9 to 12):
+
+- clean-signoff-6 (commit f6cd0a6) routed its top, and its first repair
+  round was ended by the machine's stop after two restarts on DRT-1231.
+- clean-signoff-7 (commit 417140c) stopped at the top's global route at
+  -188.6 ps, because global placement had split the result allocator over
+  two channels between slices. The flow since keeps those channels free of
+  logic in global placement (runs/top_channels.rst).
+- clean-signoff-8 (commit b37ddfd) routed its top to 0 violations. Read flat
+  before its repair rounds, it missed the clk insertion (609.9 ps) and
+  spread (121.3 ps, and 159.6 ps for scan_clk in scan shift), which the
+  rounds cannot change, so it was stopped in its first round. Trial
+  top-tap-1 then chose the slice taps so that the far slice was no longer
+  34 ps late: routed, clk came to 556.2 ps of insertion and 85.4 ps of
+  spread at SS (77.3 ps at FF), and only scan_clk in scan shift still
+  spread over 100 ps (102.8 and 126.3 ps), from the early AXI branch. Five
+  slice scan output ports kept 344 to 472 ps of slew after its first
+  repair, and moving their port buffers beside the pins in placement moved
+  the clock tree's level by 35 ps (trial top-ports-1), so that was not kept.
+- clean-signoff-9 (commit b383dce) was stopped in its slice to free the
+  machine.
+
 4. Hold buffers and the scan order
 ----------------------------------
 

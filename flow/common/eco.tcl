@@ -26,9 +26,24 @@ foreach corner $::env(CORNERS) {
 # Sign-off times the top's scan_in from the register at the mean arrival of
 # one corner, and shift mode's mean spans the axi_clk registers too. Hold is
 # therefore repaired against an input that many ps earlier, by round.
+#
+# In shift the AXI inputs are timed from that same edge (the top's scan
+# shift constraints), while the flow's SDC times them from axi_clk alone.
+# With the AXI branch aimed after the core registers' mean, run
+# clean10-dry-1 read their hold in scan shift at -19.8 ps at SS before the
+# rounds, which no round saw. ECO_SHIFT_HOLD_INPUTS names them, and their
+# hold is repaired against the same earlier edge as well.
 if { [info exists ::env(ECO_SCAN_IN_ADVANCE_PS)] } {
   set advance [lindex $::env(ECO_SCAN_IN_ADVANCE_PS) [expr { $::env(ECO_ROUND) - 1 }]]
   set_input_delay {*}$core_edge -min [expr { -$advance }] [get_ports {scan_in[*]}]
+  if { [env_var_exists_and_non_empty ECO_SHIFT_HOLD_INPUTS] } {
+    set shift_inputs [get_ports -filter "direction == input" $::env(ECO_SHIFT_HOLD_INPUTS)]
+    if { [llength $shift_inputs] == 0 } {
+      utl::error FLW 961 "ECO: no input port matches ECO_SHIFT_HOLD_INPUTS '$::env(ECO_SHIFT_HOLD_INPUTS)'."
+    }
+    set_input_delay {*}$core_edge -min [expr { -$advance }] -add_delay $shift_inputs
+    utl::info FLW 962 "ECO: hold of [llength $shift_inputs] inputs also repaired from the core edge, $advance ps early."
+  }
 }
 
 proc eco_report { stage } {

@@ -199,6 +199,7 @@ export ECO_SETUP_MARGIN       = 15
 export ECO_HOLD_MARGIN        = 6
 export ECO_CLOCK_SLEW_PS      = 85
 export ECO_SCAN_IN_ADVANCE_PS = 10 25
+export ECO_SHIFT_HOLD_INPUTS  = s_axi_*
 
 # The first round of clean-signoff-6 stopped twice on DRT-1231, 47 minutes in
 # each time, at flop pins whose kept wire ends beyond a gcell line from their

@@ -91,6 +91,9 @@ set ::slice_tap_advance_ps 20
 # 24 ps before its estimate), so that in the routed trial top-tap-1 the
 # axi_clk registers (453.4 to 472.5 ps at SS) came before every core
 # register (470.8 to 556.2 ps) and scan_clk spread over 102.8 ps (SS) and
-# 126.3 ps (FF) in scan shift. 55 ps puts the branch near the middle of the
-# core range routed.
-set ::axi_tap_lag_ps 55
+# 126.3 ps (FF) in scan shift. At 55 ps (clean-signoff-10 read routed
+# before its rounds, run clean10-dry-1) the axi_clk registers came to 509.2
+# to 529.1 ps at SS within the core's 485.1 to 566.1 ps, but at FF still
+# 18 ps before the earliest core register, with scan_clk spread over
+# 97.4 ps in scan shift. 65 ps centres the branch in the core range at SS.
+set ::axi_tap_lag_ps 65
