@@ -594,3 +594,59 @@ give the machine to the routed trial of the slice taps, and since
 clean-signoff-8's reading had shown that the top's clock needs more work
 than the taps (runs/top_channels.rst, section 5). No figure of it is used.
 
+
+13. The tenth run (clean-signoff-10)
+------------------------------------
+
+A clone of commit e971393 and an empty build folder started `make signoff`
+at 17:57 (slice 6 threads, top 12). Against clean-signoff-8 the commit
+aims the AXI clock gate 55 ps after the core registers' mean at the tree
+stage (::axi_tap_lag_ps in flow/cre_top/setup.tcl), keeps the slice taps'
+distance weight of trial top-tap-1, and lets the repair rounds lay a chain
+of buffers from a far output-port driver to its pin (ECO_PORT_REACH_UM).
+
+The slice's final database is again that of clean-signoff-6 to 8 byte for
+byte (eco_1 6_final.odb, SHA-1 f88a4bcef934), and its sign-off passed::
+
+    SIGNOFF PASS cre_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The top's tree stage put the slice pins at 235.3 to 251.5 ps against an aim
+of 238.0 ps and the AXI gate at 360.6 ps against its aim of 357.4 ps (the
+core registers' mean of 484.1 ps plus 55 ps, less the branch's measured
+insertion). Global route ended with setup +10.1 ps and hold +7.6 ps after
+repair (RSZ-0064 left the hold margin of 15 ps unmet on one scan path),
+with no overflow. Detailed routing took 1 h 12 min to 0 violations and
+424,799 um of wire.
+
+The routed top before its rounds (base 6_final.v with the flow's
+6_final.spef for both corners) was read flat with this run's slice
+sign-off netlist and parasitics (run clean10-dry-1, scripts of commit
+e971393, one mode and corner a session). Clock figures, in ps::
+
+                              SS func   FF func   SS scan_shift   FF scan_shift
+    clk insertion               566.1     405.2
+    clk spread                   81.0      79.3
+    axi_clk insertion           529.1     325.6
+    axi_clk spread               19.9      17.8
+    scan_clk insertion                              566.1           405.2
+    scan_clk spread                                  81.0            97.4
+
+At SS the axi_clk registers (509.2 to 529.1 ps) now lie inside the core
+range (485.1 to 566.1 ps); at FF they still come 18 ps before the
+earliest core register, so scan_clk's spread in scan shift is 97.4 ps
+against 100. Timing before the rounds: setup -48.5 ps at SS (16
+endpoints), hold -9.1 ps at FF (2 endpoints, a scan path in u_config and
+result_data[31] into u_egress), and in scan shift at SS hold -19.8 ps on
+24 endpoints, all s_axi_wdata inputs into u_axi_slave. The AXI registers
+now clock after the edge from which scan shift times every functional
+input (the top's scan shift constraints), while the flow's SDC, which the
+rounds load, times the AXI inputs from axi_clk alone, so no round sees
+those 24 misses. Slew: scan_out[11] at 435.8 ps (five pins over 320 ps at
+SS), before the rounds' port chains.
+
+Round 1 (slow corner) read setup -48.5 ps and hold +22.1 ps before repair
+and +15.2 ps and +22.1 ps after it. Its port step laid 75 buffers on 34
+scan_out ports between 60.3 and 166.3 um from their drivers (FLW-0959,
+FLW-0960), its leaf step strengthened one clock leaf (102.2 ps of slew),
+and ECO_SPLIT_PINS marked 1,752 pins on 1,190 nets; 1,449 nets were routed
+again.

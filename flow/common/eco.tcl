@@ -202,8 +202,23 @@ if { [env_var_exists_and_non_empty ECO_PORT_REACH_UM] } {
   utl::info FLW 960 "ECO: $port_buffers buffers on $chained output ports further than $reach um from their driver."
 }
 
+# Cells that only hold repair may use (ECO_HOLD_ONLY_CELLS). Round 1 of
+# clean-signoff-10 repeated a long net with an HB1xp67 (wire12877), which the
+# placement estimate passed and which came to 411.9 ps of slew routed at SS,
+# 416.7 ps at its load; the fast round after it could not see that.
+set hold_only {}
+if { [env_var_exists_and_non_empty ECO_HOLD_ONLY_CELLS] } {
+  set hold_only [get_lib_cells $::env(ECO_HOLD_ONLY_CELLS)]
+  if { [llength $hold_only] == 0 } {
+    utl::error FLW 963 "ECO: no cell matches ECO_HOLD_ONLY_CELLS '$::env(ECO_HOLD_ONLY_CELLS)'."
+  }
+  set_dont_use $hold_only
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+if { [llength $hold_only] > 0 } {
+  unset_dont_use $hold_only
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
 
 # Unchanged cells are held, so that only new and resized cells move.

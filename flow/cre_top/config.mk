@@ -201,6 +201,10 @@ export ECO_CLOCK_SLEW_PS      = 85
 export ECO_SCAN_IN_ADVANCE_PS = 10 25
 export ECO_SHIFT_HOLD_INPUTS  = s_axi_*
 
+# The delay cells serve hold repair only, not the rounds' slew and setup
+# repair (flow/common/eco.tcl).
+export ECO_HOLD_ONLY_CELLS    = HB*_ASAP7_75t_*
+
 # The first round of clean-signoff-6 stopped twice on DRT-1231, 47 minutes in
 # each time, at flop pins whose kept wire ends beyond a gcell line from their
 # access point. Such nets lose their wires ahead of routing (run
