@@ -650,3 +650,94 @@ scan_out ports between 60.3 and 166.3 um from their drivers (FLW-0959,
 FLW-0960), its leaf step strengthened one clock leaf (102.2 ps of slew),
 and ECO_SPLIT_PINS marked 1,752 pins on 1,190 nets; 1,449 nets were routed
 again.
+Its detailed routing ended at 0 violations with 425,100 um of wire.
+
+Round 2 (fast corner) read hold -10.0 ps on 4 endpoints and repaired it
+to +6.2 ps, strengthened the same clock leaf again (clkleaf_432 to
+BUFx16f, 99.1 ps read at FF) and laid no port buffer, the chains of round
+1 standing within 60 um of their pins. Its routing ended at 0 violations
+with 425,092 um. The rounds ran beside clean-signoff-11's flow, so their
+times are not those of a machine to itself.
+
+The top's sign-off gave SIGNOFF FAIL on three checks, each by items that
+the rounds could not see:
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 3 pins over; worst _38564_/A2 0.4167 ns (at most 0.32), wire12877/Y 0.4119 ns (at most 0.32)
+          fail slew/scan_shift/SS: the same 3 pins
+    FAIL  slack        35 of 36 items passed
+          fail hold/scan_shift/SS: -0.016962 ns (at least 0), s_axi_wdata[12] to u_axi_slave.access_write_data[12]$_DFFE_PP_/D; 24 of 16932 endpoints miss
+    FAIL  clocks       11 of 13 items passed
+          fail slew/func/TT: 60.533 ps (at most 60), u_ingress_queue.recent_slot[0][1]$_DFF_P_/CLK; 1 of 7770 pins over
+          fail slew/scan_shift/TT: the same pin
+
+- Hold in scan shift at SS: the 24 s_axi_wdata inputs that clean10-dry-1
+  had read before the rounds. Scan shift times every functional input from
+  scan_clk's mean arrival, and the AXI registers now clock after it, while
+  the rounds time the AXI inputs from axi_clk alone. Commit 4ae72d7 has the
+  slow round repair their hold from the core edge as well
+  (ECO_SHIFT_HOLD_INPUTS); run shift-hold-1 showed that round reading the
+  same 24 endpoints at -19.8 ps and repairing them with 24 hold buffers.
+- Slew at SS: round 1's repair_design repeated a long net with an
+  HB1xp67 (wire12877), the weakest delay cell, which the placement estimate
+  of the new net passed and which came to 411.9 ps routed. Round 2, at the
+  fast corner alone, could not see it. Commit 6b3e5e8 keeps the HB cells
+  for hold repair only in the rounds (ECO_HOLD_ONLY_CELLS). Not yet run.
+- Clock pin slew at TT: clkleaf_432 drives 22 registers within 7.4 by
+  28.6 um and was strengthened twice (BUFx8 to BUFx12f in round 1, to
+  BUFx16f in round 2), the pin still 0.5 ps over 60 ps. The leaf hangs at
+  the end of a chain of BUFx2 delay buffers (clkdelay_1138), so each larger
+  leaf buffer also loads that chain's last BUFx2 more and slows its own
+  input; that is a reasoned cause, not yet measured. Not yet fixed.
+
+The project's own checks in the same make read flat timing on both levels'
+sign-off netlists and parasitics: setup +3.9 ps at SS, hold +26.3 ps at SS
+and +0.2 ps at FF in func; in scan shift hold -19.0 ps at SS on the same 24
+AXI inputs and +0.2 ps at FF; the three slew pins at SS in both modes.
+Every target of scripts/check_targets.py passed (19 of 19)::
+
+    PASS  SLVT share of cells, assembled                               12.8        <= 28.0 %
+    PASS  hold buffer share of cell area, assembled                    5.61         < 10.0 %
+    PASS  cre_slice utilization                                        55.8       48 to 56 %
+    PASS  channel u_slice0 to u_slice1                                 9.98      0 to 12.0 um
+    PASS  insertion clk func SS                                       570.7         <= 595 ps
+    PASS  arrival spread clk func SS (14565 pins)                      77.7         <= 100 ps
+    PASS  insertion clk func FF                                       408.7         <= 595 ps
+    PASS  arrival spread clk func FF (14565 pins)                      79.0         <= 100 ps
+    PASS  insertion axi_clk func SS                                   535.1         <= 714 ps
+    PASS  arrival spread scan_clk scan_shift SS (15076 pins)           77.7         <= 100 ps
+    PASS  arrival spread scan_clk scan_shift FF (15076 pins)           95.7         <= 100 ps
+    PASS  IR drop, both levels                                         2.87         <= 3.0 %
+
+(excerpt; the other channels, axi_clk at FF and each level's IR drop
+passed too). Scan shift flushed the slice's 6 chains (1,806 flops) and the
+top's 40 with the slices' (14,994 flops), the floorplan check and the
+four-state simulation passed, and scripts/port_budgets.py failed on nine
+groups of slice ports (signoff/pending, slice_port_budgets). The top's
+sign-off figures: cell area 6,554.7 um2, 425,093 um of wire, power at TT
+296.2 mW with the workload, IR drop 0.95%, DRC 0 and LVS clean. `make
+signoff` ran from 17:57 to 23:10, partly beside clean-signoff-11.
+
+The clock targets, hold-buffer area and slice utilization, missed by every
+earlier build of record, are met in this build. The top is not signed off
+on the three items above; fixes for two are in main (commits 4ae72d7 and
+6b3e5e8) and the clock pin slew at TT is open.
+
+
+14. The eleventh run (clean-signoff-11)
+---------------------------------------
+
+A clone of commit 4ae72d7 (the AXI inputs' shift hold repaired in the slow
+round, the AXI gate aimed 65 ps late) and an empty build folder started
+`make signoff` at 21:07, beside clean-signoff-10's rounds. Its slice is
+built from the same inputs but flow/common/eco.tcl, which the slice's round
+runs without the new setting. Its top's detailed routing was held (SIGSTOP
+by a watch script) from 22:31 to 22:37, until clean-signoff-10's second
+round had finished routing, since two top detailed routings do not fit in
+the machine's memory (run portbuf-eco-1 was killed so). Its slice's final
+database is again f88a4bcef934 and its sign-off passed (28 checks); its
+top's global route ended at +15.0 ps hold. The top's detailed routing was
+then killed by the kernel's out-of-memory handler at 23.5 GB, during
+clean-signoff-10's top sign-off and flat checks, which the watch script
+had not guarded against. It was not taken up, since main had moved on to
+commit 6b3e5e8 (clean-signoff-12).

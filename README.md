@@ -11,95 +11,77 @@ and an east egress strip. It is built in ASAP7 at 1.0 GHz with 28 SRAM macros, o
 
 <img src="runs/cre_top_route.png" width="260" alt="cre_top routed">
 
-The picture is the routed top of run top-eco-2 with its four slices (the flow's final routing
-image, reduced to 128 colours).
+The picture is the routed top of run clean-signoff-10 (commit e971393) with its four slices, after
+its second repair round (the flow's final routing image, reduced to 128 colours with ImageMagick).
 
 ## Status
 
-The design is **not signed off**. The latest finished build of record is run clean-signoff-4, a
-clean `make signoff` of commit 5987e35, in which both levels gave SIGNOFF PASS and the project's
-own checks missed four targets (in bold below). runs/history.rst tells how the builds of record
-were reached, and runs/clean_signoff.rst gives each clean build.
-
-Since then, three clean builds of main's flow have each signed off the same slice (2,296.1 um2,
-setup +17.4 ps, hold +3.5 ps, byte for byte the same database), and none has finished its top:
-
-- clean-signoff-6 (commit f6cd0a6) routed its top, and its first repair round was ended by the
-  machine's stop after two restarts on DRT-1231.
-- clean-signoff-7 (commit 417140c) stopped at the top's global route at -188.6 ps, because global
-  placement had split the result allocator over two channels between slices. Main keeps those
-  channels free of logic in global placement (runs/top_channels.rst).
-- clean-signoff-8 (commit b37ddfd) routed its top to 0 violations. Read flat before its repair
-  rounds, it misses the clk insertion (609.9 ps) and spread (121.3 ps, and 159.6 ps for scan_clk in
-  scan shift), which the rounds cannot change, so it was stopped in its first round. Main chooses
-  the slice taps so that the far slice is no longer 34 ps late: routed in trial top-tap-1, clk
-  came to 556.2 ps of insertion and 85.4 ps of spread at SS (77.3 ps at FF), and only scan_clk in
-  scan shift still spreads over 100 ps (102.8 and 126.3 ps), from the early AXI branch. Five slice scan
-  output ports kept 344 to 472 ps of slew after its first repair, and moving their port buffers
-  beside the pins moved the clock tree's level by 35 ps (trial top-ports-1), so that is not in
-  the flow.
+The design is **not signed off**. The latest clean build, run clean-signoff-10 (a clean
+`make signoff` of commit e971393 from an empty build folder), gave SIGNOFF PASS at cre_slice and
+SIGNOFF FAIL at cre_top, on three sign-off items that its repair rounds could not see: hold in scan
+shift at SS on 24 AXI write-data inputs (-17.0 ps), slew at SS on one net that a repair round had
+repeated with the weakest delay cell (416.7 ps against 320), and clock pin slew at TT on one
+register (60.5 ps against 60). Main's flow has fixes for the first two (commits 4ae72d7 and
+6b3e5e8, the second not yet run), and the third is open. The only build with SIGNOFF PASS at both
+levels is still clean-signoff-4 (commit 5987e35), whose own checks missed the clock, hold-buffer
+and utilization targets that main's flow now meets. runs/clean_signoff.rst gives every clean build,
+runs/history.rst how they were reached.
 
 ## Targets and results
 
 The table gives each target of the Heimaey-CRE statement of work (Requirements) against the
-measured figure. The measured column is that of run clean-signoff-4 (commit 5987e35) unless the
-run column names another.
+measured figure of run clean-signoff-10 (commit e971393) unless the run column names another.
+Figures in bold miss their target.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| contribution throughput | 990 flits per kcycle or more | 1000 | top-signoff-1 (bench on the frozen RTL, ce1175e) |
-| result throughput | 990 flits per kcycle or more | 1000 | top-signoff-1 (ce1175e) |
-| first result latency | 14 cycles or less | 12 | top-signoff-1 (ce1175e) |
-| setup at SS, slice | 0 ps or more | +11.7 ps (sign-off) | clean-signoff-4 (5987e35) |
-| hold at FF, slice | 0 ps or more | +4.4 ps (sign-off) | clean-signoff-4 (5987e35) |
-| setup at SS, top | 0 ps or more | +15.0 ps (sign-off), +11.9 ps flat | clean-signoff-4 (5987e35) |
-| hold at FF, top | 0 ps or more | +6.2 ps (sign-off); flat +6.2 ps in func, +0.8 ps in scan_shift | clean-signoff-4 (5987e35) |
-| clock insertion, clk | 595 ps or less | **656.4 ps** at SS (438.2 ps at FF), flat | clean-signoff-4 (5987e35) |
-| clock insertion, axi_clk | 714 ps or less | 526.4 ps at SS, flat | clean-signoff-4 (5987e35) |
-| clock arrival spread, flat | 100 ps or less | clk 92.4 ps at SS and 82.0 ps at FF, axi_clk 17.2 ps at SS; scan_clk in scan_shift **147.2 ps** at SS and **108.0 ps** at FF | clean-signoff-4 (5987e35) |
-| slew at every pin, flat | 320 ps or less (Liberty) | **472.4 ps** at scan_out[11], five slice scan output ports over at SS after the first repair round's repair (139 pins before it); the slice inputs' 554.1 ps of flat-electrical-1 are gone | clean-signoff-8 before its rounds (b37ddfd), runs/clean_signoff.rst, section 11 |
-| channels between partitions | 12 um or less | 9.98 to 10.03 um | clean-signoff-4 (5987e35) |
-| hold buffer area | under 10% of cell area | **13.30%** over the top and four slices | clean-signoff-4 (5987e35) |
-| SLVT share | 28% of cells or less | 8.7% over the top and four slices | clean-signoff-4 (5987e35) |
-| partition utilization | 52%, routed within 48% to 56% | **57.6%** routed (52.7% placed) | clean-signoff-4 (5987e35) |
-| scan chain length | 600 flops or less | 301 in the slice, 511 at the top | slice-route-5, top-final-3 |
-| scan shift, every chain | flushes | 40 chains, 14,994 flops | clean-signoff-4 (5987e35) |
-| static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91%, top 0.947%, both 2.86% (VDD) | clean-signoff-4 (5987e35) |
-| power at TT, workload | | 291.5 mW with slices and memories, 60.1 mW a slice | clean-signoff-4 (5987e35) |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 100% | ci-rtlfix-2 (runs/bench_mutants.rst) |
-| die area | slice 7,450 um2, top 73,110 um2 | 7,446.3 and 73,101.0 um2 | clean-signoff-4 (5987e35) |
+| contribution throughput | 990 flits per kcycle or more | 1000 | clean-signoff-10 sign-off bench (e971393) |
+| result throughput | 990 flits per kcycle or more | 1000 | clean-signoff-10 (e971393) |
+| first result latency | 14 cycles or less | 12 | clean-signoff-10 (e971393) |
+| setup at SS, slice | 0 ps or more | +17.4 ps (sign-off) | clean-signoff-10 (e971393) |
+| hold at FF, slice | 0 ps or more | +3.5 ps (sign-off) | clean-signoff-10 (e971393) |
+| setup at SS, top | 0 ps or more | +3.9 ps (sign-off), +3.9 ps flat | clean-signoff-10 (e971393) |
+| hold, top | 0 ps or more | +6.4 ps at FF (sign-off); **-17.0 ps** at SS in scan shift (sign-off), **-19.0 ps** flat, 24 AXI write-data inputs; flat at FF +0.2 ps in both modes | clean-signoff-10 (e971393) |
+| clock insertion, clk | 595 ps or less | 570.7 ps at SS, 408.7 ps at FF, flat | clean-signoff-10 (e971393) |
+| clock insertion, axi_clk | 714 ps or less | 535.1 ps at SS, flat | clean-signoff-10 (e971393) |
+| clock arrival spread, flat | 100 ps or less | clk 77.7 ps at SS and 79.0 ps at FF, axi_clk 19.4 ps; scan_clk in scan shift 77.7 ps at SS and 95.7 ps at FF | clean-signoff-10 (e971393) |
+| clock pin slew at TT | 60 ps or less (sign-off) | **60.5 ps** at one register (u_ingress_queue.recent_slot[0][1]) | clean-signoff-10 (e971393) |
+| slew at every pin, flat | 320 ps or less (Liberty) | **416.7 ps**, three pins of one net at SS (wire12877, a repair round's HB1xp67 repeater); the scan output ports now pass | clean-signoff-10 (e971393) |
+| channels between partitions | 12 um or less | 9.98 to 10.03 um | clean-signoff-10 (e971393) |
+| hold buffer area | under 10% of cell area | 5.61% over the top and four slices | clean-signoff-10 (e971393) |
+| SLVT share | 28% of cells or less | 12.8% over the top and four slices | clean-signoff-10 (e971393) |
+| partition utilization | 52%, routed within 48% to 56% | 55.8% routed | clean-signoff-10 (e971393) |
+| scan chain length | 600 flops or less | 301 in the slice, 511 at the top | clean-signoff-10 (e971393) |
+| scan shift, every chain | flushes | the slice's 6 chains (1,806 flops) and the top's 40 with the slices' (14,994 flops) | clean-signoff-10 (e971393) |
+| static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91%, top 0.95%, both 2.87% | clean-signoff-10 (e971393) |
+| power at TT, workload | | 296.2 mW with slices and memories, 60.5 mW a slice | clean-signoff-10 (e971393) |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 100% | clean-signoff-10 (e971393) |
+| DRC and LVS | clean | clean at both levels | clean-signoff-10 (e971393) |
+| die area | slice 7,450 um2, top 73,110 um2 | 7,446.3 and 73,101.0 um2 | clean-signoff-10 (e971393) |
 
 Flat figures come from scripts/flat_timing.tcl and scripts/check_targets.py on the sign-off
-parasitics of both levels. signoff/pending gives the cause of each miss.
+netlists and parasitics of both levels (`make own-checks` inside `make signoff`). signoff/pending
+gives the cause of each miss.
 
 ## Closed and open
 
-Closed in clean-signoff-4: both levels' sign-off (SIGNOFF PASS, 27 checks at the slice and 29
-at the top, DRC and LVS clean), flat setup and hold in both modes at SS and FF, throughput and
-latency, the axi_clk insertion, channels, SLVT share, scan, IR drop and coverage. The testbench
-now drives every reset in every cycle of a transfer between clocks and holds AXI responses off on
-both channels, with 100% of lines and branches at both levels (runs/bench_mutants.rst).
+Closed in clean-signoff-10: the slice's sign-off (SIGNOFF PASS, 28 checks), and at the top its
+DRC, LVS, IR drop, power, bench, coverage and mutants, the clock insertion and spread of every clock
+at SS and FF in both modes, hold buffer area, SLVT share, slice utilization, channels and scan. The
+testbench drives every reset in every cycle of a transfer between clocks and holds AXI responses
+off on both channels, with 100% of lines and branches at both levels (runs/bench_mutants.rst).
 
 Open, each with its cause in signoff/pending:
 
-- clk insertion, 656.4 ps at SS against 595 ps (clean-signoff-4);
-- clk and scan_clk spread, 147.2 ps at SS and 108.0 ps at FF against 100 ps (clean-signoff-4);
-- hold buffer area, 13.30% against 10% (clean-signoff-4);
-- slice utilization, 57.6% against 56% (clean-signoff-4);
-- slew at every pin, flat: 554.1 ps at slice inputs (flat-electrical-1, since removed by the top's
-  slew limit), and 344 to 472 ps at five slice scan output ports after clean-signoff-8's first
-  repair (run clean8-dry-1);
-- the slice's port budgets in scan shift, not rebalanced against flat timing (port-budgets-dry-1).
-
-Read before its repair rounds, the routed top of clean-signoff-8 (commit b37ddfd, run
-clean8-dry-1) has a hold buffer share of 5.80%, a slice utilization of 55.8% and an SLVT share of
-12.8%, all within their limits, and misses clk insertion (609.9 ps at SS) and spread (121.3 ps at
-SS, 124.3 ps at FF; scan_clk 159.6 and 168.9 ps in scan shift). Two causes show in that reading: the
-southmost slice's tap hung on the tree root's own net, and the axi_clk registers landed before
-the core registers although the tree stage had put their gate on its aim. The slice's own registers
-spread over 46 ps behind its pin, so the slice pins must land within about 44 ps of each other
-after routing (Heimaey-CRE Implementation Specification, section 7.2). Only the own checks of a
-finished build of main close these rows.
+- the top's sign-off (SIGNOFF FAIL in clean-signoff-10): hold in scan shift at SS on the AXI
+  write-data inputs, whose repair main's flow now makes in the slow round (shown in run
+  shift-hold-1, not yet in a build); slew at SS on one repair-round repeater, for which main's
+  rounds keep the delay cells to hold repair (not yet run); clock pin slew at TT, 60.5 ps on one
+  register behind a leaf that the rounds strengthened twice (not yet fixed);
+- the slice's port budgets, not rebalanced against flat timing: nine groups short in clean-signoff-10
+  (result_data hold by 72 ps in func and scan shift, scan_out setup by 290 ps in func);
+- a clean build of main's flow with both fixes (clean-signoff-12) is under way
+  (runs/clean_signoff.rst, section 15).
 
 ## Tools and setup
 
