@@ -5,17 +5,20 @@ Heimaey-CRE Flat Results
 1. Build
 ========
 
-The figures below are to be read from the build of record. The latest clean
-build, run clean-signoff-8 (commit b37ddfd), was stopped in its top's first
-repair round, since its routed top missed the clock targets that the rounds
-cannot change (runs/clean_signoff.rst, section 11), so the cells of its top
-stay "not yet measured" and its readings before the rounds are given
-beside them where they exist. It builds
+The figures below are those of run clean-signoff-10, a clean `make
+signoff` of commit e971393 from an empty build folder (runs/clean_signoff.rst,
+section 13). Its slice gave SIGNOFF PASS and its top SIGNOFF FAIL on three
+items: hold in scan shift at SS on 24 AXI write-data inputs, slew at SS on
+one net, and clock pin slew at TT on one register. The design is therefore
+not signed off, and these are the figures of the latest finished build of
+main's flow. It builds
 both levels with main's flow (SLVT clock trees, the slice's scan order by
 leaf, the rebalanced slice port budgets in the flow, the split clock gates,
 early taps with repeated tap wires, the repeated wire from the clock port to
-the tree's root, the 320 ps slew limit at the top and the channels between
-slices kept free of logic in global placement).
+the tree's root, the 320 ps slew limit at the top, the channels between
+slices kept free of logic in global placement, the AXI clock gate aimed
+55 ps after the core registers and buffer chains at far output ports in the
+repair rounds).
 The slice's final database is that of its one repair round
 (results/asap7/cre_slice/eco_1/6_final.odb) and the top's that of its second
 (results/asap7/cre_top/eco_2/6_final.odb).
@@ -30,11 +33,9 @@ not measure are judged by scripts/check_targets.py on the final databases
 and the flat reports, and the clock budget is read by
 scripts/clock_budget.tcl (`make clock-budget`).
 
-A cell marked "not yet measured" is one that the run had not written when
-this report was last filled. The slice's figures come from its sign-off in
-that run, which passed every check (runs/clean_signoff.rst, section 11).
-Its setup slack is +17.4 ps at SS and its hold slack +3.5 ps at FF, timed
-alone.
+The slice's figures come from its sign-off in that run, which passed every
+check. Its setup slack is +17.4 ps at SS and its hold slack +3.5 ps at FF,
+timed alone.
 
 2. Setup and Hold
 =================
@@ -45,10 +46,10 @@ The worst slack of each mode and corner is given below, across both levels.
 Mode        Corner  Setup WNS           Setup endpoints     Hold WNS            Hold endpoints
                                         under 0                                 under 0
 ==========  ======  ==================  ==================  ==================  ==================
-func        SS      not yet measured    not yet measured    not yet measured    not yet measured
-func        FF      not yet measured    not yet measured    not yet measured    not yet measured
-scan_shift  SS      not yet measured    not yet measured    not yet measured    not yet measured
-scan_shift  FF      not yet measured    not yet measured    not yet measured    not yet measured
+func        SS      +3.9 ps             0                   +26.3 ps            0
+func        FF      +228.8 ps           0                   +0.2 ps             0
+scan_shift  SS      +3,201.4 ps         0                   -19.0 ps            24
+scan_shift  FF      +3,477.9 ps         0                   +0.2 ps             0
 ==========  ======  ==================  ==================  ==================  ==================
 
 The worst paths through a slice pin are listed below, setup at SS and hold
@@ -57,9 +58,14 @@ at FF in func.
 =========  ==================  ===============================================  ==================
 Check      Slack               Path                                             Slice pin
 =========  ==================  ===============================================  ==================
-setup, SS  not yet measured    not yet measured                                 not yet measured
-hold, FF   not yet measured    not yet measured                                 not yet measured
+setup, SS  +82.2 ps            u_match.update_result[3] to                      update_result[3]
+                               u_slice0/update_result_q[3]                      of u_slice0
+hold, FF   +0.2 ps             u_slice0/result_data[31] to                      result_data[31]
+                               u_egress.out_data[31]                            of u_slice0
 =========  ==================  ===============================================  ==================
+
+How each of these slacks divides between the top and the slice was not
+derived for this run.
 
 The flat electrical check (scripts/flat_electrical.tcl, for slew,
 capacitance and fanout across both levels) is written to electrical.rpt of
@@ -69,8 +75,8 @@ is listed below.
 ==========  ======  ==================
 Mode        Corner  Pins over a limit
 ==========  ======  ==================
-func        SS      not yet measured
-func        FF      not yet measured
+func        SS      3
+func        FF      0
 ==========  ======  ==================
 
 3. Clocks
@@ -83,35 +89,19 @@ The figures are listed below in ps.
 ==================  ======  =========  ==================  ==================
 Clock               Corner  Limit      Insertion           Spread
 ==================  ======  =========  ==================  ==================
-clk                 SS      595, 100   not yet measured    not yet measured
-clk                 FF      595, 100   not yet measured    not yet measured
-axi_clk             SS      714, 100   not yet measured    not yet measured
-axi_clk             FF      714, 100   not yet measured    not yet measured
-scan_clk            SS      100        not yet measured    not yet measured
-scan_clk            FF      100        not yet measured    not yet measured
+clk                 SS      595, 100   570.7               77.7
+clk                 FF      595, 100   408.7               79.0
+axi_clk             SS      714, 100   535.1               19.4
+axi_clk             FF      714, 100   330.8               17.8
+scan_clk            SS      100        570.7               77.7
+scan_clk            FF      100        408.7               95.7
 ==================  ======  =========  ==================  ==================
 
-The routed top of clean-signoff-8 (commit b37ddfd) was read before its
-repair rounds, with the flow's own extraction of the top and the slice's
-sign-off parasitics of the same run (run clean8-dry-1,
-runs/clean_signoff.rst, section 11). That reading is listed below in ps.
-The rounds move no clock tap, so it stands for the clocks of that build.
-
-==================  ======  ===========  ===========
-Clock               Corner  Insertion    Spread
-==================  ======  ===========  ===========
-clk                 SS      609.9        121.3
-clk                 FF      444.1        124.3
-axi_clk             SS      469.5        19.3
-axi_clk             FF      293.0        17.8
-scan_clk            SS      609.9        159.6
-scan_clk            FF      444.1        168.9
-==================  ======  ===========  ===========
-
-The clk figures miss because u_slice3's clk pin arrives 65 ps after
-u_slice0's at SS, its tap hanging on the tree root's own net. scan_clk
-spreads wider in scan shift because the axi_clk registers (450.2 to
-469.5 ps) land before the core registers (from 488.6 ps).
+The figures are those of scripts/check_targets.py in the run's own checks.
+The spread of scan_clk at FF (95.7 ps) is the closest to its limit: the
+axi_clk registers still come about 17 ps (95.7 less clk's 79.0 ps) before
+the earliest core register there, while at SS they lie inside the core's range. Earlier builds'
+readings are in runs/clean_signoff.rst.
 
 The clock budget of each slice and of the top's memories is given in the
 Heimaey-CRE Integration Notes (section 5).
@@ -126,18 +116,18 @@ levels add, and their sum per rail is held to 3%, as listed below.
 ==========  ==================  ==================  ==================
 Rail        Slice (2.0%)        Top (1.0%)          Sum (3.0%)
 ==========  ==================  ==================  ==================
-VDD         1.91%               not yet measured    not yet measured
-VSS         1.78%               not yet measured    not yet measured
+VDD         1.91%               0.95%               2.87%
+VSS         1.78%               0.91%               2.69%
 ==========  ==================  ==================  ==================
 
 Power at TT is that of the testbench's workload run, read by each level's
 sign-off on its final netlist and parasitics, as listed below.
 
 ==========================================  ==================
-Power at TT, workload                       clean-signoff-8
+Power at TT, workload                       clean-signoff-10
 ==========================================  ==================
 each slice                                  60.5 mW
-top with four slices and memories           not yet measured
+top with four slices and memories           296.2 mW
 ==========================================  ==================
 
 5. Cells and Floorplan
@@ -148,18 +138,19 @@ Implementation Specification (sections 6.1 and 10). The figures are listed
 below.
 
 ==========================================  ===============  ==================  ==================
-Figure                                      Limit            clean-signoff-8     clean-signoff-8,
+Figure                                      Limit            clean-signoff-10    clean-signoff-8,
                                                                                  top before its
                                                                                  repair rounds
 ==========================================  ===============  ==================  ==================
-SLVT share of cells, top and four slices    28% or less      not yet measured    12.8%
-hold buffer share of cell area              under 10%        not yet measured    5.80%
-slice utilization, routed                   48% to 56%       55.82%              55.8%
-channels between slices                     12 um or less    not yet measured    9.98 to 10.03 um
+SLVT share of cells, top and four slices    28% or less      12.8%               12.8%
+hold buffer share of cell area              under 10%        5.61%               5.80%
+slice utilization, routed                   48% to 56%       55.8%               55.8%
+channels between slices                     12 um or less    9.98 to 10.03 um    9.98 to 10.03 um
 ==========================================  ===============  ==================  ==================
 
-The last column was read by scripts/check_targets.py on the top's routed
-database before its repair rounds and the slice's final database (run
+The clean-signoff-10 column is that of scripts/check_targets.py in the
+run's own checks. The last column was read by the same script on
+clean-signoff-8's routed top before its repair rounds and the slice's final database (run
 clean8-dry-1, runs/clean_signoff.rst, section 11). The top then had 41,881
 cells of 6,578 um2 with 490 um2 of hold buffers, and each slice 17,676
 cells of 2,296 um2 with 106 um2.
@@ -174,7 +165,7 @@ below.
 Level       DRC                 LVS
 ==========  ==================  ==================
 cre_slice   0 violations        pass
-cre_top     not yet measured    not yet measured
+cre_top     0 violations        pass
 ==========  ==================  ==================
 
 The DRC deck ran on 36 of the slice's 80 windows, which the sign-off draws,
@@ -193,6 +184,8 @@ to or from a memory pin, and the hold repair at the memory inputs, is
 therefore an estimate. So are the memories' share of the power at TT and
 the memory currents of the IR drop analysis, which are set by rule.
 
-The slice's scan shift budgets are not rebalanced against flat timing
+The top's sign-off missed three items in this run (section 1), and the
+slice's port budgets, checked by scripts/port_budgets.py, are short in nine
+groups. The slice's scan shift budgets are not rebalanced against flat timing
 (Heimaey-CRE Integration Notes, section 13). The credit loop of the result
 link is derived from the pipeline and was not measured.

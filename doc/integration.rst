@@ -14,12 +14,14 @@ behaviour are specified in the Heimaey-CRE Interface Specification, and its
 implementation in the Heimaey-CRE Implementation Specification.
 
 The views are handed over from the build of record. The latest clean
-build, run clean-signoff-8 (commit b37ddfd), was stopped in its top's first
-repair round, since its routed top missed the clock targets that the rounds
-cannot change, so no top view of main's flow is handed over yet. Every
-measured figure below names the run that made it. A cell marked "not yet measured" is one that the run had not
-written when these notes were last filled. The README gives the sign-off
-status of the block.
+build, run clean-signoff-10 (commit e971393), finished both levels: its
+slice passed sign-off and its top failed it on three items (hold in scan
+shift at SS on 24 AXI write-data inputs, slew at SS on one net, clock pin
+slew at TT on one register), so the block is not signed off and its views
+are not handed over as signed off. Every measured figure below names the
+run that made it. A cell marked "not yet measured" is one that the run had
+not written when these notes were last filled. The README gives the
+sign-off status of the block.
 
 2. Hand-off Views
 =================
@@ -89,17 +91,18 @@ axi_phase (section 9). Scan shift runs on clk at 200 MHz (scan_clk).
 The limits are given below. Insertion is counted from the clk pin to every
 register and memory clock pin, and spread is the largest difference of late
 arrival within one clock, both read flat over the top and its four slices.
-The figures of run clean-signoff-8 come from flat timing
-(scripts/flat_timing.tcl) on the sign-off parasitics of both levels.
+The figures of run clean-signoff-10 come from flat timing
+(scripts/flat_timing.tcl, scripts/check_targets.py) on the sign-off
+parasitics of both levels.
 
 ==========================================  ===========  ==================  ==================
 Figure                                      Limit        SS                  FF
 ==========================================  ===========  ==================  ==================
-clk insertion                               595 ps       not yet measured    not yet measured
-axi_clk insertion                           714 ps       not yet measured    not yet measured
-clk spread                                  100 ps       not yet measured    not yet measured
-axi_clk spread                              100 ps       not yet measured    not yet measured
-scan_clk spread in scan shift               100 ps       not yet measured    not yet measured
+clk insertion                               595 ps       570.7 ps            408.7 ps
+axi_clk insertion                           714 ps       535.1 ps            330.8 ps
+clk spread                                  100 ps       77.7 ps             79.0 ps
+axi_clk spread                              100 ps       19.4 ps             17.8 ps
+scan_clk spread in scan shift               100 ps       77.7 ps             95.7 ps
 ==========================================  ===========  ==================  ==================
 
 5. Clock Budget
@@ -117,29 +120,36 @@ Slice       clk pin           latest register   mean register     earliest      
                                                                   register          the pin
 ==========  ================  ================  ================  ================  ================
 budget      269 +- 10         552                                 490               273
-u_slice0    not yet measured  not yet measured  not yet measured  not yet measured  not yet measured
-u_slice1    not yet measured  not yet measured  not yet measured  not yet measured  not yet measured
-u_slice2    not yet measured  not yet measured  not yet measured  not yet measured  not yet measured
-u_slice3    not yet measured  not yet measured  not yet measured  not yet measured  not yet measured
+u_slice0    277.5             549.0             521.8             502.8             271.5
+u_slice1    275.2             555.8             528.6             509.7             280.5
+u_slice2    290.7             570.7             543.5             524.5             280.0
+u_slice3    280.5             560.9             533.8             514.8             280.4
 ==========  ================  ================  ================  ================  ================
 
 The top's own registers and memory clock pins are listed below for clk at SS
 in func, in ps.
 
 =================================================  ================  ================
-Pins                                               Budget            clean-signoff-8
+Pins                                               Budget            clean-signoff-10
 =================================================  ================  ================
-top registers, latest                              550               not yet measured
-top registers, mean                                515               not yet measured
-top registers, earliest                            480               not yet measured
-state table, low half (rclk, wclk)                 480 to 550        not yet measured
-state table, high half (rclk, wclk)                480 to 550        not yet measured
-descriptor memory (clk)                            480 to 550        not yet measured
-peer table memory (clk)                            480 to 550        not yet measured
-axi_clk registers, latest                          at most 550       not yet measured
+top registers, latest                              550               564.0
+top registers, mean                                515               529.0
+top registers, earliest                            480               493.0
+state table, low half (rclk, wclk)                 480 to 550        524.3, 523.5
+state table, high half (rclk, wclk)                480 to 550        539.1, 539.1
+descriptor memory (clk)                            480 to 550        526.3
+peer table memory (clk)                            480 to 550        536.6
+axi_clk registers, latest                          at most 550       535.1
 =================================================  ================  ================
 
-The same tables at FF and for scan_clk in scan shift are written to
+The figures are those of `make clock-budget` on run clean-signoff-10's
+sign-off netlists and parasitics. u_slice0's and u_slice1's clk pins lie
+within the budget's 269 +- 10 ps, u_slice3's 1.5 ps and u_slice2's 11.7 ps
+after it; the slices' latest register lies up to 7.5 ps after the 273 ps
+behind the pin, and the top registers lie 13 to 14 ps after their budget.
+The latest register (u_slice2's, 570.7 ps) is thus 18.7 ps over the
+budget's 552 ps, while the insertion stays within 595 ps. The same tables at FF and
+for scan_clk in scan shift are written to
 build/checks/clock_budget/MODE_CORNER/clock_budget.rpt.
 
 The routed top of clean-signoff-6, read before its repair rounds with the
@@ -210,19 +220,27 @@ scripts/flat_timing.tcl (port_budget.rpt), setup at SS and hold at FF.
 
 ===============  ====  ======  ======  ======  ==================  ==================
 Group            Bits  Dir.    Setup   Hold    Flat setup slack    Flat hold slack
-                                               (clean-signoff-8)   (clean-signoff-8)
+                                               (clean-signoff-10)  (clean-signoff-10)
 ===============  ====  ======  ======  ======  ==================  ==================
-contrib_*        136   in      350 ps  0 ps    not yet measured    not yet measured
-update_*         9     in      410 ps  0 ps    not yet measured    not yet measured
-result_read      1     in      470 ps  0 ps    not yet measured    not yet measured
-result_index     6     in      390 ps  0 ps    not yet measured    not yet measured
-result_data      128   out     350 ps  -37 ps  not yet measured    not yet measured
+contrib_*        136   in      350 ps  0 ps    +353.2 ps           +33.0 ps
+update_*         9     in      410 ps  0 ps    +82.2 ps            +92.6 ps
+result_read      1     in      470 ps  0 ps    +203.2 ps           +165.1 ps
+result_index     6     in      390 ps  0 ps    +341.6 ps           +98.0 ps
+result_data      128   out     350 ps  -37 ps  +579.7 ps           +0.2 ps
 rst_n            1     in      350 ps  0 ps
 scan_en,         7     in      350 ps  0 ps
 scan_in[5:0]
 scan_out[5:0]    6     out     350 ps  0 ps
 clk              1     in      -       -                           clock budget, section 5
 ===============  ====  ======  ======  ======  ==================  ==================
+
+The slack columns are the worst over the four copies in func. On the same
+run scripts/port_budgets.py, which compares each budget with what flat
+timing leaves at both sides of the boundary, found nine budgets too
+optimistic, among them result_data's hold (-72 ps needed in func and scan
+shift), update_*'s setup (540 ps needed) and scan_out's setup in func
+(640 ps needed). These budgets are not yet rebalanced, and no slice has been
+signed off with new ones (signoff/pending, slice_port_budgets).
 
 contrib_* holds contrib_valid, contrib_slot[6:0] and contrib_data[127:0], and
 update_* holds update_valid, update_first, update_last and
@@ -247,13 +265,13 @@ memory and 6 mW for each single-port memory, which is 18 mW at the top and
 18 mW in each slice. The figures are listed below.
 
 =======================================  ================  ==================
-Figure                                   Budget            clean-signoff-6
+Figure                                   Budget            clean-signoff-10
 =======================================  ================  ==================
-static IR drop, top                      1.0%              not yet measured
+static IR drop, top                      1.0%              0.95% (VDD), 0.91% (VSS)
 static IR drop, slice                    2.0%              1.91% (VDD), 1.78% (VSS)
-static IR drop, sum                      3.0%              not yet measured
+static IR drop, sum                      3.0%              2.87% (VDD), 2.69% (VSS)
 power at TT, workload, each slice                          60.5 mW
-power at TT, workload, block                               not yet measured
+power at TT, workload, block                               296.2 mW
 =======================================  ================  ==================
 
 The slice's drop is read with its M6 supply pins as ideal sources, and the

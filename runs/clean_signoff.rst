@@ -741,3 +741,15 @@ then killed by the kernel's out-of-memory handler at 23.5 GB, during
 clean-signoff-10's top sign-off and flat checks, which the watch script
 had not guarded against. It was not taken up, since main had moved on to
 commit 6b3e5e8 (clean-signoff-12).
+
+
+15. The twelfth run (clean-signoff-12)
+--------------------------------------
+
+A clone of commit e4eac7f (main with commits 4ae72d7 and 6b3e5e8: the AXI
+inputs' shift hold repaired in the slow round, the AXI gate aimed 65 ps
+late, and the delay cells kept to hold repair in the rounds) and an empty
+build folder started `make signoff` at 23:12. A whole build takes longer
+than the rest of the session, so it is to be taken up with `make
+signoff-continue` in its clone. The clock pin slew at TT of
+clean-signoff-10 is not addressed in it.
