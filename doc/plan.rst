@@ -534,7 +534,9 @@ order:
    nearest the mean arrival of the core registers. The insertion taken for
    a slice is the mean of the minimum and maximum clock tree path of its
    slow view plus 20 ps, so that its pin is tapped 20 ps early, and that of
-   the AXI gate is measured to its registers. The choice is tried up to four times with the lag that the
+   the AXI gate is measured to its registers. The AXI gate aims 65 ps after
+   the mean (::axi_tap_lag_ps), since routing moves the core tree later than
+   its estimate and the short AXI branch earlier. The choice is tried up to four times with the lag that the
    last try measured, and the nearest try is kept. Each micron from the
    net's driver to the pin counts as 0.25 ps in the choice, since the
    measured lag already holds the wire's delay (run top-tap-1). The wire from the tap
@@ -554,9 +556,9 @@ that was chosen for it on estimated wires.
 Each memory clock pin of the top sits on a register leaf and has no insertion
 of its own. A memory clock pin that arrives later than the registers feeding
 it adds to its 55 ps hold at FF, and one that arrives earlier takes from the
-setup of its inputs. The axi_clk registers land on the mean arrival of the
-core registers, because the AXI and core domains exchange their request and
-acknowledge as single-cycle synchronous paths.
+setup of its inputs. The axi_clk registers land near the mean arrival of the
+core registers after routing, because the AXI and core domains exchange their
+request and acknowledge as single-cycle synchronous paths.
 
 7.2 Clock Budget
 ----------------
@@ -611,7 +613,14 @@ Their latest arrival must also stay within the range of the core registers,
 which the spread of scan_clk needs. At the tree stage the AXI gate's clock
 pin came 10.7 ps after its aim (329.5 ps against 318.8 ps, clean-signoff-6),
 and the routed AXI registers came out at 517.7 to 532.5 ps against
-M = 538.2 ps (clean-signoff-5).
+M = 538.2 ps (clean-signoff-5). Aimed at the mean, they routed 40 to 60 ps
+before the core registers in clean-signoff-8 and trial top-tap-1; aimed
+55 ps after it, they came to 515.7 to 535.1 ps against the top registers'
+493.0 to 564.0 ps at SS, and scan_clk spread over 77.7 ps at SS and 95.7 ps
+at FF (clean-signoff-10). Main aims 65 ps after the mean, which no build
+has yet routed. The later AXI registers clock after the edge from which
+scan shift times the AXI inputs, so the slow repair round repairs those
+inputs' hold against it (flow/common/eco.tcl, ECO_SHIFT_HOLD_INPUTS).
 
 In scan_shift every clock gate is open and scan_clk reaches every register
 of the design from the clk pin through the same tree, the AXI registers
