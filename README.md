@@ -130,7 +130,8 @@ run writes its views, so paths into and out of the slices are not judged (runs/c
 
 CI's own run of commit 294b505, the whole `.ci/run` with the top's synthesis and early check,
 passed in 1,083 s (18.1 minutes), within the aim of 20 minutes. Held to four cores at nice 19
-beside the top's detailed routing, the script of commit 06bf7f7 passed in 1,106 s (run ci-full-3).
+beside a top build, the script passed in 1,106 s for commit 06bf7f7 (run ci-full-3) and in 978 s
+for commit 68ad260 (run ci-full-4).
 An earlier measurement on four cores took 36.3 minutes (run ci-full-1, commit 68d7cd0), of
 which the sign-off's checks of both levels took about 17 (the top's mutants 14.9), the slice flow
 with its gate and early check about 15.5, and the top's synthesis and early check 3.7.
