@@ -753,3 +753,7 @@ build folder started `make signoff` at 23:12. A whole build takes longer
 than the rest of the session, so it is to be taken up with `make
 signoff-continue` in its clone. The clock pin slew at TT of
 clean-signoff-10 is not addressed in it.
+
+CI's whole script of commit 68ad260 (main with documents only changed since
+e4eac7f) ran in a clone with an empty HOME, at nice 19 on four cores beside
+this build's slice and top flow, and passed in 978 s (run ci-full-4).
