@@ -20,13 +20,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The fake register files have a typical view only, used at every corner.
-# Only the late check is derated, since an early derate below 1 would shrink
-# their hold requirement.
+# The fake register files have a typical view only, used at every corner, so
+# their figures carry 10% at every corner: access 0.90 early and 1.10 late,
+# and both checks 1.10, the late factor scaling setup and the early factor
+# hold (the library's 50 ps of each become 55 ps).
 set memories [get_lib_cells */fakeregfile_*]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late  1.10 -cell_delay $memories
 set_timing_derate -late  1.10 -cell_check $memories
+set_timing_derate -early 1.10 -cell_check $memories
 
 #-------------------------------------------------------------------------------
 # Boundary drive and load

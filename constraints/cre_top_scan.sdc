@@ -23,13 +23,22 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The platform's memories have a typical view only, so their delays carry
-# 10% at every corner in place of the 5% above, and their setup checks 10%
-# more.
-foreach macro {fakeregfile_128x64 fakeram7_64x256 fakeram_256x64} {
+# The platform's memories have a typical view only, so their figures carry
+# 10% at every corner in place of the 5% above: access 0.90 early and 1.10
+# late, and both checks 1.10, the late factor scaling setup and the early
+# factor hold (the library's 50 ps of each become 55 ps). The slices' result
+# buffers (fakeregfile_64x64) are linked only where the slices' netlists are
+# read with the top, in flat timing, where no cre_slice Liberty is loaded;
+# elsewhere each slice is its timing view, written under its own derates.
+set memories {fakeregfile_128x64 fakeram7_64x256 fakeram_256x64}
+if {[llength [get_lib_cells -quiet */cre_slice]] == 0} {
+  lappend memories fakeregfile_64x64
+}
+foreach macro $memories {
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
   set_timing_derate -cell_delay -late  1.10 [get_lib_cells */$macro]
   set_timing_derate -cell_check -late  1.10 [get_lib_cells */$macro]
+  set_timing_derate -cell_check -early 1.10 [get_lib_cells */$macro]
 }
 
 #-------------------------------------------------------------------------------
