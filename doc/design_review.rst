@@ -90,11 +90,11 @@ R2-5    A release meant for chunk 40 of slot 9      high      A release names sl
 
 Top sign-off timing is the slack check of the top's sign-off on its routed
 database, at SS and FF in both modes, which times every path of the
-descriptor, reset and egress stages. It last passed in run clean-signoff-4
-(commit 5987e35, the frozen RTL) with setup +15.0 ps and hold +6.2 ps. The
-RTL change after freeze in cre_egress (runs/rtl_freeze.rst) has not been
-timed on a routed top yet, because run clean-signoff-7 stopped at global
-route (runs/clean_signoff.rst, section 10).
+descriptor, reset and egress stages. Run clean-signoff-10 (commit e971393,
+with the RTL change after freeze in cre_egress, runs/rtl_freeze.rst) timed
+the routed top with setup +3.9 ps at SS and hold +6.4 ps at FF in
+functional mode. Its slack check failed on hold in scan shift at SS,
+-17.0 ps on 24 s_axi_wdata inputs, none of them a path of those stages.
 
 The review also noted two estimates close to their limits without a failing
 case. The table below gives the run that measured each.
@@ -103,10 +103,10 @@ case. The table below gives the run that measured each.
 Item                              At review       Measured                                Covered by
 ================================  ==============  ======================================  =========================
 partial sum normalise and write   about 1,020 ps  restructured (Implementation            slice sign-off timing
-stage                             in RVT          Specification, section 5), slice setup  (clean-signoff-4)
-                                                  +11.7 ps at SS
-hold buffers                      about 9% of     13.30% over the top and four slices,    scripts/check_targets.py
-                                  cell area       not met and listed in signoff/pending   (clean-signoff-4)
+stage                             in RVT          Specification, section 5), slice setup  (clean-signoff-10)
+                                                  +17.4 ps at SS
+hold buffers                      about 9% of     5.61% over the top and four slices,     scripts/check_targets.py
+                                  cell area       under the limit of 10%                  (clean-signoff-10)
 ================================  ==============  ======================================  =========================
 
 2. Checks of the Table

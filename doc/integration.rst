@@ -285,8 +285,8 @@ memory view.
 The AXI master runs on clk and follows axi_phase. It treats every clk edge
 that samples axi_phase high as a rising edge of axi_clk, samples the slave's
 outputs only there, and changes its own outputs only there. axi_clk is high
-for 0.5 ns of its 2 ns period, and one period stretches to 3 ns whenever the
-core leaves reset, so the master must not count clk cycles to find the AXI
+for 0.5 ns of its 2 ns period, and one period can stretch to 3 ns whenever
+the core leaves reset, so the master must not count clk cycles to find the AXI
 edges. The slave needs awvalid and wvalid together before it takes a write,
 and all four write strobes set.
 

@@ -235,9 +235,11 @@ The chunk that egress is sending when the commit takes effect is finished with
 the descriptor that egress read for it. A commit needs the descriptor port,
 which egress gives up only between two chunks, so a commit waits while egress
 is held inside a chunk for credits and completes only after the receiver
-returns them. Every flit transferred after the
+returns them. A flit is checked against the job table as it leaves the input
+queue. Every flit transferred after the edge at which the master takes the
 commit's write response is checked against the new entry, so a flit of the old
-tenant is then an isolation violation.
+tenant is then an isolation violation, and for a flit transferred before that
+edge the order is free.
 
 4.5 Rules for Senders and Host
 ------------------------------
@@ -245,9 +247,11 @@ tenant is then an isolation violation.
 The outcomes above are those of a system that keeps the rules below. The
 engine does not check them.
 
-- The chunk numbers of a job rise within each slot.
+- The chunk numbers of a job rise within each slot until the job ends or the
+  core is reset.
 - A peer sends a contribution to a slot only after it has received the result
-  of the previous chunk of that slot, or that chunk has been released.
+  of the previous chunk of that slot, or that result was dropped by the window
+  check, or that chunk has been released.
 - The host releases a chunk only after the previous chunk of its slot has
   completed or been released, and no peer sends the released chunk again.
 - The slot ranges of enabled jobs are disjoint.
@@ -351,8 +355,8 @@ wstrb other than 4'b1111                                write
 address not in the map                                  read or write
 read-only register                                      write
 write-only register                                     read
-commit with enable 1 and peer count outside 2 to 32,    write
-or slot first above slot last
+commit with enable 1 and either a peer count outside    write
+2 to 32 or slot first above slot last
 core reset while the access waits for the core          read or write
 ======================================================  ==============
 
@@ -466,13 +470,15 @@ completed chunk discarded by a job end      per chunk               COUNT_DISCAR
 
 Nothing else is counted. A flit whose effect a job end undoes, the arrivals of
 a released chunk and the flits lost in a core reset are not counted. A counter
-read made after the engine has been idle for 20 cycles includes every drop.
+read made after the engine has been idle (no contribution in the input queue
+or the match, and no chunk waiting for egress or in it) for 20 cycles includes
+every drop.
 
 8. Clocks and axi_phase
 =======================
 
 axi_clk is generated from clk by a clock gate and rises on a rising edge of
-clk. Its period is 2 ns, and one period stretches to 3 ns when the core
+clk. Its period is 2 ns, and one period can stretch to 3 ns when the core
 leaves reset. axi_phase is high in the clk cycle before each rising edge of
 axi_clk. An AXI master clocked by clk treats every clk edge that samples
 axi_phase high as an edge of axi_clk. It samples the slave's outputs there and
@@ -503,7 +509,7 @@ no core access taken by the AXI slave                 second axi_clk edge after 
                                                       to first axi_clk edge after R'2
 in_ready high again, at the earliest                  R'2
 first contribution transferred, at the earliest       R'3
-axi_clk phase set closed, one period of 3 ns          R'2
+axi_clk phase set closed, one period of 2 or 3 ns     R'2
 ====================================================  ============================
 
 Every contribution transferred at R0 or before is lost unless its chunk has
@@ -539,7 +545,11 @@ axi_clk edge. A core access can therefore still be taken at the first axi_clk
 edge after R2. It then gets SLVERR if the slave sees the core in reset while it
 waits, and is otherwise performed after the core leaves reset. Meanwhile
 awready and arready stay low for a core access, which waits until the slave
-takes it. Accesses that the AXI domain serves alone go on.
+takes it. Accesses that the AXI domain serves alone go on: the staging writes
+(RELEASE_CHUNK, the window base and limit words, descriptor words 0 to 6 and
+PEER_LO), the read of RELEASE_CHUNK, and every access that gets SLVERR for its
+address, its strobes, a write of a read-only register or a read of a
+write-only register.
 
 9.2 AXI Reset
 -------------
@@ -585,9 +595,9 @@ slot release and contributions to its slot   a flit in the input queue is matche
 slot release and the completion of its       if the chunk completes first, or the next chunk has taken the slot,
 chunk                                        the release has no effect, otherwise the slot is retired with the
                                              released chunk
-AXI access and egress on the descriptor or   the AXI access is performed between two chunks, never inside one, and
-peer table                                   costs one output cycle, so it waits while egress is held inside a chunk
-                                             for credits
+AXI access and egress on the descriptor or   the AXI access is performed between two chunks, never inside one, so it
+peer table                                   waits while egress is held inside a chunk for credits; a peer table
+                                             access costs one output cycle and a descriptor access three
 descriptor commit during traffic             a chunk whose descriptor egress read before the commit uses the old
                                              words for all its flits, every later chunk the new ones, and egress
                                              never writes back over a commit, and no flit leaves the input queue

@@ -209,9 +209,10 @@ Egress takes chunks in completion order. For each chunk it reads the
 descriptor at E5 and writes the new last address back at E6 straight from the
 stride adder. At a peer count of 2 a chunk completes every two cycles, so the
 single-port descriptor macro is then busy in every cycle. An AXI access to the
-descriptor or peer table is granted only between two chunks and costs one
-output cycle. After a descriptor access egress starts no chunk for two cycles,
-so that the job table has taken a commit before the next descriptor read. In
+descriptor or peer table is granted only between two chunks. A peer table
+access costs one output cycle and a descriptor access three: after a
+descriptor access egress starts no chunk for two cycles, so that the job
+table has taken a commit before the next descriptor read. In
 the cycle in which the job table takes a commit no flit leaves the input queue,
 so each commit costs one input cycle.
 
@@ -408,8 +409,10 @@ result 1 (lanes 4..7)  south edge, 6 um inside the east edge                   M
 
 Every macro has a keep-out of 2 um on each side. The channel of about 6 um
 between a north and a south partial sum macro is blocked for cells and kept
-for routing. A band of 6 um west of each macro's pin edge is held to half
-density, because each macro input needs about five hold buffers near its pin.
+for routing. A strip of 4 um west of each macro's keep-out on its pin edge
+is held to half density during global placement and released before
+legalization, because each macro input needs about five hold buffers near
+its pin.
 
 6.4 Layers and Power Grid
 -------------------------
