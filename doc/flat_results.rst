@@ -28,7 +28,7 @@ output (build/signoff/LEVEL/layout/final.v), links cre_top with its four
 slices, and reads each level's sign-off parasitics (parasitics/CORNER.spef),
 the slice's once for each copy. Each mode and corner is a session of its
 own (scripts/flat_timing.tcl, `make own-checks`), with clocks propagated,
-5% OCV and the memories derated by 10%. The targets that the sign-off does
+5% OCV and the memories derated as section 7 says. The targets that the sign-off does
 not measure are judged by scripts/check_targets.py on the final databases
 and the flat reports, and the clock budget is read by
 scripts/clock_budget.tcl (`make clock-budget`).
@@ -183,6 +183,16 @@ which is used at SS and FF with a 10% derate. Every timing figure on a path
 to or from a memory pin, and the hold repair at the memory inputs, is
 therefore an estimate. So are the memories' share of the power at TT and
 the memory currents of the IR drop analysis, which are set by rule.
+
+The constraints of this run derated the memories' delays and setup checks
+only. Every macro hold check, in the flow, its repair rounds, the sign-off
+of both levels and flat timing, was timed at the library's 50 ps and not at
+the 55 ps of the Heimaey-CRE Implementation Specification (section 3), and
+flat timing left the slices' result buffers at the 5% OCV alone (about
+229 ps of access in place of 240 ps, and no check derate). The hold figures
+above therefore miss up to 5 ps at each macro input. The constraints now
+time every macro hold at 55 ps at both levels and in flat timing (commit
+e823131); no flat reading of a top built with them has been made yet.
 
 The top's sign-off missed three items in this run (section 1), and the
 slice's port budgets, checked by scripts/port_budgets.py, are short in nine

@@ -757,3 +757,120 @@ clean-signoff-10 is not addressed in it.
 CI's whole script of commit 68ad260 (main with documents only changed since
 e4eac7f) ran in a clone with an empty HOME, at nice 19 on four cores beside
 this build's slice and top flow, and passed in 978 s (run ci-full-4).
+
+The session stopped while the slice was in detailed routing. The build was
+not taken up: the machine was replaced before the next session, and the
+clone and its build folder went with it. Main's constraints had changed by
+then (section 16), so every level was built again.
+
+
+16. The thirteenth run (clean-signoff-13)
+-----------------------------------------
+
+Commit e823131 adds the early check derate of 1.10 on the memories to all
+four SDCs, so that every macro hold check is timed at the 55 ps of the
+implementation specification (section 3, Memories) and not at the
+library's 50 ps: OpenSTA scales a hold check by the early check derate,
+which none of the SDCs set before. The top's SDCs also derate the slices'
+result buffers (fakeregfile_64x64) where the slices' netlists are linked
+with the top, in flat timing. The flow, its repair rounds and the views
+read these SDCs or the flow's copies of them, which keep the lines (the
+sign-off's effective SDC of the slice lists set_timing_derate -cell_check
+-early 1.1 on both slice memories). Against clean-signoff-10 the build
+also carries commits 4ae72d7 (the AXI inputs' shift hold repaired in the
+slow round, the AXI gate aimed 65 ps late) and 6b3e5e8 (the delay cells
+kept to hold repair in the rounds), neither yet in a finished build.
+
+A clone of commit e823131 and an empty build folder started `make
+signoff` at 06:05 (slice 6 threads, top 12).
+
+Slice
+~~~~~
+
+The slice's flow, its repair round and views ran from 06:05 to 07:00
+(detailed routing 1,089 s). Its first sign-off failed on one check only::
+
+    ERROR mutants      0 of 1 items passed, 70 s
+            error run: the bench did not start: prlimit: failed to execute
+            .../signoff/cre_slice/mutants/bench0/test=release.sh: Text file busy
+    SIGNOFF FAIL cre_slice (not signed off): 27 passed; failed: mutants
+
+The sign-off command could not start its mutant bench (the kernel's
+ETXTBSY on a script that it had just written), so that check did not run.
+The same command on the same build folder, run again at once beside the
+top's flow, passed::
+
+    PASS  mutants      2 of 2 items passed, 297 s
+    SIGNOFF PASS cre_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The slice's final database (eco_1 6_final.odb, SHA-1 214e69bf1667) is a
+new one, since hold is now repaired to 55 ps at the macros: its figures
+are setup +16.3 ps at SS, hold +6.8 ps at FF, cell area 2,307.9 um2,
+utilization 55.99%, power 60.5 mW at TT and IR drop 1.91%. The round's
+first reading (the flow's 6_report before it) had -6.8 ps of hold at a
+partial sum macro's wdata_in, against a library hold time of 55.00 ps.
+
+One macro input's hold check, from the sign-off's own report
+(timing/func/FF/hold.rpt, in ns), is its worst hold path::
+
+    Endpoint: g_result[1].u_result_ram.u_macro   (wdata_in[59])
+                                  0.0080    0.2101   clock uncertainty
+                                 -0.0059    0.2041   clock reconvergence pessimism
+                                  0.0550    0.2591   library hold time
+                                            0.0068   slack (MET)
+
+The build before (clean-signoff-10) could not be read again: its
+databases went with the replaced machine. The same path on this build's
+sign-off netlist and FF parasitics, timed in OpenSTA once under the slice
+SDC of this commit and once under that of commit d206a30 (the commit
+before, without the early check derate), gives (ps)::
+
+    SDC of e823131:  55.00  259.12   library hold time    6.82   slack (MET)
+    SDC of d206a30:  50.00  254.12   library hold time   11.82   slack (MET)
+
+The first line agrees with the sign-off's report; the 5 ps that the
+earlier constraints left out are the difference.
+
+Top
+~~~
+
+The top's flow ran from 07:09 (detailed routing 4,389 s, 0 violations,
+peak 27.3 GB). Global route's repair ended at -15.0 ps of setup on one
+clock gate's SE pin (the flow's reading with its margin; a scratch reading
+of 5_1_grt.odb at SS with global-route parasitics gave +1.7 ps on the same
+path from scan_en) and at +14.8 ps of hold.
+
+The first repair round (slow corner) read setup -22.8 ps (20 endpoints)
+and hold -94.6 ps (76 endpoints, with 74 AXI inputs also timed from the
+core edge), strengthened two clock leaves (clkleaf_413 and clkleaf_448,
+BUFx8 to BUFx12f, leaf slews 108.2 and 91.6 ps at SS), laid 75 buffers on
+33 far scan_out ports, and ended at setup +13.5 ps and hold +6.0 ps (its
+own readings). Its routing of 1,989 nets took 81 minutes, since the
+router's first pass left 8,667 violations. The second round (fast corner)
+read hold -47.4 ps (120 endpoints) and ended at +6.2 ps, with 1,555 nets to
+route again.
+
+A scratch reading of the first round's database (eco_1 6_final.odb with
+that round's SPEF, TT libraries, the functional SDC) put the worst register
+clock pin at 50.3 ps at TT, on clkleaf_413's registers, and the slice clk
+pins of u_slice1 and u_slice3 at 68.4 and 66.0 ps. It is a reading of the
+flow's single extraction, not a sign-off, and was made to see whether the
+clock pin slew of clean-signoff-10 would recur.
+
+The build ran to its end (views, the top's sign-off and the own checks)
+after the session's landing time. The top's sign-off::
+
+    SIGNOFF FAIL cre_top (not signed off): 25 passed; failed: slack, clocks, electrical; open: record
+
+    fail setup/func/SS: -0.44276 ns, s_axi_wstrb[2] to u_axi_slave.kind[0]$_DFF_P_/D; 30 of 25003 endpoints miss
+    fail setup/func/TT: -0.00145 ns, same path, 1 endpoint
+
+The clock pin slew at TT, the slew at SS and the hold in scan shift at SS
+of clean-signoff-10 pass here: the sign-off reported their pending rows as
+unused, and they were removed. The own checks failed on flat setup
+(-442.8 ps at SS in func), flat hold at FF (-5.7 ps func, 47 endpoints;
+-2.7 ps scan shift, 20), scan_clk spread (107.0 ps SS, 107.6 ps FF) and
+six slice port budget groups. The setup miss on the AXI inputs follows
+the slow round's hold repair of those inputs from the core edge (a
+reasoned cause, not yet read from the paths). These figures were read from
+the make's log only; the reports were not read further in this session.

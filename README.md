@@ -16,32 +16,42 @@ its second repair round (the flow's final routing image, reduced to 128 colours 
 
 ## Status
 
-The design is **not signed off**. The latest clean build, run clean-signoff-10 (a clean
-`make signoff` of commit e971393 from an empty build folder), gave SIGNOFF PASS at cre_slice and
-SIGNOFF FAIL at cre_top, on three sign-off items that its repair rounds could not see: hold in scan
-shift at SS on 24 AXI write-data inputs (-17.0 ps), slew at SS on one net that a repair round had
-repeated with the weakest delay cell (416.7 ps against 320), and clock pin slew at TT on one
-register (60.5 ps against 60). Main's flow has fixes for the first two (commits 4ae72d7 and
-6b3e5e8, the second not yet run), and the third is open. The only build with SIGNOFF PASS at both
-levels is still clean-signoff-4 (commit 5987e35), whose own checks missed the clock, hold-buffer
-and utilization targets that main's flow now meets. runs/clean_signoff.rst gives every clean build,
-runs/history.rst how they were reached.
+The design is **not signed off**. Every macro hold check is timed at 55 ps, the library's 50 ps
+with the 10% derate of the Heimaey-CRE Implementation Specification (section 3, Memories), at
+both levels, in the flow, its repair rounds and flat timing, since commit e823131. Every build
+before it timed the macros' hold at 50 ps and left the slices' result buffers underated in flat
+timing.
+
+The latest clean build, run clean-signoff-13 (a clean `make signoff` of commit e823131 from an
+empty build folder), gave SIGNOFF PASS at cre_slice, with hold +6.8 ps at FF against the 55 ps
+checks. Its top was stopped in its second repair round when the session that ran it ended, so the
+top has no sign-off under the 55 ps checks yet; its first round ended at setup +13.5 ps (SS) and
+hold +6.0 ps (the round's own readings). The latest top sign-off, clean-signoff-10 (commit
+e971393, macro holds at 50 ps), failed on three items that its repair rounds could not see: hold in
+scan shift at SS on 24 AXI write-data inputs (-17.0 ps), slew at SS on one net that a repair round
+had repeated with the weakest delay cell (416.7 ps against 320), and clock pin slew at TT on one
+register (60.5 ps against 60). Fixes for the first two (commits 4ae72d7 and 6b3e5e8) are in
+clean-signoff-13's top, not yet signed off; the third is open. The only build with SIGNOFF PASS at
+both levels is clean-signoff-4 (commit 5987e35, macro holds at 50 ps), whose own checks missed the
+clock, hold-buffer and utilization targets that main's flow now meets. runs/clean_signoff.rst gives
+every clean build, runs/history.rst how they were reached.
 
 ## Targets and results
 
 The table gives each target of the Heimaey-CRE statement of work (Requirements) against the
 measured figure of run clean-signoff-10 (commit e971393) unless the run column names another.
-Figures in bold miss their target.
+Figures in bold miss their target. The figures of clean-signoff-10 time every macro hold at 50 ps
+(see Status); those of clean-signoff-13 at 55 ps.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | contribution throughput | 990 flits per kcycle or more | 1000 | clean-signoff-10 sign-off bench (e971393) |
 | result throughput | 990 flits per kcycle or more | 1000 | clean-signoff-10 (e971393) |
 | first result latency | 14 cycles or less | 12 | clean-signoff-10 (e971393) |
-| setup at SS, slice | 0 ps or more | +17.4 ps (sign-off) | clean-signoff-10 (e971393) |
-| hold at FF, slice | 0 ps or more | +3.5 ps (sign-off) | clean-signoff-10 (e971393) |
+| setup at SS, slice | 0 ps or more | +16.3 ps (sign-off) | clean-signoff-13 (e823131) |
+| hold at FF, slice | 0 ps or more | +6.8 ps (sign-off), macro holds at 55 ps | clean-signoff-13 (e823131) |
 | setup at SS, top | 0 ps or more | +3.9 ps (sign-off), +3.9 ps flat | clean-signoff-10 (e971393) |
-| hold, top | 0 ps or more | +6.4 ps at FF (sign-off); **-17.0 ps** at SS in scan shift (sign-off), **-19.0 ps** flat, 24 AXI write-data inputs; flat at FF +0.2 ps in both modes | clean-signoff-10 (e971393) |
+| hold, top | 0 ps or more | macro holds at 50 ps, not yet signed off at 55 ps: +6.4 ps at FF (sign-off); **-17.0 ps** at SS in scan shift (sign-off), **-19.0 ps** flat, 24 AXI write-data inputs; flat at FF +0.2 ps in both modes | clean-signoff-10 (e971393) |
 | clock insertion, clk | 595 ps or less | 570.7 ps at SS, 408.7 ps at FF, flat | clean-signoff-10 (e971393) |
 | clock insertion, axi_clk | 714 ps or less | 535.1 ps at SS, flat | clean-signoff-10 (e971393) |
 | clock arrival spread, flat | 100 ps or less | clk 77.7 ps at SS and 79.0 ps at FF, axi_clk 19.4 ps; scan_clk in scan shift 77.7 ps at SS and 95.7 ps at FF | clean-signoff-10 (e971393) |
@@ -50,7 +60,7 @@ Figures in bold miss their target.
 | channels between partitions | 12 um or less | 9.98 to 10.03 um | clean-signoff-10 (e971393) |
 | hold buffer area | under 10% of cell area | 5.61% over the top and four slices | clean-signoff-10 (e971393) |
 | SLVT share | 28% of cells or less | 12.8% over the top and four slices | clean-signoff-10 (e971393) |
-| partition utilization | 52%, routed within 48% to 56% | 55.8% routed | clean-signoff-10 (e971393) |
+| partition utilization | 52%, routed within 48% to 56% | 55.99% routed (the slice's sign-off figure) | clean-signoff-13 (e823131) |
 | scan chain length | 600 flops or less | 301 in the slice, 511 at the top | clean-signoff-10 (e971393) |
 | scan shift, every chain | flushes | the slice's 6 chains (1,806 flops) and the top's 40 with the slices' (14,994 flops) | clean-signoff-10 (e971393) |
 | static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91%, top 0.95%, both 2.87% | clean-signoff-10 (e971393) |
@@ -65,7 +75,8 @@ gives the cause of each miss.
 
 ## Closed and open
 
-Closed in clean-signoff-10: the slice's sign-off (SIGNOFF PASS, 28 checks), and at the top its
+Closed in clean-signoff-13: the slice's sign-off (SIGNOFF PASS, 28 checks) with every macro hold at
+55 ps. Closed in clean-signoff-10, with macro holds at 50 ps: at the top its
 DRC, LVS, IR drop, power, bench, coverage and mutants, the clock insertion and spread of every clock
 at SS and FF in both modes, hold buffer area, SLVT share, slice utilization, channels and scan. The
 testbench drives every reset in every cycle of a transfer between clocks and holds AXI responses
@@ -73,15 +84,18 @@ off on both channels, with 100% of lines and branches at both levels (runs/bench
 
 Open, each with its cause in signoff/pending:
 
-- the top's sign-off (SIGNOFF FAIL in clean-signoff-10): hold in scan shift at SS on the AXI
-  write-data inputs, whose repair main's flow now makes in the slow round (shown in run
-  shift-hold-1, not yet in a build); slew at SS on one repair-round repeater, for which main's
-  rounds keep the delay cells to hold repair (not yet run); clock pin slew at TT, 60.5 ps on one
-  register behind a leaf that the rounds strengthened twice (not yet fixed);
+- the top's sign-off with every macro hold at 55 ps: clean-signoff-13's top was stopped in its
+  second repair round (runs/clean_signoff.rst, section 16), and no flat reading has been made with
+  the 55 ps checks;
+- the top's sign-off items that failed in clean-signoff-10: hold in scan shift at SS on the AXI
+  write-data inputs, whose repair main's flow now makes in the slow round (run shift-hold-1, and
+  clean-signoff-13's first round, which repaired 74 such inputs); slew at SS on one repair-round
+  repeater, for which main's rounds keep the delay cells to hold repair (in clean-signoff-13's
+  rounds, not yet signed off); clock pin slew at TT, 60.5 ps on one register behind a leaf that
+  the rounds strengthened twice (not yet fixed; on clean-signoff-13's first-round database the
+  worst register clock pin read 50.3 ps at TT in a scratch reading of the round's SPEF);
 - the slice's port budgets, not rebalanced against flat timing: nine groups short in clean-signoff-10
-  (result_data hold by 72 ps in func and scan shift, scan_out setup by 290 ps in func);
-- a clean build of main's flow with both fixes (clean-signoff-12) is under way
-  (runs/clean_signoff.rst, section 15).
+  (result_data hold by 72 ps in func and scan shift, scan_out setup by 290 ps in func).
 
 ## Tools and setup
 
