@@ -24,9 +24,8 @@ timing.
 
 The latest clean build, run clean-signoff-13 (a clean `make signoff` of commit e823131 from an
 empty build folder), gave SIGNOFF PASS at cre_slice, with hold +6.8 ps at FF against the 55 ps
-checks. Its top was stopped in its second repair round when the session that ran it ended, so the
-top has no sign-off under the 55 ps checks yet; its first round ended at setup +13.5 ps (SS) and
-hold +6.0 ps (the round's own readings). The latest top sign-off, clean-signoff-10 (commit
+checks, and SIGNOFF FAIL at cre_top on setup at SS (-442.8 ps on 30 endpoints, worst
+s_axi_wstrb[2] to the AXI slave) and at TT (-1.5 ps), and its flat hold at FF missed by 5.7 ps. The latest top sign-off, clean-signoff-10 (commit
 e971393, macro holds at 50 ps), failed on three items that its repair rounds could not see: hold in
 scan shift at SS on 24 AXI write-data inputs (-17.0 ps), slew at SS on one net that a repair round
 had repeated with the weakest delay cell (416.7 ps against 320), and clock pin slew at TT on one
@@ -84,9 +83,9 @@ off on both channels, with 100% of lines and branches at both levels (runs/bench
 
 Open, each with its cause in signoff/pending:
 
-- the top's sign-off with every macro hold at 55 ps: clean-signoff-13's top was stopped in its
-  second repair round (runs/clean_signoff.rst, section 16), and no flat reading has been made with
-  the 55 ps checks;
+- the top's sign-off with every macro hold at 55 ps: clean-signoff-13 failed on setup of the AXI
+  inputs at SS and TT, flat hold at FF (-5.7 ps) and scan_clk spread (107 ps)
+  (runs/clean_signoff.rst, section 16); the items below of clean-signoff-10 pass there;
 - the top's sign-off items that failed in clean-signoff-10: hold in scan shift at SS on the AXI
   write-data inputs, whose repair main's flow now makes in the slow round (run shift-hold-1, and
   clean-signoff-13's first round, which repaired 74 such inputs); slew at SS on one repair-round
