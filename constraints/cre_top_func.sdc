@@ -78,9 +78,18 @@ set axi_edge  [at_mean_arrival axi_clk]
 # Contribution link (west)
 #-------------------------------------------------------------------------------
 
+# The repair rounds see the slices as timing views, so their mean leaves out
+# the slices' registers, which put the flat mean 6.5 ps earlier at FF, and
+# they read these paths about 5 ps more favourably than sign-off
+# (in_header[36], clean-signoff-13). In a round the contribution link's hold
+# is therefore repaired from an edge 12 ps earlier.
+set contribution_hold 0
+if {[info exists ::env(ECO_ROUND)]} {
+  set contribution_hold -12
+}
 set contribution_inputs [get_ports {in_valid in_header[*] in_data[*]}]
 set_input_delay  {*}$core_edge -max 450 $contribution_inputs
-set_input_delay  {*}$core_edge -min 0   $contribution_inputs
+set_input_delay  {*}$core_edge -min $contribution_hold $contribution_inputs
 set_output_delay {*}$core_edge -max 500 [get_ports in_ready]
 set_output_delay {*}$core_edge -min 0   [get_ports in_ready]
 

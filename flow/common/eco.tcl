@@ -219,7 +219,24 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 if { [llength $hold_only] > 0 } {
   unset_dont_use $hold_only
 }
+
+# A round that loads the fast corner alone weighs each hold buffer against
+# setup at that corner only, and clean-signoff-13's fast round broke setup
+# at SS by up to 34 ps outside the AXI cones. ECO_HOLD_SETUP_GUARD gives, by
+# round, a factor on the late data derate (ECO_LATE_DERATE, the SDC's) while
+# hold is repaired: cells' delays at SS run 1.9 to 2.2 times those at FF.
+set guard 1.0
+if { [env_var_exists_and_non_empty ECO_HOLD_SETUP_GUARD] } {
+  set guard [lindex $::env(ECO_HOLD_SETUP_GUARD) [expr { $::env(ECO_ROUND) - 1 }]]
+}
+if { $guard != 1.0 } {
+  set_timing_derate -late -data [expr { $::env(ECO_LATE_DERATE) * $guard }]
+  utl::info FLW 972 [format "ECO: hold repaired with late data delays %.2f times the SDC's." $guard]
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
+if { $guard != 1.0 } {
+  set_timing_derate -late -data $::env(ECO_LATE_DERATE)
+}
 
 # Unchanged cells are held, so that only new and resized cells move.
 set held {}

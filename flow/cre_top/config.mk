@@ -201,6 +201,11 @@ export ECO_CLOCK_SLEW_PS      = 85
 export ECO_SCAN_IN_ADVANCE_PS = 10 25
 export ECO_SHIFT_HOLD_INPUTS  = s_axi_*
 
+# The second round loads the fast corner alone, so its hold repair reads
+# setup with late data delays 2.1 times the SDC's 5% (flow/common/eco.tcl).
+export ECO_LATE_DERATE        = 1.05
+export ECO_HOLD_SETUP_GUARD   = 1.0 2.1
+
 # The delay cells serve hold repair only, not the rounds' slew and setup
 # repair (flow/common/eco.tcl).
 export ECO_HOLD_ONLY_CELLS    = HB*_ASAP7_75t_*

@@ -85,15 +85,12 @@ set ::clock_tap_um_ps 0.25
 set ::slice_tap_advance_ps 20
 
 # The AXI clock gate is aimed this much after the mean arrival of the top's
-# core registers at the tree stage. Routing moves the core tree later than
-# its estimate and the short AXI branch earlier (clean-signoff-8: the top
-# registers' mean 527.4 ps routed against a target of 484.1 ps; AXI branch
-# 24 ps before its estimate), so that in the routed trial top-tap-1 the
-# axi_clk registers (453.4 to 472.5 ps at SS) came before every core
-# register (470.8 to 556.2 ps) and scan_clk spread over 102.8 ps (SS) and
-# 126.3 ps (FF) in scan shift. At 55 ps (clean-signoff-10 read routed
-# before its rounds, run clean10-dry-1) the axi_clk registers came to 509.2
-# to 529.1 ps at SS within the core's 485.1 to 566.1 ps, but at FF still
-# 18 ps before the earliest core register, with scan_clk spread over
-# 97.4 ps in scan shift. 65 ps centres the branch in the core range at SS.
-set ::axi_tap_lag_ps 65
+# core registers at the tree stage, since routing moves the AXI branch
+# earlier against the core tree than its estimate. At 65 ps the routed
+# axi_clk registers came 44 ps (SS) and 47 ps (FF) after the top registers'
+# mean (clean-signoff-13, flat), at the late end of scan_clk's range, which
+# spread over 107 ps in scan shift. Scan shift times the AXI inputs from
+# scan_clk's mean, so the fast repair round gave their cones 180 hold
+# buffers that it could not weigh against setup at SS (-442.8 ps at
+# u_axi_slave.kind[0]). 20 ps puts them on the mean at both corners.
+set ::axi_tap_lag_ps 20
