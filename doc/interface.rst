@@ -236,10 +236,10 @@ the descriptor that egress read for it. A commit needs the descriptor port,
 which egress gives up only between two chunks, so a commit waits while egress
 is held inside a chunk for credits and completes only after the receiver
 returns them. A flit is checked against the job table as it leaves the input
-queue. Every flit transferred after the edge at which the master takes the
-commit's write response is checked against the new entry, so a flit of the old
-tenant is then an isolation violation, and for a flit transferred before that
-edge the order is free.
+queue. Every flit transferred at or after the edge at which the master takes
+the commit's write response is checked against the new entry, so a flit of the
+old tenant is then an isolation violation, and for a flit transferred before
+that edge the order is free.
 
 4.5 Rules for Senders and Host
 ------------------------------
