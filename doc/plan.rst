@@ -522,24 +522,29 @@ order:
    behind a clock gate.
 3. Leaf nets whose pins spread over more than 50 um are split by a BUFx12f.
 4. Leaves are balanced. Every leaf whose registers' mean arrives more than
-   10 ps before the 95th percentile of the leaf means gets a chain of BUFx2
-   (about 20 ps each) ahead of its driver, in three rounds. Registers on a
+   10 ps before the 95th percentile of the leaf means gets a chain of
+   SLVT BUFx4 (about 24 ps each at SS) ahead of its driver, in three rounds.
+   The chains are SLVT because an LVT chain scales from FF to SS by about
+   2.0 against the tree's 1.5, so that a branch behind one comes early at
+   FF. Registers on a
    net that also drives buffers first get a leaf buffer of their own.
 5. Late leaves are advanced. A leaf buffer or clock gate whose registers'
    mean lies more than 15 ps after the balance's target moves onto the
-   earlier net whose arrival, plus the leaf's own delay and a chain of BUFx2,
+   earlier net whose arrival, plus the leaf's own delay and a chain of BUFx4,
    comes nearest the target, each micron of distance counting as 1 ps. Up to
    three rounds are made, and the balance is repeated after them.
 6. Early taps are made for the slice clk pins and the AXI gate. Each pin is
    driven by a new BUFx16f placed beside the driver of the net chosen for
-   it, with a chain of BUFx2 ahead of it where that net is early. The net is
+   it, with a chain of BUFx4 ahead of it where that net is early. The net is
    chosen so that the pin's arrival plus the insertion behind it comes
    nearest the mean arrival of the core registers. The insertion taken for
    a slice is the mean of the minimum and maximum clock tree path of its
    slow view plus 20 ps, so that its pin is tapped 20 ps early, and that of
-   the AXI gate is measured to its registers. The AXI gate aims 65 ps after
-   the mean (::axi_tap_lag_ps), since routing moves the core tree later than
-   its estimate and the short AXI branch earlier. The choice is tried up to four times with the lag that the
+   the AXI gate is measured to its registers. The AXI gate aims 45 ps after
+   the mean (::axi_tap_lag_ps), which takes a leaf net with no delay chain,
+   so that its registers keep their place among the core registers at both
+   corners (scan shift counts them in scan_clk's spread and times the AXI
+   inputs from scan_clk's mean). The choice is tried up to four times with the lag that the
    last try measured, and the nearest try is kept. Each micron from the
    net's driver to the pin counts as 0.25 ps in the choice, since the
    measured lag already holds the wire's delay (run top-tap-1). The wire from the tap
@@ -620,10 +625,17 @@ M = 538.2 ps (clean-signoff-5). Aimed at the mean, they routed 40 to 60 ps
 before the core registers in clean-signoff-8 and trial top-tap-1; aimed
 55 ps after it, they came to 515.7 to 535.1 ps against the top registers'
 493.0 to 564.0 ps at SS, and scan_clk spread over 77.7 ps at SS and 95.7 ps
-at FF (clean-signoff-10). Main aims 65 ps after the mean, which no build
-has yet routed. The later AXI registers clock after the edge from which
-scan shift times the AXI inputs, so the slow repair round repairs those
-inputs' hold against it (flow/common/eco.tcl, ECO_SHIFT_HOLD_INPUTS).
+at FF (clean-signoff-10). Aimed 65 ps after it, on a leaf net with no
+delay chain, they routed 44 ps (SS) and 47 ps (FF) after the top
+registers' mean, and scan_clk spread over 107 ps (clean-signoff-13). Aimed
+20 ps after it, the tap took a root net and a chain of 13 LVT delay
+buffers, and the routed AXI registers came 18 ps before the top registers'
+mean at SS and 59 ps before it at FF (clean-signoff-14, before its repair
+rounds). Main aims 45 ps after the mean with SLVT delay cells, which takes
+a leaf net with no chain (trial top-tap-slvt-2, not yet routed). AXI
+registers that clock after the edge from which scan shift times the AXI
+inputs need those inputs' hold repaired against it, which the repair
+rounds do (flow/common/eco.tcl, ECO_SHIFT_HOLD_INPUTS).
 
 In scan_shift every clock gate is open and scan_clk reaches every register
 of the design from the clk pin through the same tree, the AXI registers

@@ -55,15 +55,20 @@ set ::clock_port_buffer {clk BUFx16f_ASAP7_75t_SL}
 
 # After the tree (post_clock.tcl), leaf nets longer than 50 um are split,
 # and leaves more than 10 ps before the 95th percentile of the leaf means
-# are delayed by chains of buffers.
+# are delayed by chains of buffers. The chains are SLVT like the tree's own
+# buffers. BUFx2_ASAP7_75t_L delays 2.0 times as long at SS as at FF in
+# place, against 1.5 for the tree, so a branch behind a chain of them came
+# early at FF: 13 of them put the AXI registers 3 ps before the top
+# registers' mean at SS and 46 ps before it at FF (run clean-signoff-14 at
+# the tree stage), BUFx4_ASAP7_75t_SL 17 and 37 ps (trial top-tap-slvt-1).
 set ::clock_net_split    {50 BUFx12f_ASAP7_75t_SL}
-set ::clock_leaf_balance {clk 95 10 BUFx2_ASAP7_75t_L 3}
+set ::clock_leaf_balance {clk 95 10 BUFx4_ASAP7_75t_SL 3}
 
 # Leaf buffers more than 15 ps after the balance's target move onto earlier
 # nets, in up to three rounds. Early taps and moved leaves make up an early
-# net with a chain of these buffers, of about 20 ps each at SS.
+# net with a chain of these buffers, of about 24 ps each at SS.
 set ::clock_leaf_advance {15 3}
-set ::clock_tap_delay    {BUFx2_ASAP7_75t_L 20.0}
+set ::clock_tap_delay    {BUFx4_ASAP7_75t_SL 24.0}
 
 # A tap's wire from its net to a far pin is repeated every 60 um or less.
 set ::clock_tap_repeat_um 60.0
@@ -85,12 +90,14 @@ set ::clock_tap_um_ps 0.25
 set ::slice_tap_advance_ps 20
 
 # The AXI clock gate is aimed this much after the mean arrival of the top's
-# core registers at the tree stage, since routing moves the AXI branch
-# earlier against the core tree than its estimate. At 65 ps the routed
-# axi_clk registers came 44 ps (SS) and 47 ps (FF) after the top registers'
-# mean (clean-signoff-13, flat), at the late end of scan_clk's range, which
-# spread over 107 ps in scan shift. Scan shift times the AXI inputs from
-# scan_clk's mean, so the fast repair round gave their cones 180 hold
-# buffers that it could not weigh against setup at SS (-442.8 ps at
-# u_axi_slave.kind[0]). 20 ps puts them on the mean at both corners.
-set ::axi_tap_lag_ps 20
+# core registers at the tree stage. Scan shift times the AXI inputs from
+# scan_clk's mean, and the spread of scan_clk counts the AXI registers, so
+# they must lie inside the core's range at both corners. Tapped on a leaf
+# net with no delay chain, the branch keeps its place at both corners: at
+# 65 ps it routed 44 ps (SS) and 47 ps (FF) after the top registers' mean
+# (clean-signoff-13), at the late end of the range. At 20 ps the tap took a
+# root net and a delay chain, which came early at FF (clean-signoff-14).
+# 45 ps takes a leaf net 23 ps earlier than at 65 ps (trial
+# top-tap-slvt-2: 24 ps after the mean at SS and 14 ps at FF, before
+# routing).
+set ::axi_tap_lag_ps 45
