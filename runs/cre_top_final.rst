@@ -108,8 +108,9 @@ on 12 threads with a peak of 28 GB, and ended clean::
     [INFO DRT-0199]   Number of violations = 18.      (iteration 6)
     [INFO DRT-0199]   Number of violations = 0.
 
-The picture runs/cre_top_route.png is the flow's final routing image of this
-run (reduced to 128 colours with ImageMagick).
+The flow's final routing image of this run was committed as
+runs/cre_top_route.png; that file now holds the image of a later run, which
+the README names.
 
 The whole `signoff run signoff/cre_top.toml` on it (run top-signoff-1, 32
 minutes) ended::

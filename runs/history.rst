@@ -33,8 +33,8 @@ with the rebalanced port budgets in its sign-off.
 
 The pictures in runs/ are the flow's final routing images. cre_slice_route.png
 is the routed slice of slice-route-5, scaled to 900 pixels with ImageMagick,
-and cre_top_route.png the routed top of top-eco-2 with its four slices,
-reduced to 128 colours.
+and cre_top_route.png the routed top of clean-signoff-14 with its four
+slices, reduced to 128 colours.
 
 3. Clean runs
 -------------
