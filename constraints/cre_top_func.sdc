@@ -81,15 +81,16 @@ set axi_edge  [at_mean_arrival axi_clk]
 # The repair rounds see the slices as timing views, so their mean leaves out
 # the slices' registers, which put the flat mean 6.5 ps earlier at FF, and
 # they read these paths about 5 ps more favourably than sign-off
-# (in_header[36], clean-signoff-13). In a round the contribution link's hold
-# is therefore repaired from an edge 12 ps earlier.
-set contribution_hold 0
+# (in_header[36], clean-signoff-13; rst_n, clean-signoff-14). In a round the
+# hold of every input timed from the core edge (this link, out_credit and
+# rst_n) is therefore repaired from an edge 12 ps earlier.
+set core_input_hold 0
 if {[info exists ::env(ECO_ROUND)]} {
-  set contribution_hold -12
+  set core_input_hold -12
 }
 set contribution_inputs [get_ports {in_valid in_header[*] in_data[*]}]
 set_input_delay  {*}$core_edge -max 450 $contribution_inputs
-set_input_delay  {*}$core_edge -min $contribution_hold $contribution_inputs
+set_input_delay  {*}$core_edge -min $core_input_hold $contribution_inputs
 set_output_delay {*}$core_edge -max 500 [get_ports in_ready]
 set_output_delay {*}$core_edge -min 0   [get_ports in_ready]
 
@@ -101,14 +102,14 @@ set result_outputs [get_ports {out_valid out_addr[*] out_data[*]}]
 set_output_delay {*}$core_edge -max 500 $result_outputs
 set_output_delay {*}$core_edge -min 0   $result_outputs
 set_input_delay  {*}$core_edge -max 450 [get_ports out_credit]
-set_input_delay  {*}$core_edge -min 0   [get_ports out_credit]
+set_input_delay  {*}$core_edge -min $core_input_hold [get_ports out_credit]
 
 #-------------------------------------------------------------------------------
 # Reset, phase and test (north)
 #-------------------------------------------------------------------------------
 
 set_input_delay  {*}$core_edge -max 450 [get_ports rst_n]
-set_input_delay  {*}$core_edge -min 0   [get_ports rst_n]
+set_input_delay  {*}$core_edge -min $core_input_hold [get_ports rst_n]
 set_output_delay {*}$core_edge -max 500 [get_ports axi_phase]
 set_output_delay {*}$core_edge -min 0   [get_ports axi_phase]
 

@@ -193,18 +193,30 @@ export SKIP_REPORT_METRICS = 1
 # margins are enough, and every net that it leaves alone keeps its wires.
 # The first round left one setup path, one scan_in hold path and one slew pin
 # about 1 ps short (run top-signoff-6), so a second round (Makefile) repairs
-# its result.
+# its result. In clean-signoff-14 the first round's own reading of setup,
+# +15.2 ps at SS on the placement estimate, came to -8.4 ps in the flat
+# reading once routed (run clean14-dry-2), so its setup margin is 30 ps.
 export ECO_SLEW_MARGIN        = 10
-export ECO_SETUP_MARGIN       = 15
+export ECO_SETUP_MARGIN       = 30
 export ECO_HOLD_MARGIN        = 6
 export ECO_CLOCK_SLEW_PS      = 85
 export ECO_SCAN_IN_ADVANCE_PS = 10 25
 export ECO_SHIFT_HOLD_INPUTS  = s_axi_*
 
 # The second round loads the fast corner alone, so its hold repair reads
-# setup with late data delays 2.1 times the SDC's 5% (flow/common/eco.tcl).
+# setup with late data delays 2.4 times the SDC's 5% (flow/common/eco.tcl).
+# The guard scales data delays only. In clean-signoff-14, at a factor of
+# 2.1, the round put HB4 hold13550 ahead of the only load of
+# u_ingress_queue.entry_header[0][44]'s output; the path from that register
+# to the clock gate _53350__split59 read +423.0 ps of setup at FF and
+# -32.7 ps at SS, since between the corners its data delay grew by about
+# 2.0 times and its launch clock, behind a gated branch, by about 170 to
+# 200 ps against 78 ps for the gate's clock. Estimated from those two
+# readings (not read on the database before the buffer), the path had about
+# +70 ps of guarded setup ahead of the buffer at 2.1 and about -37 ps at
+# 2.4, which refuses it.
 export ECO_LATE_DERATE        = 1.05
-export ECO_HOLD_SETUP_GUARD   = 1.0 2.1
+export ECO_HOLD_SETUP_GUARD   = 1.0 2.4
 
 # The delay cells serve hold repair only, not the rounds' slew and setup
 # repair (flow/common/eco.tcl).
