@@ -216,7 +216,41 @@ if { [env_var_exists_and_non_empty ECO_HOLD_ONLY_CELLS] } {
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+
+# The setup repair's threshold-voltage swap does not keep to set_dont_use:
+# clean-signoff-15's first round turned place5783 and rebuffer11493 from
+# BUFx2_ASAP7_75t_L into HB2xp67_ASAP7_75t_SL, 158.5 ps at SS on
+# place5783, and ended at -50.5 ps of setup from -18.2 ps. Every cell that
+# the repairs turned into a hold-only cell gets its old cell back, and setup
+# is repaired once more without threshold-voltage swaps.
+proc revert_hold_only { hold_only cells_before } {
+  set names {}
+  foreach cell $hold_only {
+    lappend names [get_name $cell]
+  }
+  set reverted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { [dict exists $cells_before $name] && $master in $names } {
+      set old [lindex [dict get $cells_before $name] 0]
+      if { $old ni $names } {
+        replace_cell $name $old
+        utl::info FLW 973 "ECO: $name from $master back to $old."
+        incr reverted
+      }
+    }
+  }
+  return $reverted
+}
 if { [llength $hold_only] > 0 } {
+  if { [revert_hold_only $hold_only $cells_before] > 0 } {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp \
+      -skip_vt_swap -skip_crit_vt_swap
+    if { [revert_hold_only $hold_only $cells_before] > 0 } {
+      utl::warn FLW 974 "ECO: the second setup repair made hold-only cells too; they are reverted."
+    }
+  }
   unset_dont_use $hold_only
 }
 
