@@ -11,7 +11,7 @@ and an east egress strip. It is built in ASAP7 at 1.0 GHz with 28 SRAM macros, o
 
 <img src="runs/cre_top_route.png" width="260" alt="cre_top routed">
 
-The picture is the routed top of run clean-signoff-14 (commit e48fbf0) with its four slices, after
+The picture is the routed top of run clean-signoff-15 (commit 5387fcc) with its four slices, after
 its second repair round (the flow's final routing image, reduced to 128 colours with ImageMagick).
 
 ## Status
@@ -22,53 +22,54 @@ both levels, in the flow, its repair rounds and flat timing, since commit e82313
 before it timed the macros' hold at 50 ps and left the slices' result buffers underated in flat
 timing.
 
-The latest top build, run clean-signoff-14 (commit e48fbf0: a `make signoff-continue` whose top
-was built from synthesis on clean-signoff-13's slice build, runs/clean_signoff.rst, section 17),
-gave SIGNOFF PASS at cre_slice and SIGNOFF FAIL at cre_top on slack alone: setup at SS -32.7 ps on
-7 endpoints, worst a clock gate enable behind a hold buffer that the fast repair round laid, and
-hold at FF -1.2 ps (-2.2 ps in scan shift) on rst_n. The AXI input misses of clean-signoff-13
-(-442.8 ps) are gone, and every other check of the top passed. The own checks missed flat setup
-(-32.7 ps) and hold (-6.2 ps at FF, rst_n), scan_clk's flat spread in scan shift at FF (117.7 ps,
-since the AXI clock branch hangs behind a chain of LVT delay buffers) and six slice port budget
-groups. Main's flow has since moved the clock delay
-chains to SLVT and the AXI tap back to a leaf net (commit f6692a8, tree-stage trials only, not yet
-routed). The only build with SIGNOFF PASS at both levels is clean-signoff-4 (commit 5987e35, macro
-holds at 50 ps), whose own checks missed the clock, hold-buffer and utilization targets that
-main's flow now meets. runs/clean_signoff.rst gives every clean build, runs/history.rst how they
-were reached.
+The latest top build, run clean-signoff-15 (commit 5387fcc: a `make signoff-continue` whose top
+was built from synthesis on clean-signoff-14's slice build, runs/clean_signoff.rst, section 18),
+gave SIGNOFF PASS at cre_slice and SIGNOFF FAIL at cre_top on slack alone: setup at SS -37.2 ps
+on 29 endpoints. Hold is met at every corner and in both modes (+6.1 ps at FF, sign-off and
+flat), and every other check of the top passed, as did all 19 of the own targets, among them
+scan_clk's flat spread (90.9 ps at SS, 86.8 ps at FF). The setup miss stands after three recorded
+builds at the 55 ps macro holds (clean-signoff-13 to 15) and is listed as a miss: the worst path
+runs from s_axi_awaddr[11] behind a hold buffer that the fast repair round laid for the AXI
+inputs' scan-shift hold, and the next group, from _53358_ into u_job_table, lost its margin
+between round 1's reading (+31.3 ps before routing) and sign-off, which was not read in between.
+The only build with SIGNOFF PASS at both levels is clean-signoff-4 (commit 5987e35, macro holds
+at 50 ps), whose own checks missed the clock, hold-buffer and utilization targets that main's
+flow now meets. runs/clean_signoff.rst gives every clean build, runs/history.rst how they were
+reached.
 
 ## Targets and results
 
 The table gives each target of the Heimaey-CRE statement of work (Requirements) against the
-measured figure of run clean-signoff-14 (commit e48fbf0) unless the run column names another.
+measured figure of run clean-signoff-15 (commit 5387fcc) unless the run column names another.
 Figures in bold miss their target. Every macro hold check of these runs is timed at 55 ps. The
-slice of clean-signoff-14 is clean-signoff-13's slice build, signed off again.
+slice of clean-signoff-15 is clean-signoff-13's slice build, carried over through
+clean-signoff-14 and signed off again in each.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| contribution throughput | 990 flits per kcycle or more | 1000 | clean-signoff-14 (e48fbf0) sign-off bench |
-| result throughput | 990 flits per kcycle or more | 1000 | clean-signoff-14 (e48fbf0) |
-| first result latency | 14 cycles or less | 12 | clean-signoff-14 (e48fbf0) |
-| setup at SS, slice | 0 ps or more | +16.3 ps (sign-off) | clean-signoff-13 (e823131) |
-| hold at FF, slice | 0 ps or more | +6.8 ps (sign-off), macro holds at 55 ps | clean-signoff-13 (e823131) |
-| setup at SS, top | 0 ps or more | **-32.7 ps** (sign-off and flat), 7 endpoints, clock gate enables | clean-signoff-14 (e48fbf0) |
-| hold, top | 0 ps or more | **-1.2 ps** at FF, **-2.2 ps** in scan shift at FF (sign-off), **-6.2 ps** and **-7.9 ps** flat, one rst_n path; +35.1 ps at SS in scan shift | clean-signoff-14 (e48fbf0) |
-| clock insertion, clk | 595 ps or less | 576.0 ps at SS, 432.4 ps at FF, flat | clean-signoff-14 (e48fbf0) |
-| clock insertion, axi_clk | 714 ps or less | 534.9 ps at SS, 330.6 ps at FF, flat | clean-signoff-14 (e48fbf0) |
-| clock arrival spread, flat | 100 ps or less | clk 79.1 ps at SS and 92.7 ps at FF, axi_clk 18.1 and 15.9 ps; scan_clk in scan shift 79.1 ps at SS and **117.7 ps** at FF | clean-signoff-14 (e48fbf0) |
-| clock pin slew at TT | 60 ps or less (sign-off) | 51.0 ps | clean-signoff-14 (e48fbf0) |
-| slew at every pin, flat | 320 ps or less (Liberty) | 290.3 ps at SS, no pin over | clean-signoff-14 (e48fbf0) |
-| channels between partitions | 12 um or less | 9.98 to 10.03 um | clean-signoff-14 (e48fbf0) |
-| hold buffer area | under 10% of cell area | 6.22% over the top and four slices | clean-signoff-14 (e48fbf0) |
-| SLVT share | 28% of cells or less | 12.7% over the top and four slices | clean-signoff-14 (e48fbf0) |
+| contribution throughput | 990 flits per kcycle or more | 1000 | clean-signoff-15 (5387fcc) sign-off bench |
+| result throughput | 990 flits per kcycle or more | 1000 | clean-signoff-15 (5387fcc) |
+| first result latency | 14 cycles or less | 12 | clean-signoff-15 (5387fcc) |
+| setup at SS, slice | 0 ps or more | +16.3 ps (sign-off) | clean-signoff-13 (e823131), signed off again in clean-signoff-15 |
+| hold at FF, slice | 0 ps or more | +6.8 ps (sign-off), macro holds at 55 ps | clean-signoff-13 (e823131), signed off again in clean-signoff-15 |
+| setup at SS, top | 0 ps or more | **-37.2 ps** (sign-off and flat), 29 endpoints, AXI inputs and u_job_table; a miss after three builds, best **-32.7 ps** in clean-signoff-14 (e48fbf0) with hold short | clean-signoff-15 (5387fcc) |
+| hold, top | 0 ps or more | +6.1 ps at FF in func and scan shift (sign-off and flat), +28.8 ps at SS (sign-off; +27.7 ps flat) | clean-signoff-15 (5387fcc) |
+| clock insertion, clk | 595 ps or less | 583.6 ps at SS, 435.8 ps at FF, flat | clean-signoff-15 (5387fcc) |
+| clock insertion, axi_clk | 714 ps or less | 564.2 ps at SS, 400.1 ps at FF, flat | clean-signoff-15 (5387fcc) |
+| clock arrival spread, flat | 100 ps or less | clk 90.9 ps at SS and 86.8 ps at FF, axi_clk 18.4 and 14.7 ps; scan_clk in scan shift 90.9 and 86.8 ps | clean-signoff-15 (5387fcc) |
+| clock pin slew at TT | 60 ps or less (sign-off) | 57.4 ps | clean-signoff-15 (5387fcc) |
+| slew at every pin, flat | 320 ps or less (Liberty) | 303.9 ps at SS, no pin over | clean-signoff-15 (5387fcc) |
+| channels between partitions | 12 um or less | 9.98 to 10.03 um | clean-signoff-15 (5387fcc) |
+| hold buffer area | under 10% of cell area | 5.81% over the top and four slices | clean-signoff-15 (5387fcc) |
+| SLVT share | 28% of cells or less | 14.6% over the top and four slices | clean-signoff-15 (5387fcc) |
 | partition utilization | 52%, routed within 48% to 56% | 55.99% routed (the slice's sign-off figure) | clean-signoff-13 (e823131) |
-| scan chain length | 600 flops or less | 301 in the slice, 511 at the top | clean-signoff-14 (e48fbf0) |
-| scan shift, every chain | flushes | the slice's 6 chains (1,806 flops) and the top's 40 with the slices' (14,994 flops) | clean-signoff-14 (e48fbf0) |
-| static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91%, top 0.95%, both 2.87% | clean-signoff-14 (e48fbf0) |
-| power at TT, workload | | 296.9 mW with slices and memories, 60.5 mW a slice | clean-signoff-14 (e48fbf0) |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 100% | clean-signoff-14 (e48fbf0) |
-| DRC and LVS | clean | clean at both levels | clean-signoff-14 (e48fbf0) |
-| die area | slice 7,450 um2, top 73,110 um2 | 7,446.3 and 73,101.0 um2 | clean-signoff-14 (e48fbf0) |
+| scan chain length | 600 flops or less | 301 in the slice, 511 at the top | clean-signoff-15 (5387fcc) |
+| scan shift, every chain | flushes | the slice's 6 chains (1,806 flops) and the top's 40 with the slices' (14,994 flops) | clean-signoff-15 (5387fcc) |
+| static IR drop | slice 2.0%, top 1.0%, 3% per rail | slice 1.91%, top 0.98%, both 2.89% | clean-signoff-15 (5387fcc) |
+| power at TT, workload | | 298.2 mW with slices and memories, 60.5 mW a slice | clean-signoff-15 (5387fcc) |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 100% | clean-signoff-15 (5387fcc) |
+| DRC and LVS | clean | clean at both levels | clean-signoff-15 (5387fcc) |
+| die area | slice 7,450 um2, top 73,110 um2 | 7,446.3 and 73,101.0 um2 | clean-signoff-15 (5387fcc) |
 
 Flat figures come from scripts/flat_timing.tcl and scripts/check_targets.py on the sign-off
 netlists and parasitics of both levels (`make own-checks` inside `make signoff`). signoff/pending
@@ -76,23 +77,23 @@ gives the cause of each miss.
 
 ## Closed and open
 
-Closed in clean-signoff-14, with every macro hold at 55 ps: the slice's sign-off (SIGNOFF PASS, 28
-checks), and at the top every sign-off check but slack (27 passed), among them DRC, LVS, IR drop,
-power, clocks, electrical, bench, coverage and mutants; flat slew, clock insertion, the spread of
-clk and axi_clk, hold buffer area, SLVT share, slice utilization, channels and scan. The testbench
-drives every reset in every cycle of a transfer between clocks and holds AXI responses off on both
-channels, with 100% of lines and branches at both levels (runs/bench_mutants.rst).
+Closed in clean-signoff-15, with every macro hold at 55 ps: the slice's sign-off (SIGNOFF PASS,
+28 checks), and at the top every sign-off check but slack (27 passed), among them DRC, LVS, IR
+drop, power, clocks, electrical, bench, coverage and mutants; hold at every corner in both modes,
+sign-off and flat; flat slew, clock insertion, the spread of clk, axi_clk and scan_clk, hold
+buffer area, SLVT share, slice utilization, channels and scan. The testbench drives every reset
+in every cycle of a transfer between clocks and holds AXI responses off on both channels, with
+100% of lines and branches at both levels (runs/bench_mutants.rst).
 
 Open, each with its cause in signoff/pending:
 
-- the top's slack: setup at SS -32.7 ps on clock gate enables behind a hold buffer of the fast
-  repair round, whose setup guard cannot see the gates' clock skew, and hold at FF -1.2 ps on rst_n
-  (runs/clean_signoff.rst, section 17); after two recorded attempts at the 55 ps macro holds;
-- scan_clk's flat spread in scan shift at FF, 117.7 ps, behind the AXI branch's LVT delay chain;
-  main's flow now builds SLVT chains and a leaf tap for it (commit f6692a8), not yet routed;
-- the slice's port budgets, not rebalanced against flat timing: six groups short in
-  clean-signoff-14 (result_data hold by 13 ps in func and 50 ps in scan shift, scan_out setup by
-  240 ps in func).
+- the top's setup at SS, -37.2 ps on 29 endpoints, a miss after three recorded builds at the
+  55 ps macro holds (runs/clean_signoff.rst, sections 16 to 18): the fast repair round, which
+  loads FF alone and whose guard scales data delays only, laid a 120 ps (SS) hold buffer on an
+  AXI input for scan shift, and the u_job_table paths lost their margin after round 1;
+- the slice's port budgets, not rebalanced against flat timing: four groups short in
+  clean-signoff-15 (update_* and scan_out* setup in func, result_data* hold by 20 ps in func and
+  57 ps in scan shift).
 
 ## Tools and setup
 
